@@ -1,0 +1,318 @@
+Event packer specification
+==========================
+
+The event packer takes the hit streams of the sixteen segment receivers of one
+sensor quadrant (2048 x 2048 pixels, sixteen strips of 128 columns), merges them
+into one stream in frame, row and segment order, delta-codes the hits and hands
+32-bit words to the chip's output link. It is one flat hard block, ``epk``
+(top module ``epk_top``), on IHP SG13G2 at 117.5 MHz, with nine two-port
+512x32 SRAMs (``RM_IHPSG13_2P_512x32_c2_bm_bist``): eight hold the segment
+queues and one the output FIFO.
+
+This document is the specification. Ports and registers are tabulated in
+``doc/interface.rst``, and the review of the plan is kept in
+``doc/design_review.rst``.
+
+Data flow
+---------
+
+A segment receiver sends 32-bit words against credits. Its front end checks the
+word's frame tag, keeps it in a small skid buffer and passes it on to its queue
+bank when the window allows. Each queue bank holds two segments' queues in one
+SRAM. The merge keeps a head word and four prefetched words per segment, and
+grants one hit per clk_core cycle, lowest frame first, then lowest row, then
+lowest segment. The gather pairs the granted items, the coder turns each into a
+token, and the packer appends the tokens into 32-bit words for the output FIFO,
+which the output port drains one word per clk_div2 cycle.
+
+.. table:: Units
+
+   ==================  =========================  ======  =====================================
+   module              clock                      copies  job
+   ==================  =========================  ======  =====================================
+   epk_frontend        clk_div4, gated            16      credits, tag check, skid, window
+   epk_queue_bank      clk_core                   8       two 256-word queues in one SRAM
+   epk_merge           clk_core                   1       heads, prefetch, grant, frame close
+   epk_coder           clk_core and clk_div2      1       gather, token coder, packer
+   epk_out_fifo        clk_core write, clk_div2   1       output FIFO and output port
+   epk_regs            clk_core                   1       registers and counters
+   epk_reg_port        clk_spi                    1       four-phase register handshake
+   epk_clock_gen       clk_core                   1       dividers, test muxes, reset release
+   ==================  =========================  ======  =====================================
+
+Kit cells and macros stand only behind wrappers: ``epk_sram_2p``,
+``epk_clock_gate`` (``sg13g2_slgcp_1``), ``epk_clock_mux``,
+``epk_clock_buffer``, ``epk_sync`` and ``epk_reset_sync``.
+
+Word formats
+------------
+
+Segment word
+~~~~~~~~~~~~
+
+==========  ===========================================================
+bits        hit (bit 31 = 0)
+==========  ===========================================================
+31          0
+30:25       frame tag (frame number modulo 64)
+24:14       row, 0 to 2047
+13:7        column within the strip, 0 to 127
+6:3         subpixel (x in 6:5, y in 4:3)
+2:0         reserved, ignored
+==========  ===========================================================
+
+A word with bit 31 at 1 is a marker. It closes the frame whose tag is in
+[30:25], and its other bits are ignored. A receiver sends one marker for every
+frame, empty frames too. Within a frame a receiver sends its hits in raster
+order (row, then column). The global column of a hit is
+``segment * 128 + column``.
+
+Tokens and header
+~~~~~~~~~~~~~~~~~
+
+Each frame opens with a 32-bit header, followed by one token per hit of the
+frame. A hit is coded against the previous hit of the same frame (row ``r0``,
+global column ``c0``). With ``dc = column - c0``, the coder uses the shortest
+code that fits.
+
+=======  ==========================================  ========================================
+length   bits, most significant first                used when
+=======  ==========================================  ========================================
+8        ``0``, dc[2:0], sub[3:0]                    same row, 0 <= dc <= 7
+16       ``10``, dc[9:0], sub[3:0]                   same row, 8 <= dc <= 1023
+32       ``110``, row[10:0], col[10:0], sub[3:0],    first hit of the frame, a new row,
+         ``000``                                     or any other hit
+32       ``1110``, ``0000``, frame[23:0]             frame header
+=======  ==========================================  ========================================
+
+Tokens are appended most significant bit first into 32-bit words, starting at
+bit 31 of a word, and a token may straddle two words. When the packer runs dry
+with a partial word, it fills the rest of that word with ones and hands it
+over, so a lone hit is not held back. A decoder that reads ``1111`` with eight
+or more bits left in a word, or has fewer than eight bits left, skips to the
+next word. Where padding falls depends on timing, so a checker compares the
+decoded sequence of headers and hits and never the raw words.
+
+Frame numbers
+-------------
+
+The merge keeps the 24-bit number of the current frame. After a start (see
+below) it takes the tag of the earliest frame delivered, with its upper 18
+bits at zero, and it counts up by one at every frame close. Every front end
+keeps its segment's frame tag (the frame number modulo 64) and advances it on
+markers, in the way that the streaming readout in *Streaming data acquisition
+system for a silicon tracking system* (chapter 4, section 4.5) extends short
+time stamps from its epoch messages. A word's full frame number is the merge's
+frame plus the word's offset, ``(tag - merge frame) mod 64``, which the window
+keeps between 0 and 7 for every word held in the queues and the merge.
+
+Segment link and front end
+--------------------------
+
+seg_word and seg_valid are sampled on the rising edge of seg_clk (clk_div4).
+A credit is a one-cycle pulse on seg_credit. A receiver holds a credit count,
+zero after reset, sends a word only against a credit and spends one credit a
+word. The front end issues SKID_DEPTH credit pulses right after reset, one per
+clk_div4 cycle, and one more for every word that leaves its skid buffer,
+whether forwarded or dropped. The skid buffer therefore never overflows, and the
+outstanding credits plus the words in flight never exceed SKID_DEPTH. SKID_DEPTH
+is a parameter of 2 to 8 (4 in this design).
+
+The front end takes one word a clk_div4 cycle off the head of its skid buffer
+and classifies it against its frame tag ``f``, with ``d = (tag - f) mod 64``.
+
+=============================  =====================================  ===================================
+word                           action                                 frame tag afterwards
+=============================  =====================================  ===================================
+any word before the first      dropped, not counted                   marker: ``tag + 1``, synchronized
+marker after reset             (the first marker itself is kept)
+hit, d = 0                     kept                                   unchanged
+hit, 1 <= d <= 31              kept, one tag error                    ``tag``
+marker, d = 0                  kept                                   ``tag + 1``
+marker, 1 <= d <= 31           kept, one tag error                    ``tag + 1``
+any word, 32 <= d <= 63        dropped, one tag error                 unchanged
+=============================  =====================================  ===================================
+
+Markers are authoritative. A word ahead of the frame tag means lost markers,
+and the front end moves forward to it. A word behind is stale and is dropped.
+
+A kept word leaves the skid buffer for its queue bank when all of these hold:
+
+* the segment is enabled (``enable``, the CONTROL run bit and its SEG_ENABLE
+  bit),
+* the queue bank has room (``bank_ready``),
+* the window allows it: with the merge started, the word's offset
+  ``(tag - merge frame) mod 64`` is below the window limit or 32 or more
+  (behind the merge). While the merge is stopped, the front end forwards
+  words up to and including one marker and then holds the rest.
+
+A kept word of a disabled segment is dropped at once and its credit returned.
+A word held by the window stops the skid buffer and its credits. While it is
+held and the front end's output register is empty, the front end raises
+``fe_ahead``: its next word belongs to a later frame than any the merge can
+still be waiting for.
+
+The skid buffer, the output register and the tag logic run on a gated clock.
+The input registers for seg_word and seg_valid run on the free clk_div4, and
+the gate is open while the input register holds a word, the skid buffer or
+output register holds one, or a credit is due.
+
+Queue banks
+-----------
+
+Bank ``b`` holds segments ``2b`` and ``2b+1``, 256 words each, in one
+two-port SRAM (port A writes, port B reads). The front ends' output registers
+change on clk_div4 edges. The bank captures them in clk_core registers on the
+clk_core edge after that clk_div4 edge and writes them on port A in the next two
+clk_core cycles. Port B reads for either segment whose prefetch entries in the
+merge have room. The read data is registered beside the macro with no logic in
+front of the register, because the macro leaves about 1 ns of the period after
+its access. An empty queue passes a word to the prefetch path straight after
+the capture register. ``bank_ready`` is low when a queue could not take one
+more word with everything in flight counted. A disabled segment's queue is
+emptied and its writes are discarded.
+
+Merge
+-----
+
+Each segment has a head register and four prefetch entries. The refill loop is
+five clk_core cycles (release registered, read issued, read data registered,
+prefetch entry written, head loaded), so one segment can win every cycle.
+
+A segment is *idle* while disabled, *joining* after it is enabled, and
+*joined* once it takes part. A joining segment's head words are dropped without
+a grant, hits and markers behind the merge alike, until a marker arrives whose
+tag is the merge's current frame or ahead of it. That marker stays at the head
+and the segment is joined. A disable takes effect in the next clk_core cycle:
+the segment is idle, its head, prefetch entries and queue are emptied, and it
+leaves the grant and close conditions.
+
+The merge is *started* while at least one segment is joined. With no segment
+joined it is stopped, and it starts again when every enabled segment has a
+marker at its head (each front end forwards only up to its first marker while
+the merge is stopped). The merge then takes the earliest of those markers'
+frames plus one as its current frame, drops the markers of earlier frames,
+joins every enabled segment and emits the header of that frame. This happens
+after reset and whenever segments are enabled again after all were disabled.
+
+A joined segment's head is *later* when it is a marker of the current frame, a
+word of a later frame, or empty with ``fe_ahead`` raised and no word of the
+segment in its bank, its prefetch entries or in flight between them. A head is
+*missing* when it is empty and not later. The merge does one of three things in
+a cycle, unless ``merge_stall`` is high:
+
+* **grant**: no joined head is missing and at least one joined head is a hit
+  of the current frame. The hit with the lowest (row, segment) among them is
+  granted, sent to the gather and replaced from the prefetch entries in the
+  same cycle.
+* **close**: no joined head is missing and no joined head is a hit of the
+  current frame. The markers of the current frame are dropped from the heads,
+  the frame number counts up, and the header of the new frame is sent to the
+  gather.
+* **wait**: some joined head is missing. An empty segment thus blocks every
+  grant until its next word arrives, and a silent segment blocks until it is
+  disabled.
+
+The grant compares 14-bit keys, ``{offset[2:0], row[10:0]}``, over all heads
+in one cycle (all pairs, 120 comparators), with ties to the lower segment.
+
+Gather, coder and packer
+------------------------
+
+The merge sends one item a clk_core cycle at most: a frame header (24-bit
+frame number) or a hit (row, global column, subpixel). The gather pairs the
+items in clk_core, and clk_div2 takes a pair in a register with no logic in
+front of it. The coder forms up to two tokens a clk_div2 cycle, and the packer
+appends up to 64 bits a cycle and hands up to two 32-bit words a clk_div2 cycle
+to the output FIFO. The coder runs on a gated clk_div2, open while any stage
+holds an item or a token, the packer holds bits, or a pair is waiting.
+
+Output FIFO and port
+--------------------
+
+The FIFO's write port runs on clk_core and writes the packer's words in the two
+clk_core cycles of a clk_div2 period. Its read port runs on clk_div2. When the
+FIFO holds more than 480 of its 512 words, ``merge_stall`` stops the merge; the
+32 words left cover every item in flight. An empty FIFO is bypassed.
+
+out_data and out_valid come from clk_div2 registers. A word transfers at each
+rising edge of out_clk at which out_valid and out_ready are both high. Once
+raised, out_valid stays high and out_data stays unchanged until the word has
+transferred. out_ready may change at any time and drives only the enable of
+the output registers.
+
+Throughput and latency
+----------------------
+
+One grant a clk_core cycle is 117.5 Mhits/s. At 16 bits a token that is exactly
+one 32-bit word a clk_div2 cycle, so headers and bursts of 32-bit tokens are
+absorbed by the FIFO. A close costs one cycle a frame. The workload run prints
+``FIGURE hits_per_kcycle N`` (hits granted per 1000 clk_core cycles over whole
+frames) and ``FIGURE token_bits_x100 N`` (100 times the token bits per hit,
+headers left out); the goals are at least 995 and 1500 to 1600.
+
+A hit whose row the other joined segments have passed (their heads are later
+rows or later frames) reaches out_data within 32 clk_core cycles of the
+clk_div4 edge that samples it, with the FIFO empty and out_ready high.
+
+Clocks and resets
+-----------------
+
+=========  =================================  =========  ==============================================
+clock      source                             period     clocks
+=========  =================================  =========  ==============================================
+clk_core   port clk_core, west edge           8.51 ns    queue banks, merge, gather, FIFO write, registers
+clk_div2   divide-by-2 of clk_core            17.02 ns   coder, packer, FIFO read, output port
+clk_div4   divide-by-4 of clk_core            34.04 ns   front ends, segment port
+clk_spi    port clk_spi, east edge            100 ns     register handshake
+seg_clk    port seg_clk, clk_div4 forwarded              segment receivers, outside the block
+out_clk    port out_clk, clk_div2 forwarded              output link, outside the block
+=========  =================================  =========  ==============================================
+
+The dividers are two clk_core flops with a synchronous reset. clk_div2 toggles
+on every clk_core edge, and clk_div4 toggles on the edges at which clk_div2
+rises. Both rise together on the first clk_core edge after the internal reset
+ends, which is the third rising edge of clk_core after rst_n rises, and then on
+every second and fourth edge. Each divided clock passes a clock mux that
+selects clk_core when test_mode is 1; clk_spi has one too.
+
+Crossings among clk_core, clk_div2 and clk_div4 are timed single-cycle paths,
+launched from a register. Where a slower clock's register is read in
+clk_core, the reading register is enabled once a slower cycle by a phase signal
+of the divider (``div2_first``, ``div4_first``: high in the clk_core cycle that
+begins at a rising edge of that divided clock), so each word is taken once.
+clk_spi meets clk_core only in the register handshake.
+
+``rst_n`` resets clk_core, clk_div2 and clk_div4 together. It asserts at once
+and is released on clk_core through a reset synchronizer; the divided domains
+take the released reset from clk_core. While it is low the divided clocks and
+the forwarded clocks stay low, seg_credit and out_valid are low and no register
+access completes. The segment receivers and the output link must be reset with
+it. ``spi_rst_n`` resets the clk_spi side of the register port alone, through
+its own synchronizer. In scan shift (test_mode high) the synchronizers' outputs
+are held inactive.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* rst_n in mid-traffic: every word in the block is lost, the registers return
+  to their reset values, and after release each front end issues its
+  SKID_DEPTH credits again, drops words up to its first marker and the merge
+  starts as described above. A register request that is high when rst_n ends
+  is carried out after the release, on the reset register values.
+* spi_rst_n in mid-handshake: reg_ack falls and the clk_spi side becomes idle.
+  An access whose request had reached clk_core is carried out whole, and one
+  that had not is not carried out at all. The address, data and direction
+  holding registers have no reset and are loaded only for a new request after
+  the previous request's acknowledge has been seen low, so clk_core never sees
+  them change under a request. A new request after the reset waits until
+  clk_core has dropped its acknowledge.
+
+Modes
+-----
+
+``func`` has test_mode and scan_en at 0. ``scan_shift`` has both at 1 and one
+clock, the scan clock on port clk_core at 25 MHz: the clock muxes put every
+flop on it, and every clock gate passes the clock through its test enable
+(scan_en). Eight scan chains run from scan_in[7:0] to scan_out[7:0]. In the RTL
+scan_out is tied low and the chains are stitched after placement.
