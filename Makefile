@@ -1,0 +1,64 @@
+# Event packer block: top-level targets
+SHELL := /bin/bash
+CONFIG := signoff/epk.toml
+FLOW := $(MAKE) -f flow/Makefile
+JOBS ?= 8
+
+.PHONY: all ci lint bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
+
+all: views
+
+# Function
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
+	  --top-module epk_top -y $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# Protocol models, outside CI
+model:
+	bash model/run_models.sh
+
+# Physical flow
+synth:
+	$(FLOW) synth
+
+place:
+	$(FLOW) place
+
+route:
+	$(FLOW) route
+
+gds:
+	$(FLOW) gds
+
+check-floorplan: place
+	$(FLOW) check-floorplan
+
+early: place
+	signoff run $(CONFIG) --early $$($(FLOW) -s print-placed-odb) -j $(JOBS) --out build/signoff/early
+
+# Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
+views: gds
+	$(FLOW) views
+
+# Sign-off: every result rebuilt from the checkout, then the command and the project's own scripts
+signoff: gds
+	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/epk; \
+	status=$$?; \
+	$(MAKE) scan-sim xcheck clock-report em || status=1; \
+	exit $$status
+
+# Continuous integration
+ci: bench mutants early check-floorplan
+
+clean:
+	rm -rf build/*
