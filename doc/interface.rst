@@ -44,10 +44,15 @@ ports                      reference                       budget outside the bl
 =========================  ==============================  ===========================
 seg_word, seg_valid        seg_clk rising, at the pin      input delay 14 ns
 seg_credit                 seg_clk rising, at the pin      output delay 14 ns
-out_data, out_valid        out_clk rising                  output delay 7.5 ns
-out_ready                  out_clk rising                  input delay 8.5 ns
-reg_* inputs and outputs   clk_spi rising                  40 ns
+out_data, out_valid        clk_div2, mean arrival          output delay 7.5 ns
+out_ready                  clk_div2, mean arrival          input delay 8.5 ns
+reg_* inputs and outputs   clk_spi, mean arrival           40 ns
 =========================  ==============================  ===========================
+
+The segment budgets count from seg_clk at its pin. The output and register
+budgets count from the mean arrival of their clock at the port registers, so
+the chip owner adds the clk_div2 insertion delay (given in the integration
+notes) when relating out_clk at the pin to the data.
 
 Segment port
 ------------

@@ -25,3 +25,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after global placement, and scan_out is tied low in the RTL"
+
+# Scan ports in functional mode, at the scan shift budget's share of the clk_core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "spi_rst_n"]
+modes = ["func"]
+reason = "asserted at once and released through the two-flop reset synchronizers in epk_clock_gen, one on clk_core and one on clk_spi"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.spi_req"]
+reason = "request level of the register handshake, taken into clk_core by a two-flop synchronizer in epk_regs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+reason = "acknowledge level of the register handshake, taken into clk_spi by a two-flop synchronizer in epk_reg_port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.spi_write", "u_reg_port.spi_addr", "u_reg_port.spi_wdata"]
+reason = "held stable from before spi_req rises until core_ack is seen low, and read in clk_core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "held stable while core_ack is high, and taken into reg_rdata only behind the synchronized acknowledge"
