@@ -281,6 +281,11 @@ launched from a register. Where a slower clock's register is read in
 clk_core, the reading register is enabled once a slower cycle by a phase signal
 of the divider (``div2_first``, ``div4_first``: high in the clk_core cycle that
 begins at a rising edge of that divided clock), so each word is taken once.
+A clk_core register that a clk_div2 or clk_div4 register reads changes only
+in a clk_core cycle that does not begin at a rising edge of that divided clock
+(it is loaded when ``div2_first`` or ``div4_first`` is high, or held otherwise).
+The hardware would take the old value at a shared edge anyway, but a zero-delay
+simulation takes the new one, and this rule keeps the two alike.
 clk_spi meets clk_core only in the register handshake.
 
 ``rst_n`` resets clk_core, clk_div2 and clk_div4 together. It asserts at once

@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases on the second edge
+module epk_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic held_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta   <= 1'b0;
+      held_n <= 1'b0;
+    end else begin
+      meta   <= 1'b1;
+      held_n <= meta;
+    end
+  end
+
+  // scan shift must not reset the flops it shifts through
+  assign rst_out_n = held_n | test_mode;
+
+endmodule
