@@ -135,6 +135,10 @@ any word, 32 <= d <= 63        dropped, one tag error                 unchanged
 
 Markers are authoritative. A word ahead of the frame tag means lost markers,
 and the front end moves forward to it. A word behind is stale and is dropped.
+This covers up to 31 lost markers in a row. A longer loss cannot be told from
+a stale word, so the segment's words are dropped until its tags come round
+again. A tag corrupted to a frame ahead moves the front end forward too, and
+the segment's words are then dropped until its stream reaches that frame.
 
 A kept word leaves the skid buffer for its queue bank when all of these hold:
 
@@ -144,13 +148,18 @@ A kept word leaves the skid buffer for its queue bank when all of these hold:
 * the window allows it: with the merge started, the word's offset
   ``(tag - merge frame) mod 64`` is below the window limit or 32 or more
   (behind the merge). While the merge is stopped, the front end forwards
-  words up to and including one marker and then holds the rest.
+  words up to and including one marker and then holds the rest. The flag
+  that records this marker is cleared by reset, while the segment is
+  disabled and whenever the merge is started.
 
 A kept word of a disabled segment is dropped at once and its credit returned.
 A word held by the window stops the skid buffer and its credits. While it is
 held and the front end's output register is empty, the front end raises
-``fe_ahead``: its next word belongs to a later frame than any the merge can
-still be waiting for.
+``fe_ahead`` together with the held word's tag (``fe_ahead_tag``). The merge
+compares that tag with its own current frame in the cycle of use, because the
+merge can close two frames within one clk_div4 period and a flag judged
+against an older frame would let it pass a frame that the held word belongs
+to.
 
 The skid buffer, the output register and the tag logic run on a gated clock.
 The input registers for seg_word and seg_valid run on the free clk_div4, and
@@ -182,8 +191,9 @@ prefetch entry written, head loaded), so one segment can win every cycle.
 A segment is *idle* while disabled, *joining* after it is enabled, and
 *joined* once it takes part. A joining segment's head words are dropped without
 a grant, hits and markers behind the merge alike, until a marker arrives whose
-tag is the merge's current frame or ahead of it. That marker stays at the head
-and the segment is joined. A disable takes effect in the next clk_core cycle:
+tag is the merge's current frame or ahead of it (offset 0 to 31). That marker
+stays at the head and the segment is joined. While the merge is stopped, a
+joining segment drops every hit and keeps its first marker at the head. A disable takes effect in the next clk_core cycle:
 the segment is idle, its head, prefetch entries and queue are emptied, and it
 leaves the grant and close conditions.
 
@@ -191,12 +201,14 @@ The merge is *started* while at least one segment is joined. With no segment
 joined it is stopped, and it starts again when every enabled segment has a
 marker at its head (each front end forwards only up to its first marker while
 the merge is stopped). The merge then takes the earliest of those markers'
-frames plus one as its current frame, drops the markers of earlier frames,
+frames plus one as its current frame, where the earliest is the one with the
+lowest signed offset (-32 to 31) from the lowest enabled segment's marker, drops the markers of earlier frames,
 joins every enabled segment and emits the header of that frame. This happens
 after reset and whenever segments are enabled again after all were disabled.
 
 A joined segment's head is *later* when it is a marker of the current frame, a
-word of a later frame, or empty with ``fe_ahead`` raised and no word of the
+word of a later frame, or empty with ``fe_ahead`` raised, ``fe_ahead_tag`` 1 to
+31 frames ahead of the current frame, and no word of the
 segment in its bank, its prefetch entries or in flight between them. A head is
 *missing* when it is empty and not later. The merge does one of three things in
 a cycle, unless ``merge_stall`` is high:
@@ -212,6 +224,8 @@ a cycle, unless ``merge_stall`` is high:
 * **wait**: some joined head is missing. An empty segment thus blocks every
   grant until its next word arrives, and a silent segment blocks until it is
   disabled.
+
+A word behind the merge cannot reach a joined head, and the RTL asserts this.
 
 The grant compares 14-bit keys, ``{offset[2:0], row[10:0]}``, over all heads
 in one cycle (all pairs, 120 comparators), with ties to the lower segment.
