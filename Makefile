@@ -25,6 +25,7 @@ coverage:
 
 # Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || apt-get install -y rumur
 	bash model/run_models.sh
 
 # Physical flow

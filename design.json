@@ -28,9 +28,22 @@
     "top": "epk_tb",
     "files": ["tb/epk_tb.sv"],
     "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": ["tests/cases/cross_words.hex", "tests/cases/cross_expect.hex", "tests/cases/cross_counts.hex"],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=window",
+      "+test=faults",
+      "+test=registers",
+      "+test=resets",
+      "+test=latency",
+      "+test=enables",
+      "+test=stalls",
+      "+test=crosscheck",
+      "+test=starts",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/epk_model.py",

@@ -1,0 +1,58 @@
+Integration notes
+=================
+
+The event packer is a flat hard block with an L-shaped outline. The chip owner
+places it with the sensor bias DAC in its north-east notch, joins its supplies
+from TopMetal2 and wires its four interfaces. This note lists what the chip
+must do for the block to work and the figures that the chip's own timing needs.
+
+Rules for the chip
+------------------
+
+* The segment receivers and the output link must be reset by the same rst_n as
+  the block. The receivers then restart with zero credits, and the block's
+  first credits after reset are theirs.
+* The receivers must be clocked by seg_clk and the output link by out_clk.
+  Both clocks stop low while rst_n is low.
+* A receiver sends a word only against a credit and sends a marker for every
+  frame, empty frames included.
+* test_mode and scan_en must be 0 in functional operation. test_mode is static
+  and must not change while clk_core runs in functional mode.
+* clk_spi must not exceed 10 MHz. The register handshake tolerates any phase
+  between clk_spi and clk_core.
+* TopMetal2 belongs to the chip. The block's supply pins are its TopMetal1
+  straps, and the chip's TopMetal2 straps must cross them with vias.
+* Nothing of the block lies in the notch, so the chip may use the notch and
+  every layer above it.
+
+Figures for the chip
+--------------------
+
+The figures below come from the sign-off run named in the README. They are
+filled in from that run's reports.
+
+.. table:: Clock figures
+
+   ===========================================  ==========  ==========
+   figure                                       slow        fast
+   ===========================================  ==========  ==========
+   clk_core insertion delay to registers (ns)
+   clk_div4 to seg_clk pin, from clk_core (ns)
+   clk_div2 to out_clk pin, from clk_core (ns)
+   ===========================================  ==========  ==========
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the checkout:
+
+=====================  ============================================================
+view                   contents
+=====================  ============================================================
+GDS                    the block's layout, cells and SRAMs streamed in
+LEF                    abstract with pins, obstructions and the notch left open
+Liberty                one file per mode (func, scan_shift) and corner (slow, fast)
+netlist                the final Verilog netlist with scan
+SPEF                   extracted parasitics per corner
+SDC                    the constraints of each mode
+=====================  ============================================================

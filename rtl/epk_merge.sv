@@ -1,0 +1,344 @@
+// Merge of the sixteen segment streams into one stream in frame, row and segment
+// order. Each segment has a head register and four prefetch entries refilled by its
+// queue bank. Every cycle the merge grants the lowest (row, segment) hit of the current
+// frame, closes the frame when every joined head has passed it, or waits for a missing
+// head; the granted head reloads from its prefetch entries in the same cycle.
+module epk_merge (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic [15:0]  seg_enable,
+  input  logic         merge_stall,
+  input  logic [7:0]   fill_valid,
+  input  logic [7:0]   fill_segment,
+  input  logic [231:0] fill_word,
+  input  logic [15:0]  queue_later,
+  output logic [15:0]  prefetch_release,
+  output logic         m_valid,
+  output logic         m_header,
+  output logic [25:0]  m_data,
+  output logic [15:0]  hit_grant,
+  output logic [23:0]  merge_frame,
+  output logic         merge_started
+);
+
+  // Words are the segment word without its reserved bits:
+  // [28] marker, [27:22] tag, [21:11] row, [10:4] column, [3:0] subpixel.
+  localparam int WORD_BITS = 29;
+  localparam int MARKER = 28;
+  localparam int TAG = 22;
+  localparam int ROW = 11;
+
+  // heads and prefetch entries
+  logic [15:0]          head_valid;
+  logic [WORD_BITS-1:0] head_word   [16];
+  logic [2:0]           head_offset [16];
+  logic [15:0]          head_current;
+  logic [WORD_BITS-1:0] prefetch    [16][4];
+  logic [2:0]           prefetch_count [16];
+  logic [15:0]          joined;
+  logic                 frame_step;
+  logic                 start_step;
+
+  // start pipeline
+  logic [15:0]          enable_seen;
+  logic [1:0]           start_settle;
+  logic [5:0]           reference_tag;
+  logic [5:0]           quarter_min [4];
+  logic [5:0]           relative [16];
+  logic                 ready_now;
+
+  // per-cycle decisions
+  logic [15:0]          head_marker;
+  logic [5:0]           head_tag [16];
+  logic [15:0]          member;
+  logic                 running;
+  logic [15:0]          later_empty;
+  logic [15:0]          missing;
+  logic [15:0]          candidate;
+  logic [15:0]          current_hit;
+  logic                 any_missing;
+  logic                 any_current;
+  logic                 grant_enable;
+  logic                 close_enable;
+  logic                 start_ready;
+  logic                 start_enable;
+  logic [5:0]           start_tag;
+  logic [5:0]           frame_tag;
+  logic [5:0]           earliest_tag;
+  logic [23:0]          next_frame;
+
+  logic [13:0]          key [16];
+  logic                 lower [16][16];
+  logic [15:0]          winner;
+  logic [15:0]          grant;
+
+  logic [5:0]           head_distance [16];
+  logic [5:0]           prefetch_distance [16];
+  logic [5:0]           head_after [16];
+  logic [5:0]           prefetch_after [16];
+  logic [15:0]          head_behind;
+  logic [15:0]          start_drop;
+  logic [15:0]          join_now;
+  logic [15:0]          pop;
+  logic [15:0]          load;
+  logic [15:0]          fill_here;
+  logic [WORD_BITS-1:0] fill_of [16];
+  logic [15:0]          joined_next;
+  logic [21:0]          hit_fields;
+  logic [3:0]           hit_segment;
+  logic [15:0]          joined_behind;
+
+  // head fields and membership
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      head_marker[s] = head_word[s][MARKER];
+      head_tag[s]    = head_word[s][TAG +: 6];
+      member[s]      = joined[s] & seg_enable[s];
+    end
+  end
+
+  assign running = |member;
+
+  // head states
+  // An empty head is later only when the front end holds a word of a later frame and
+  // nothing of the segment is on its way. The bank judged that against last cycle's
+  // frame, so it is ignored right after a close or start.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      later_empty[s] = queue_later[s] & !frame_step & (prefetch_count[s] == 3'd0);
+      missing[s]     = member[s] & !head_valid[s] & !later_empty[s];
+      candidate[s]   = member[s] & head_valid[s] & !head_marker[s];
+      current_hit[s] = candidate[s] & head_current[s];
+    end
+  end
+
+  assign any_missing  = |missing;
+  assign any_current  = |current_hit;
+  assign grant_enable = running & !any_missing & any_current & !merge_stall & !start_step;
+  assign close_enable = running & !any_missing & !any_current & !merge_stall & !start_step;
+  assign start_enable = start_ready & !merge_stall;
+
+  // grant: all pairs of {offset, row} keys, ties to the lower segment
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      key[s] = {head_offset[s], head_word[s][ROW +: 11]};
+    end
+    for (int s = 0; s < 16; s++) begin
+      for (int t = 0; t < 16; t++) begin
+        lower[s][t] = 1'b0;
+      end
+    end
+    for (int s = 0; s < 16; s++) begin
+      for (int t = s + 1; t < 16; t++) begin
+        lower[s][t] = (key[s] <= key[t]);
+      end
+    end
+    for (int s = 0; s < 16; s++) begin
+      winner[s] = candidate[s];
+      for (int t = 0; t < s; t++) begin
+        winner[s] = winner[s] & !(candidate[t] & lower[t][s]);
+      end
+      for (int t = s + 1; t < 16; t++) begin
+        winner[s] = winner[s] & !(candidate[t] & !lower[s][t]);
+      end
+      grant[s] = winner[s] & grant_enable;
+    end
+  end
+
+  // frame after this cycle
+  assign frame_tag  = merge_frame[5:0];
+  assign next_frame = start_enable ? {18'd0, start_tag} : (close_enable ? merge_frame + 24'd1 : merge_frame);
+
+  // distances from the frame, before and after a close
+  // Both are formed from registers, so the late close decision only selects.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      head_distance[s]     = head_tag[s] - frame_tag;
+      prefetch_distance[s] = prefetch[s][0][TAG +: 6] - frame_tag;
+      head_after[s]        = close_enable ? head_distance[s] - 6'd1 : head_distance[s];
+      prefetch_after[s]    = close_enable ? prefetch_distance[s] - 6'd1 : prefetch_distance[s];
+    end
+  end
+
+  // drops, joins and head loads
+  // Joining heads are judged against the frame after this cycle's close, so that a
+  // marker of the frame being closed is dropped rather than joined behind the merge.
+  // At a start every enabled head is a marker, and the ones behind the new frame are
+  // exactly the earliest.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      logic idle_drop;
+      head_behind[s] = head_after[s][5];
+      start_drop[s]  = seg_enable[s] & head_valid[s] & (head_tag[s] == earliest_tag);
+      join_now[s]    = seg_enable[s] & !joined[s] & running & head_valid[s] & head_marker[s] & !head_behind[s];
+      idle_drop      = seg_enable[s] & !joined[s] & head_valid[s]
+                     & (running ? !(head_marker[s] & !head_behind[s]) : !head_marker[s]);
+      pop[s]         = grant[s]
+                     | (close_enable & member[s] & head_valid[s] & head_marker[s] & head_current[s])
+                     | (start_enable & start_drop[s])
+                     | idle_drop;
+      load[s]        = seg_enable[s] & (prefetch_count[s] != 3'd0) & (!head_valid[s] | pop[s]);
+      joined_next[s] = seg_enable[s] & (joined[s] | join_now[s] | start_enable);
+    end
+  end
+
+  // fill path from the banks
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      fill_here[s] = fill_valid[s / 2] & (fill_segment[s / 2] == s[0]);
+      fill_of[s]   = fill_word[WORD_BITS * (s / 2) +: WORD_BITS];
+    end
+  end
+
+  // heads
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 16; s++) begin
+        head_word[s]   <= '0;
+        head_offset[s] <= '0;
+      end
+      head_valid   <= '0;
+      head_current <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        logic [5:0] distance;
+        distance         = load[s] ? prefetch_after[s] : head_after[s];
+        head_word[s]    <= load[s] ? prefetch[s][0] : head_word[s];
+        head_offset[s]  <= (distance[5:3] == 3'd0) ? distance[2:0] : 3'd7;
+        head_current[s] <= (distance == 6'd0);
+        head_valid[s]   <= seg_enable[s] & (load[s] | (head_valid[s] & !pop[s]));
+      end
+    end
+  end
+
+  // prefetch entries, filled after the move into the head
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 16; s++) begin
+        for (int i = 0; i < 4; i++) begin
+          prefetch[s][i] <= '0;
+        end
+        prefetch_count[s] <= '0;
+      end
+      prefetch_release <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        logic [2:0] kept;
+        kept = prefetch_count[s] - 3'(load[s]);
+        for (int i = 0; i < 4; i++) begin
+          if (fill_here[s] & (kept == 3'(i))) begin
+            prefetch[s][i] <= fill_of[s];
+          end else if (load[s] & (i < 3)) begin
+            prefetch[s][i] <= prefetch[s][(i + 1) % 4];
+          end
+        end
+        prefetch_count[s] <= seg_enable[s] ? kept + 3'(fill_here[s]) : 3'd0;
+      end
+      prefetch_release <= load;
+    end
+  end
+
+  // segment states and frame
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      joined        <= '0;
+      merge_frame   <= '0;
+      merge_started <= 1'b0;
+      frame_step    <= 1'b0;
+      start_step    <= 1'b0;
+    end else begin
+      joined        <= joined_next;
+      merge_frame   <= next_frame;
+      merge_started <= |joined_next;
+      frame_step    <= start_enable | close_enable;
+      start_step    <= start_enable;
+    end
+  end
+
+  // start: earliest enabled marker, against the lowest enabled segment's marker
+  // The heads stand still while the merge waits to start, so the search runs as a
+  // three-stage pipeline and a start needs three settled cycles with unchanged enables.
+  function automatic logic [5:0] smaller(input logic [5:0] a, input logic [5:0] b);
+    return (a < b) ? a : b;
+  endfunction
+
+  always_comb begin
+    logic all_markers;
+    all_markers = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      all_markers  = all_markers & (!seg_enable[s] | (head_valid[s] & head_marker[s]));
+      relative[s]  = seg_enable[s] ? (head_tag[s] - reference_tag) ^ 6'd32 : 6'd63;
+    end
+    ready_now    = !running & (seg_enable != 16'd0) & all_markers;
+    start_ready  = ready_now & (seg_enable == enable_seen) & (start_settle == 2'd3);
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_seen   <= '0;
+      start_settle  <= '0;
+      reference_tag <= '0;
+      for (int q = 0; q < 4; q++) begin
+        quarter_min[q] <= '0;
+      end
+      earliest_tag  <= '0;
+      start_tag     <= '0;
+    end else begin
+      logic [5:0] earliest;
+      logic [5:0] first_tag;
+      first_tag = '0;
+      for (int s = 15; s >= 0; s--) begin
+        if (seg_enable[s]) begin
+          first_tag = head_tag[s];
+        end
+      end
+      enable_seen   <= seg_enable;
+      reference_tag <= first_tag;
+      for (int q = 0; q < 4; q++) begin
+        quarter_min[q] <= smaller(smaller(relative[4*q], relative[4*q+1]), smaller(relative[4*q+2], relative[4*q+3]));
+      end
+      earliest       = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
+      earliest_tag  <= reference_tag + earliest - 6'd32;
+      start_tag     <= reference_tag + earliest - 6'd31;
+      if (!ready_now | (seg_enable != enable_seen)) begin
+        start_settle <= 2'd0;
+      end else if (start_settle != 2'd3) begin
+        start_settle <= start_settle + 2'd1;
+      end
+    end
+  end
+
+  // output item
+  always_comb begin
+    hit_fields  = '0;
+    hit_segment = '0;
+    for (int s = 0; s < 16; s++) begin
+      hit_fields  = hit_fields | (head_word[s][21:0] & {22{winner[s]}});
+      hit_segment = hit_segment | (4'(s) & {4{winner[s]}});
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      m_valid   <= 1'b0;
+      m_header  <= 1'b0;
+      m_data    <= '0;
+      hit_grant <= '0;
+    end else begin
+      m_valid   <= grant_enable | close_enable | start_enable;
+      m_header  <= close_enable | start_enable;
+      m_data    <= grant_enable ? {hit_fields[21:11], hit_segment, hit_fields[10:0]} : {2'd0, next_frame};
+      hit_grant <= grant;
+    end
+  end
+
+  // A joined head behind the merge has no rule and would stall frame order for good.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      joined_behind[s] = member[s] & head_valid[s] & head_distance[s][5];
+    end
+  end
+
+  joined_head_behind : assert property (@(posedge clk_core) disable iff (!rst_n) joined_behind == 16'd0);
+
+endmodule
