@@ -58,6 +58,20 @@ signoff: gds
 	$(MAKE) scan-sim xcheck clock-report em || status=1; \
 	exit $$status
 
+# The project's own checks
+scan-sim:
+	python3 scripts/scan_shift_sim.py
+
+xcheck:
+	scripts/xcheck
+	scripts/xcheck --netlist
+
+clock-report:
+	scripts/clock_report
+
+em:
+	openroad -no_init -no_splash -exit -python scripts/em_check.py
+
 # Continuous integration
 ci: bench mutants early check-floorplan
 
