@@ -16,6 +16,7 @@ Rules for the chip
   Both clocks stop low while rst_n is low.
 * A receiver sends a word only against a credit and sends a marker for every
   frame, empty frames included.
+* The sixteen receivers must stay within 16 frames of each other.
 * test_mode and scan_en must be 0 in functional operation. test_mode is static
   and must not change while clk_core runs in functional mode.
 * clk_spi must not exceed 10 MHz. The register handshake tolerates any phase

@@ -110,7 +110,7 @@ address    name          access  reset        contents
 0x05       FIFO_PEAK     rc      0x00000000   [9:0] highest output FIFO level since cleared
 0x08       FRAMES        rc      0x00000000   frame headers sent to the coder
 0x09       OUT_WORDS     rc      0x00000000   words transferred at the output port
-0x0A       STALLS        rc      0x00000000   clk_core cycles in which merge_stall held the merge
+0x0A       STALLS        rc      0x00000000   clk_core cycles with merge_stall high
 0x10-0x1F  HITS[s]       rc      0x00000000   hits of segment s granted by the merge
 0x20-0x2F  TAG_ERRORS[s] rc      0x00000000   tag errors of segment s (see the specification)
 =========  ============  ======  ===========  ===========================================================

@@ -153,13 +153,16 @@ A kept word leaves the skid buffer for its queue bank when all of these hold:
   disabled and whenever the merge is started.
 
 A kept word of a disabled segment is dropped at once and its credit returned.
+Tag errors are counted while a segment is disabled too, but words before the
+first marker after reset are not. The frame tag moves and the credit returns
+when the word leaves the skid buffer.
 A word held by the window stops the skid buffer and its credits. While it is
 held and the front end's output register is empty, the front end raises
 ``fe_ahead`` together with the held word's tag (``fe_ahead_tag``). The merge
 compares that tag with its own current frame in the cycle of use, because the
 merge can close two frames within one clk_div4 period and a flag judged
 against an older frame would let it pass a frame that the held word belongs
-to.
+to. fe_ahead is raised only while the merge is started.
 
 The skid buffer, the output register and the tag logic run on a gated clock.
 The input registers for seg_word and seg_valid run on the free clk_div4, and
@@ -177,8 +180,9 @@ clk_core cycles. Port B reads for either segment whose prefetch entries in the
 merge have room. The read data is registered beside the macro with no logic in
 front of the register, because the macro leaves about 1 ns of the period after
 its access. An empty queue passes a word to the prefetch path straight after
-the capture register. ``bank_ready`` is low when a queue could not take one
-more word with everything in flight counted. A disabled segment's queue is
+the capture register. ``bank_ready`` is a register, high while the queue's count plus a captured word
+not yet written is below 256, so a queue never overflows with the one word
+that a front end may launch before it sees the change. A disabled segment's queue is
 emptied and its writes are discarded.
 
 Merge
@@ -192,7 +196,9 @@ A segment is *idle* while disabled, *joining* after it is enabled, and
 *joined* once it takes part. A joining segment's head words are dropped without
 a grant, hits and markers behind the merge alike, until a marker arrives whose
 tag is the merge's current frame or ahead of it (offset 0 to 31). That marker
-stays at the head and the segment is joined. While the merge is stopped, a
+stays at the head and the segment is joined. The offset is judged against the
+frame that follows this cycle's close, so a marker of frame F that reaches the
+head in the cycle that closes F does not join behind the merge. While the merge is stopped, a
 joining segment drops every hit and keeps its first marker at the head. A disable takes effect in the next clk_core cycle:
 the segment is idle, its head, prefetch entries and queue are emptied, and it
 leaves the grant and close conditions.
@@ -203,7 +209,10 @@ marker at its head (each front end forwards only up to its first marker while
 the merge is stopped). The merge then takes the earliest of those markers'
 frames plus one as its current frame, where the earliest is the one with the
 lowest signed offset (-32 to 31) from the lowest enabled segment's marker, drops the markers of earlier frames,
-joins every enabled segment and emits the header of that frame. This happens
+joins every enabled segment and emits the header of that frame. The search
+for the earliest marker is a three-stage pipeline, so a start needs three
+cycles with unchanged enables. It waits while merge_stall is high, and grant
+and close wait one cycle after it while the heads' offsets are set. This happens
 after reset and whenever segments are enabled again after all were disabled.
 
 A joined segment's head is *later* when it is a marker of the current frame, a
@@ -228,7 +237,14 @@ a cycle, unless ``merge_stall`` is high:
 A word behind the merge cannot reach a joined head, and the RTL asserts this.
 
 The grant compares 14-bit keys, ``{offset[2:0], row[10:0]}``, over all heads
-in one cycle (all pairs, 120 comparators), with ties to the lower segment.
+in one cycle (all pairs, 120 comparators), with ties to the lower segment. The
+offset saturates at 7. Only hits of offset 0 are granted, so the saturation
+cannot change the order.
+
+The receivers must stay within 16 frames of each other. A segment enabled
+while more than 30 frames behind the others could otherwise restart a stopped
+merge at an old frame, with words in its queue that then seem to lie behind the
+merge.
 
 Gather, coder and packer
 ------------------------
