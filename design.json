@@ -29,7 +29,7 @@
     "files": ["tb/epk_tb.sv"],
     "inc": [],
     "data": ["tests/cases/cross_words.hex", "tests/cases/cross_expect.hex", "tests/cases/cross_counts.hex"],
-    "seconds": 25,
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -60,7 +60,7 @@ Limits, errors and mode changes
      - Markers are authoritative, words ahead are kept and counted, words
        behind are dropped and counted, and a frame closes when every joined
        head is the current marker or later.
-     - ``test=errors``; link model
+     - ``test=faults``; link model
    * - L2
      - rst_n in mid-traffic left receivers with stale credits and frame
        position, and an asynchronously reset divider cut a runt clock pulse.
@@ -162,14 +162,14 @@ Second reading
      - high
      - The front end raises fe_ahead, and the merge takes that segment's
        empty head as later.
-     - ``test=enables``, ``test=errors``; link model
+     - ``test=enables``, ``test=faults``; link model
    * - R5
      - After eight lost markers every word was dropped until the tag wrapped,
        and the segment then stayed 64 frames wrong.
      - high
      - Words up to 31 frames ahead are kept and move the front end forward,
        and only words behind are dropped.
-     - ``test=errors``; link model
+     - ``test=faults``; link model
    * - R6
      - spi_rst_n during a write cleared the held address and data while the
        synchronized request was still high in clk_core.
