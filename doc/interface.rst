@@ -60,7 +60,7 @@ Segment port
 Words are sampled at the rising edge of seg_clk. A receiver keeps a count of
 credits, zero at reset, adds one for every cycle in which seg_credit is high,
 and may raise seg_valid only while the count is above zero, spending one
-credit a word. After rst_n ends, seg_credit pulses SKID_DEPTH times (4), then
+credit a word. After rst_n ends, seg_credit pulses SKID_DEPTH times (2), then
 once for every word that the block takes off its skid buffer. A receiver that
 holds words keeps sending; one that has none sends nothing. Word formats are
 in the specification.

@@ -116,7 +116,13 @@ word. The front end issues SKID_DEPTH credit pulses right after reset, one per
 clk_div4 cycle, and one more for every word that leaves its skid buffer,
 whether forwarded or dropped. The skid buffer therefore never overflows, and the
 outstanding credits plus the words in flight never exceed SKID_DEPTH. SKID_DEPTH
-is a parameter of 2 to 8 (4 in this design).
+is a parameter of 2 to 8, and this design uses 2, the depth that brings
+the block nearest its planned size. A credit comes back four clk_div4 cycles
+after its word was sent (input register, skid buffer, credit register, the
+receiver's count), so one segment sends at most SKID_DEPTH/4 words a clk_div4
+cycle, one every second cycle at depth 2. The queues absorb a segment's bursts
+above that rate, and sixteen segments together still offer eight words for
+every four that the merge can grant.
 
 The front end takes one word a clk_div4 cycle off the head of its skid buffer
 and classifies it against its frame tag ``f``, with ``d = (tag - f) mod 64``.

@@ -4,7 +4,7 @@
 // Every word that leaves the skid buffer returns a credit to the receiver. The rest of
 // the unit runs on a gated clk_div4 that stays open while anything is pending.
 module epk_frontend #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 2
 ) (
   input  logic        clk_div4,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Event packer top
 module epk_top #(
-  parameter int SKID_DEPTH = 4
+  parameter int SKID_DEPTH = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_n,

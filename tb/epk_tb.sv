@@ -3,7 +3,7 @@
 module epk_tb;
 
   localparam int SEGMENTS = 16;
-  localparam int SKID_DEPTH = 4;
+  localparam int SKID_DEPTH = 2;
   localparam int FRAME_MASK = 32'h00FF_FFFF;
   localparam logic [31:0] ID_VALUE = 32'h4550_4B01;
 
@@ -1860,7 +1860,15 @@ module epk_tb;
       if (s != 10)
         m.send_hit(9, 40 + s, s * 128 + 1, 1);
     m.send_markers(9);
-    cycles(800);
+    // At two credits a receiver sends one word every second clk_div4 cycle, so wait
+    // for segment 10's receiver to empty before the grants are timed.
+    waited = 0;
+    while (m.queue[10].size() > 0) begin
+      @(posedge clk_core);
+      if (++waited > 4000)
+        fail("segment 10's receiver did not send its words");
+    end
+    cycles(200);
     m.watch_row = 30;
     m.watch_count = 0;
     m.silent[3] = 0;
