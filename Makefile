@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci lint bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
 
 all: views
 
@@ -16,6 +16,10 @@ lint:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+
+# Bench, coverage and mutants in one run, as CI takes them
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
@@ -42,10 +46,12 @@ gds:
 	$(FLOW) gds
 
 check-floorplan: place
-	$(FLOW) check-floorplan
+	$(FLOW) check
+
+PLACED := build/flow/results/ihp-sg13g2/epk/base/3_place.odb
 
 early: place
-	signoff run $(CONFIG) --early $$($(FLOW) -s print-placed-odb) -j $(JOBS) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
 
 # Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
 views: gds
@@ -73,7 +79,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: bench mutants early check-floorplan
+ci: function early check-floorplan
 
 clean:
 	rm -rf build/*
