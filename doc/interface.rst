@@ -121,7 +121,8 @@ saturates it: 0 becomes 1 and anything above 7 becomes 7.
 
 A segment is enabled when CONTROL[0] and its SEG_ENABLE bit are both 1.
 Enabling and disabling act as the specification says: a disable takes effect in
-the next clk_core cycle, and an enabled segment joins at a marker.
+the second clk_core cycle after the write, and an enabled segment joins at a
+marker.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -132,7 +133,7 @@ case                                                   outcome
 counter read and counter event in one clk_core cycle   the read returns the value before the event
 counter clear and counter event in one clk_core cycle  the clear wins: the counter reads 0 and the event is lost
 SEG_ENABLE write and a frame close in one cycle        the close uses the old enables; the new ones act
-                                                       from the next cycle
+                                                       two cycles later
 CONTROL or SEG_ENABLE disable while a word of the      the word is dropped with the rest of the queue
 segment is in flight to its queue
 WINDOW write while words are held by the window        the new limit applies from the next clk_div4 cycle

@@ -205,7 +205,8 @@ tag is the merge's current frame or ahead of it (offset 0 to 31). That marker
 stays at the head and the segment is joined. The offset is judged against the
 frame that follows this cycle's close, so a marker of frame F that reaches the
 head in the cycle that closes F does not join behind the merge. While the merge is stopped, a
-joining segment drops every hit and keeps its first marker at the head. A disable takes effect in the next clk_core cycle:
+joining segment drops every hit and keeps its first marker at the head. A disable takes effect two clk_core cycles after the register write, because the
+merge and the queue banks take the enables into local registers first:
 the segment is idle, its head, prefetch entries and queue are emptied, and it
 leaves the grant and close conditions.
 

@@ -21,6 +21,10 @@ module epk_clock_gen (
   logic div2_q;
   logic div4_q;
   logic div4_first_q;
+  // A register of its own, so that the divider flop that drives the clk_div2 mux
+  // carries no data loads. It toggles on itself to keep synthesis from merging it
+  // with the divider.
+  (* keep *) logic div2_first_q;
 
   // core reset release
   epk_reset_sync u_core_reset (
@@ -36,14 +40,16 @@ module epk_clock_gen (
       div2_q       <= 1'b0;
       div4_q       <= 1'b0;
       div4_first_q <= 1'b0;
+      div2_first_q <= 1'b0;
     end else begin
       div2_q       <= ~div2_q;
       div4_q       <= div4_q ^ ~div2_q;
       div4_first_q <= ~div2_q & ~div4_q;
+      div2_first_q <= ~div2_first_q;
     end
   end
 
-  assign div2_first = div2_q;
+  assign div2_first = div2_first_q;
   assign div4_first = div4_first_q;
 
   // test muxes

@@ -21,6 +21,18 @@ module epk_merge (
   output logic         merge_started
 );
 
+  // enables, registered here
+  // The register file sits at the far end of the band, so its enables are taken
+  // into a local register before they fan out to the heads and prefetch entries.
+  logic [15:0]          enable;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      enable <= '0;
+    else
+      enable <= seg_enable;
+  end
+
   // Words are the segment word without its reserved bits:
   // [28] marker, [27:22] tag, [21:11] row, [10:4] column, [3:0] subpixel.
   localparam int WORD_BITS = 29;
@@ -93,7 +105,7 @@ module epk_merge (
     for (int s = 0; s < 16; s++) begin
       head_marker[s] = head_word[s][MARKER];
       head_tag[s]    = head_word[s][TAG +: 6];
-      member[s]      = joined[s] & seg_enable[s];
+      member[s]      = joined[s] & enable[s];
     end
   end
 
@@ -169,16 +181,16 @@ module epk_merge (
     for (int s = 0; s < 16; s++) begin
       logic idle_drop;
       head_behind[s] = head_after[s][5];
-      start_drop[s]  = seg_enable[s] & head_valid[s] & (head_tag[s] == earliest_tag);
-      join_now[s]    = seg_enable[s] & !joined[s] & running & head_valid[s] & head_marker[s] & !head_behind[s];
-      idle_drop      = seg_enable[s] & !joined[s] & head_valid[s]
+      start_drop[s]  = enable[s] & head_valid[s] & (head_tag[s] == earliest_tag);
+      join_now[s]    = enable[s] & !joined[s] & running & head_valid[s] & head_marker[s] & !head_behind[s];
+      idle_drop      = enable[s] & !joined[s] & head_valid[s]
                      & (running ? !(head_marker[s] & !head_behind[s]) : !head_marker[s]);
       pop[s]         = grant[s]
                      | (close_enable & member[s] & head_valid[s] & head_marker[s] & head_current[s])
                      | (start_enable & start_drop[s])
                      | idle_drop;
-      load[s]        = seg_enable[s] & (prefetch_count[s] != 3'd0) & (!head_valid[s] | pop[s]);
-      joined_next[s] = seg_enable[s] & (joined[s] | join_now[s] | start_enable);
+      load[s]        = enable[s] & (prefetch_count[s] != 3'd0) & (!head_valid[s] | pop[s]);
+      joined_next[s] = enable[s] & (joined[s] | join_now[s] | start_enable);
     end
   end
 
@@ -206,7 +218,7 @@ module epk_merge (
         head_word[s]    <= load[s] ? prefetch[s][0] : head_word[s];
         head_offset[s]  <= (distance[5:3] == 3'd0) ? distance[2:0] : 3'd7;
         head_current[s] <= (distance == 6'd0);
-        head_valid[s]   <= seg_enable[s] & (load[s] | (head_valid[s] & !pop[s]));
+        head_valid[s]   <= enable[s] & (load[s] | (head_valid[s] & !pop[s]));
       end
     end
   end
@@ -232,7 +244,7 @@ module epk_merge (
             prefetch[s][i] <= prefetch[s][(i + 1) % 4];
           end
         end
-        prefetch_count[s] <= seg_enable[s] ? kept + 3'(fill_here[s]) : 3'd0;
+        prefetch_count[s] <= enable[s] ? kept + 3'(fill_here[s]) : 3'd0;
       end
       prefetch_release <= load;
     end
@@ -266,11 +278,11 @@ module epk_merge (
     logic all_markers;
     all_markers = 1'b1;
     for (int s = 0; s < 16; s++) begin
-      all_markers  = all_markers & (!seg_enable[s] | (head_valid[s] & head_marker[s]));
-      relative[s]  = seg_enable[s] ? (head_tag[s] - reference_tag) ^ 6'd32 : 6'd63;
+      all_markers  = all_markers & (!enable[s] | (head_valid[s] & head_marker[s]));
+      relative[s]  = enable[s] ? (head_tag[s] - reference_tag) ^ 6'd32 : 6'd63;
     end
-    ready_now    = !running & (seg_enable != 16'd0) & all_markers;
-    start_ready  = ready_now & (seg_enable == enable_seen) & (start_settle == 2'd3);
+    ready_now    = !running & (enable != 16'd0) & all_markers;
+    start_ready  = ready_now & (enable == enable_seen) & (start_settle == 2'd3);
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -288,11 +300,11 @@ module epk_merge (
       logic [5:0] first_tag;
       first_tag = '0;
       for (int s = 15; s >= 0; s--) begin
-        if (seg_enable[s]) begin
+        if (enable[s]) begin
           first_tag = head_tag[s];
         end
       end
-      enable_seen   <= seg_enable;
+      enable_seen   <= enable;
       reference_tag <= first_tag;
       for (int q = 0; q < 4; q++) begin
         quarter_min[q] <= smaller(smaller(relative[4*q], relative[4*q+1]), smaller(relative[4*q+2], relative[4*q+3]));
@@ -300,7 +312,7 @@ module epk_merge (
       earliest       = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
       earliest_tag  <= reference_tag + earliest - 6'd32;
       start_tag     <= reference_tag + earliest - 6'd31;
-      if (!ready_now | (seg_enable != enable_seen)) begin
+      if (!ready_now | (enable != enable_seen)) begin
         start_settle <= 2'd0;
       end else if (start_settle != 2'd3) begin
         start_settle <= start_settle + 2'd1;

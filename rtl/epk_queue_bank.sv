@@ -7,7 +7,7 @@ module epk_queue_bank (
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        div4_first,
-  input  logic [1:0]  enable,
+  input  logic [1:0]  seg_enable,
   input  logic [5:0]  merge_tag,
   input  logic [1:0]  fe_valid,
   input  logic [63:0] fe_word,
@@ -20,6 +20,16 @@ module epk_queue_bank (
   output logic        fill_segment,
   output logic [28:0] fill_word
 );
+
+  // enables, registered here as in the merge
+  logic [1:0] enable;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n)
+      enable <= '0;
+    else
+      enable <= seg_enable;
+  end
 
   localparam logic [2:0] PREFETCH_ENTRIES = 3'd4;
 

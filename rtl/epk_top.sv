@@ -141,7 +141,7 @@ module epk_top #(
       .clk_core         (clk_core),
       .rst_n            (rst_core_n),
       .div4_first       (div4_first),
-      .enable           (seg_enable[2*b +: 2]),
+      .seg_enable       (seg_enable[2*b +: 2]),
       .merge_tag        (merge_frame[5:0]),
       .fe_valid         (fe_valid[2*b +: 2]),
       .fe_word          (fe_word[64*b +: 64]),

@@ -1,0 +1,76 @@
+# ORFS design settings for the block epk, read through flow/Makefile
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = epk_top
+export DESIGN_NICKNAME = epk
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# SRAM macro
+SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Constraints leave scan_en free in the flow, so that shift paths are repaired too
+export SCAN_EN_FREE = 1
+
+# Timing corners
+export CORNERS = slow fast
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_clock_cells.tcl
+
+# Floorplan
+# The outline is an L: bounding box 1.2:1, north-east corner cut out by 35% of
+# the width and 40% of the height. The L core is sized for 52% utilization by
+# the cells (scan flops included) and the nine SRAMs at the floorplan. The core
+# sits 9.60 um (x) and 11.34 um (y) inside the die on every edge, notch edges
+# included, so that it starts on the site and track grid.
+export DIE_AREA = 0 0 2476.80 0 2476.80 1239.84 1609.92 1239.84 1609.92 2063.88 0 2063.88
+export CORE_AREA = 9.60 11.34 2467.20 11.34 2467.20 1228.50 1600.32 1228.50 1600.32 2052.54 9.60 2052.54
+export PLACE_SITE = CoreSite
+export REMOVE_ABC_BUFFERS = 1
+
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export LOAD_ADDITIONAL_FILES = 0
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+
+# Queue SRAM row above the front-end band, and the channel inside each pair
+export QUEUE_ROW_Y = 320
+export BANK_CHANNEL = 140
+export MACRO_PLACE_HALO = 15 15
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# improve_placement misplaces cells into the rows under the SRAMs here
+# (DPL-0200, then hundreds of overlaps), while detailed_placement alone is
+# legal. It is left out.
+export ENABLE_DPO = 0
