@@ -1,0 +1,11 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the slow corner unless stated.
+
+========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+run       RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
+========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+place-1   7a822a2      global route        -1.977    -341.1      n/a       42        not run    882,049
+========  ===========  ==================  ========  ==========  ========  ========  =========  ============
