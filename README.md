@@ -1,0 +1,80 @@
+# epk: frame-aligned event packer
+
+The event packer is the event path of a counting cryo-EM camera's readout ASIC.
+Four such ASICs read a 4k x 4k sensor, one quadrant each. In each one, sixteen
+segment receivers deliver centroid hits and frame markers, and this block
+extends their frame tags, queues them in eight two-port SRAMs, merges them in
+frame, row and segment order at one hit per clk_core cycle, delta-codes them
+into 8-, 16- and 32-bit tokens and packs those into 32-bit words for the
+chip's output link through a ninth SRAM. Registers sit behind a four-phase
+request/acknowledge port from the chip's SPI slave.
+
+It is one flat hard block on IHP SG13G2 at 117.5 MHz (clk_core), with clk_div2
+and clk_div4 divided on the block, clk_spi asynchronous, an L-shaped outline
+and full scan. The specification is [doc/plan.rst](doc/plan.rst), the ports and
+registers are in [doc/interface.rst](doc/interface.rst), the review of the plan
+is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
+[doc/models.rst](doc/models.rst) and the chip owner's notes in
+[doc/integration.rst](doc/integration.rst).
+
+![placed layout](runs/epk_placed.png)
+
+*Placed design, run place-1: four facing pairs of rotated queue SRAMs above the
+front ends, the output FIFO SRAM in the north-west corner, the notch empty.*
+
+## Status
+
+The block is **not signed off**. No `signoff run` of the whole design has been
+made yet, so every layout, timing and deck check is open.
+
+| target | required | measured | run |
+|---|---|---|---|
+| clk_core period | 8.51 ns | WNS -1.977 ns before repair, placed | place-1 |
+| clk_div4, clk_div2 | 34.04, 17.02 ns | WNS -0.394, +0.974 ns before repair, placed | place-1 |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | bench, commit a2e5416 |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | bench, commit a2e5416 |
+| size | about 31,000 cells | 50,507 cells without ABC buffers | place-1 synthesis |
+| utilization of the L core | 52% at floorplan | 52.0% | place-1 |
+| outline | L, 1.2:1, notch 35% x 40% | 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | place-1 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | function check, commit a2e5416 |
+| mutants | 85% all, 70% control | pass (4 survivors listed below) | function check, commit a2e5416 |
+| insertion delay, skew, IR drop, EM, hold | see the specification | not measured yet | |
+
+Closed: the specification, the protocol models, the RTL, the testbench with
+coverage and mutants, the constraints of both modes and the flow through
+global placement. Open: clock trees, routing, GDS, the whole sign-off run and
+its figures, the hand-off views, and the power grid's connectivity in the
+north-west corner (run place-1).
+
+The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
+is 2, the smallest accepted depth, and the front ends are then 9,522 of the
+cells; the merge (about 26,000) and the register file's 35 counters (about
+7,600) make up most of the rest. Function was not cut to reach the estimate.
+
+Surviving mutants of the last mutant run, none visible at the ports in
+functional mode: the read arbitration state of one queue bank (it changes
+only which segment reads first), a clock gate's test enable, the first stage
+of the clk_spi reset synchronizer, and a front end's gate enable term that
+only saves power.
+
+## Building
+
+Tools needed on the machine: `signoff` (the project's sign-off command),
+OpenROAD-flow-scripts with the IHP SG13G2 platform and PDK, Yosys with
+read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: installs packages, then `make ci` |
+| `make ci` | bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
+| `make function` | bench, coverage and mutants in one sign-off run |
+| `make model` | the two Murphi models (outside CI) |
+| `make place` | synthesis, floorplan, power grid, scan, placement |
+| `make signoff` | every result from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC |
+
+build/ is a link to a folder under /var/cache on the development machine and is
+never committed; CI and a release run start with it empty.
+
+The block is flat (one level, epk), so there is no flat timing across a
+hierarchy to check.
