@@ -7,5 +7,6 @@ the slow corner unless stated.
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 run       RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
-place-1   7a822a2      global route        -1.977    -341.1      n/a       42        not run    882,049
+place-0   36d8e6a      global route        -1.977    -341.1      n/a       0         not run    not kept
+place-1   7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============

@@ -29,8 +29,8 @@ made yet, so every layout, timing and deck check is open.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period | 8.51 ns | WNS -1.977 ns before repair, placed | place-1 |
-| clk_div4, clk_div2 | 34.04, 17.02 ns | WNS -0.394, +0.974 ns before repair, placed | place-1 |
+| clk_core period | 8.51 ns | WNS -4.434 ns before repair, placed (-1.977 in place-0) | place-1 |
+| clk_div4, clk_div2 | 34.04, 17.02 ns | WNS +0.220, +0.688 ns before repair, placed | place-1 |
 | throughput (workload) | at least 995 hits per 1000 cycles | 997 | bench, commit a2e5416 |
 | token bits x100 (workload) | 1500 to 1600 | 1550 | bench, commit a2e5416 |
 | size | about 31,000 cells | 50,507 cells without ABC buffers | place-1 synthesis |
