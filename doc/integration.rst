@@ -26,6 +26,19 @@ Rules for the chip
 * Nothing of the block lies in the notch, so the chip may use the notch and
   every layer above it.
 
+Supply
+------
+
+The block's supply pins are its vertical TopMetal1 straps (2.2 um wide, every
+75.6 um, with extra straps every 40 um over the queue SRAMs). The static IR
+drop of the block is judged with the chip's TopMetal2 straps assumed
+horizontal, 120 um apart for each net, VDD at 30 um and VSS at 90 um from the
+block's south edge plus multiples of 120 um, each joined to every TopMetal1
+strap of its net that it crosses. ``scripts/power_sources.py`` turns these
+crossings into the sign-off run's feed points. The specification's 3% a rail
+is the block's share from those points down. The chip's own grid above them
+takes its share from the chip's budget, because the two drops add.
+
 Figures for the chip
 --------------------
 
