@@ -1,4 +1,4 @@
-include = "signoff/epk.limits.toml"
+include = ["signoff/epk.limits.toml", "signoff/epk.power.toml"]
 design = "design.json"
 
 [files]
@@ -59,3 +59,9 @@ reason = "held stable from before spi_req rises until core_ack is seen low, and 
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
 reason = "held stable while core_ack is high, and taken into reg_rdata only behind the synchronized acknowledge"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another, added by the flow's scan stitching"
