@@ -358,3 +358,91 @@ clock, the scan clock on port clk_core at 25 MHz: the clock muxes put every
 flop on it, and every clock gate passes the clock through its test enable
 (scan_en). Eight scan chains run from scan_in[7:0] to scan_out[7:0]. In the RTL
 scan_out is tied low and the chains are stitched after placement.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 1.2 wide to 1 high, with the
+north-east corner (35% of the width, 40% of the height) cut out for the sensor
+bias DAC. Nothing of the block lies in the notch: every routing layer has an
+obstruction there, the rows stop at its edges and the power grid leaves it
+out.
+
+.. table:: Regions, from south to north
+
+   =====================  ==============================================================
+   region                 contents
+   =====================  ==============================================================
+   front-end band         the sixteen front ends in segment order, west to east, each
+                          beside its sixteenth of the south edge
+   queue SRAM row         eight rotated queue SRAMs (219.77 um wide, 685.49 um tall) in
+                          four facing pairs from y = 320 um, with a 140 um bank channel
+                          between the pin edges of each pair
+   merge band             the merge over the middle of the block, the register file at
+                          the east end beside the register pins
+   upper part             gather, coder, packer and the output FIFO SRAM (upright, pin
+                          edge down) in the north-west corner, beside the output pins
+   =====================  ==============================================================
+
+Pair ``p`` holds banks ``2p`` (turned R90, pins facing east) and ``2p+1``
+(R270, pins facing west) and stands over the strips of segments ``4p`` to
+``4p+3``. The segment bus runs straight up from the front ends into the bank
+channel and crosses no macro, and the read data registers stand in the
+channel beside the pins. Neighbouring pairs stand back to back, their halos
+apart. Each macro is shifted by less than one track so that its Metal2 pins lie
+on the routing grid, which the router's pin access needs.
+
+=================  =======================================================
+edge               pins
+=================  =======================================================
+south              seg_word, seg_valid and seg_credit of segment s in the
+                   s-th sixteenth, west to east; seg_clk at the middle
+west               clk_core and rst_n at the merge band; out_data,
+                   out_valid, out_ready and out_clk above it
+east               reg_*, clk_spi and spi_rst_n, below the notch
+north              test_mode, scan_en, scan_in, scan_out, west of the notch
+=================  =======================================================
+
+Signals use Metal2 to Metal5. The power grid has Metal1 rails, Metal5 straps
+along the rows and TopMetal1 straps (2.2 um every 75.6 um) that are the block's
+supply pins. The rotated SRAMs' Metal4 supply pins run east to west and are
+crossed by TopMetal1 straps every 40 um, and the upright FIFO SRAM's by Metal5
+straps. TopMetal2 is the chip's.
+
+Sizes and margins
+-----------------
+
+Size. The first full synthesis (run place-1) gives 50,507 cells without the
+synthesis buffers, of which 8,090 are flops, so the requirements' estimate of
+31,000 cells was low. Most of it is the merge (about 24,000 cells: sixteen
+heads and 64 prefetch entries of 29 bits, the all-pairs compare and the start
+search), the front ends (about 9,500 at SKID_DEPTH 2), the queue banks'
+pointers and registers (about 7,600) and the register file's 35 counters (about
+7,600).
+
+Outline. With scan flops the cells take 882,049 um2 and the nine SRAMs
+1,355,851 um2 (each 685.49 x 219.77 um). At 52% utilization the L core must
+hold 2,237,900 / 0.52 = 4.30 mm2. The core of an L with bounding box W x H is
+W H (1 - 0.35 x 0.40) = 0.86 W H, so with W = 1.2 H and the core margins the die
+is 2476.80 x 2063.88 um and the notch 866.88 x 824.04 um.
+
+SRAM read. Port B's clock to data is 6.6 ns at the slow corner. With 5% derate
+(6.93 ns) and 0.256 ns of setup uncertainty, a register beside the macro has
+about 1.3 ns of the 8.51 ns period for its setup time and clock skew, so no
+logic may stand between the macro and that register.
+
+Ports. A segment input arrives 14 ns after the seg_clk edge at the pin and
+leaves 20 ns of the 34.04 ns clk_div4 period to the input register, so the
+input register may stand anywhere in the front-end band. seg_credit must leave
+its register within 34.04 - 14 = 20 ns. out_data and out_valid have 17.02 -
+7.5 = 9.5 ns after the mean clk_div2 arrival, and out_ready's 8.5 ns leaves 8.5
+ns for its gate to the enables of the output registers.
+
+Clock trees. clk_core enters on the west edge at the merge band. The clk_div2
+and clk_div4 dividers are clk_core flops, so their trees start one divider and
+one mux after clk_core's. The targets are 2.7 ns of insertion delay for
+clk_core and 3.0 ns for the divided clocks, with at most 0.6 ns of skew within
+a domain and between communicating domains, at both corners. The front ends'
+registers (clk_div4) and the queue banks' capture registers (clk_core) are
+balanced against each other so that the enable, bank_ready and frame paths
+from clk_core into clk_div4 hold at the fast corner.
