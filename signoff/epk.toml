@@ -1,5 +1,7 @@
 include = ["signoff/epk.limits.toml", "signoff/epk.power.toml"]
 design = "design.json"
+# About 70,000 instances and nine SRAMs: the tools get three times their usual time
+patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/epk/base/1_2_yosys.v"
