@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci check-grid lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
 
 all: views
 
@@ -50,6 +50,9 @@ check-floorplan: place
 
 PLACED := build/flow/results/ihp-sg13g2/epk/base/3_place.odb
 
+check-grid: place
+	PLACED_ODB=$(PLACED) openroad -no_init -no_splash -exit flow/check_grid.tcl
+
 early: place
 	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
 
@@ -79,7 +82,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: function early check-floorplan
+ci: function early check-floorplan check-grid
 
 clean:
 	rm -rf build/*

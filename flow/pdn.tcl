@@ -38,13 +38,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Rotated queue SRAMs
-# Turned by 90 degrees, the SRAM's Metal4 supply pins run east to west.
-# TopMetal1 straps cross every one of them and reach down by via stacks. The
-# short VDD! pins beside the pin edge are 47 um long, so a 40 um pitch crosses
-# each of them at least once.
+# Turned by 90 degrees, the SRAM's Metal4 supply pins run east to west. The
+# core TopMetal1 straps run on across the macro and reach down to every pin
+# they cross. The macro grid draws no straps of its own, because pdngen would
+# then cut the core straps at the halo, and with Metal5 held by the macro grid
+# too, the SRAM grid would be left as an island.
+# At the 75.6 um pitch, the 47 um VDD! pins beside the pin edge of some banks
+# lie between two VDD straps. They are fed through the macro's own VDD!
+# metal, which joins them to the long VDD! pins under every strap.
 define_pdn_grid -name sram_rotated -macro -cells RM_IHPSG13_2P_512x32_c2_bm_bist \
   -orient {R90 R270 MXR90 MYR90} -halo 3 -grid_over_boundary
-add_pdn_stripe -grid sram_rotated -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 5.0
 add_pdn_connect -grid sram_rotated -layers {Metal4 TopMetal1}
 
 # Upright output FIFO SRAM
