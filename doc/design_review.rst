@@ -107,21 +107,25 @@ Budgets
        71% density.
      - high
      - Budgets raised, die derived from the first full synthesis.
-     - first synthesis per-unit count, floorplan utilization (runs/)
+     - first synthesis per-unit count and floorplan utilization (run
+       place-1)
    * - B2
      - A row of SRAMs between the front ends and the bank logic forced about
        560 signals through two 40 um gaps.
      - high
      - Queue SRAMs stand rotated in four facing pairs over their segments'
        strips, with the bank logic in the channel between pin edges.
-     - global route overflow and pin access on the first floorplan (runs/)
+     - pin access and global route on the first floorplans (runs place-1,
+       route-0: the channels then filled with logic and overflowed, and soft
+       blockages over them cured it)
    * - B3
      - The SRAM's 6.6 ns read left about 1 ns of the period, and its inputs
        need about 1 ns of hold at the slow corner.
      - medium
      - Read data registered beside each macro with no logic in front, hold
        repair at every corner.
-     - post-tree timing from each B_CLK through B_DOUT (runs/)
+     - post-tree timing from each B_CLK through B_DOUT, hold at both corners
+       (sign-off run)
 
 Second reading
 --------------
@@ -141,14 +145,14 @@ Second reading
      - high
      - Credits are issued right after reset, and words before the first
        marker are dropped with their credits returned.
-     - ``test=resets``, ``test=latency``; link model
+     - ``test=resets``, ``test=latency``, ``test=starts``; link model
    * - R2
      - With all segments disabled the merge stayed at its frame, and segments
        enabled 50 frames later were held by the window forever.
      - high
      - With no segment joined the merge is stopped, the front ends forward up
        to one marker, and the merge restarts at the earliest marker's frame.
-     - ``test=enables``; link model
+     - ``test=enables``, ``test=starts``; link model
    * - R3
      - A segment enabled while behind the merge had its hits put eight frames
        late by the 3-bit offset.
