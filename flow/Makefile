@@ -1,5 +1,5 @@
 # Physical flow of the block epk through ORFS, from the repository root:
-#   make -f flow/Makefile place
+#   make -f flow/Makefile place|cts|route|finish|views
 
 SHELL := /bin/bash
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -23,9 +23,9 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/epk/$(FLOW_VARIANT)
 
 OPENROAD = $(OPENROAD_EXE) -no_init -threads 8 -exit
 
-.PHONY: synth floorplan place units congestion timing check picture clean
+.PHONY: synth floorplan place cts route finish eco views units congestion timing check picture picture-routed clean
 
-synth floorplan place:
+synth floorplan place cts route finish:
 	$(ORFS) $@
 
 # Cell count per unit: the same synthesis with the module hierarchy kept
@@ -46,9 +46,37 @@ check: place
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_9_timing
 
-# Layout picture of the placed design for the README
+# Layout pictures for the README
 picture: place
 	cd $(PROJECT_DIR) && RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
+
+picture-routed: finish
+	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
+
+# Timing ECO on the routed block, as the variant eco of the base result
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/epk/eco
+eco:
+	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/epk/eco $(WORK_HOME)/reports/ihp-sg13g2/epk/eco
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the
+# Liberty model, SPEF and SDC, each corner in a session of its own
+# (FLOW_VARIANT=eco for the views of the ECO result)
+VIEWS = $(PROJECT_DIR)/build/views
+views:
+	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/epk_top.lef $(VIEWS)/epk_top.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/epk_top.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/epk_top.v
+	set -e; for corner in slow fast; do for mode in func scan_shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$${corner} \
+	    VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR); \
+	done; done
+	rm -rf $(VIEWS)/tmp
 
 clean:
 	$(ORFS) clean_all

@@ -74,3 +74,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # (DPL-0200, then hundreds of overlaps), while detailed_placement alone is
 # legal. It is left out.
 export ENABLE_DPO = 0
+
+# Clock tree
+# The hooks build the tree from the west-edge port, hang the SRAMs on their
+# read-data leaves and tap the dividers early. Timing is repaired in the post
+# hook, after the functional SDC is read again on the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300
+
+# Global route
+# Hold is repaired after the tree (0.1 ns margin, in flow/post_cts.tcl) and
+# in the ECO. At global route the hold repair ran for over 2,500 rounds on
+# scan_en into front-end SCE pins without gaining anything, so its margin
+# here lets every endpoint pass.
+export HOLD_SLACK_MARGIN = -1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Detailed route and fill
+# Decap cells break M1.b beside some cells, so the rows are filled with plain
+# filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# Static IR drop is left to sign-off, which feeds the grid at its real
+# sources.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

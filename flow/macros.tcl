@@ -102,6 +102,19 @@ foreach {gap_x0 gap_x1} $edges {
   odb::dbBlockage_create $block $gap_x0 $row_y0 $gap_x1 $row_y1
 }
 
+# Bank channels
+# Filled by the placer with bank and merge logic, the channels overflowed at
+# global route (1556, on Metal3 and Metal5 over banks 2 and 3), because
+# their wires to the other channels can only cross the SRAMs on Metal5. Soft
+# blockages keep global placement out of them, and the logic moves to the
+# channel mouths. Repair buffers and legalization may still use them.
+for {set p 0} {$p < 4} {incr p} {
+  set channel_x0 [expr {[[[dict get $queue_macros [expr {2 * $p}]] getBBox] xMax] + $margin}]
+  set channel_x1 [expr {[[[dict get $queue_macros [expr {2 * $p + 1}]] getBBox] xMin] - $margin}]
+  set channel [odb::dbBlockage_create $block $channel_x0 $row_y0 $channel_x1 $row_y1]
+  $channel setSoft
+}
+
 # SRAM tie-offs
 # The wrapper ties most SRAM inputs (BIST port, bit masks, delay selects, the
 # unused write data of port B). repair_tie_fanout gives each pin a tie cell of
