@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci check-grid lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
 
 all: views
 
@@ -43,7 +43,7 @@ route:
 	$(FLOW) route
 
 gds:
-	$(FLOW) gds
+	$(FLOW) finish
 
 check-floorplan: place
 	$(FLOW) check
@@ -61,7 +61,12 @@ views: gds
 	$(FLOW) views
 
 # Sign-off: every result rebuilt from the checkout, then the command and the project's own scripts
-signoff: gds
+FINAL := build/flow/results/ihp-sg13g2/epk/base/6_final.odb
+
+power-sources: gds
+	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(FINAL) signoff/epk.power.toml
+
+signoff: gds power-sources
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/epk; \
 	status=$$?; \
 	$(MAKE) scan-sim xcheck clock-report em || status=1; \

@@ -150,7 +150,9 @@ foreach inst [concat [dict values $queue_macros] $fifo_macro] {
       set group [lrange $pins $first [expr {$first + 3}]]
       set name "[$inst getName]_tie_$tie_count"
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
-      set net [odb::dbNet_create $block $name]
+      # The net must not share its name with the tie cell, or the written netlist
+      # declares one identifier twice.
+      set net [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm [expr {$tie_master == "sg13g2_tielo" ? "L_LO" : "L_HI"}]] connect $net
       foreach entry $group {
         set iterm [lindex $entry 1]

@@ -24,38 +24,45 @@ front ends, the output FIFO SRAM in the north-west corner, the notch empty.*
 
 ## Status
 
-The block is **not signed off**. No `signoff run` of the whole design has been
-made yet, so every layout, timing and deck check is open.
+The block is **not signed off**. The figures below come from commit a74d56a
+and the runs named in the table (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core period | 8.51 ns | WNS -4.434 ns before repair, placed (-1.977 in place-0) | place-1 |
-| clk_div4, clk_div2 | 34.04, 17.02 ns | WNS +0.220, +0.688 ns before repair, placed | place-1 |
+| clk_core setup, slow | 8.51 ns period | WNS -0.783 ns at global route, after repair | route-1 |
+| hold, slow and fast | 0.05 ns uncertainty | WNS -1.021 ns slow, -1.360 ns fast at global route | route-1 |
 | throughput (workload) | at least 995 hits per 1000 cycles | 997 | bench, commit a2e5416 |
 | token bits x100 (workload) | 1500 to 1600 | 1550 | bench, commit a2e5416 |
-| size | about 31,000 cells | 50,507 cells without ABC buffers | place-1 synthesis |
+| size | about 31,000 cells | 50,507 cells without synthesis buffers | place-1 |
 | utilization of the L core | 52% at floorplan | 52.0% | place-1 |
 | outline | L, 1.2:1, notch 35% x 40% | 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | place-1 |
+| global route overflow | none | 0 | route-1 |
+| router violations, antennas | none | 0 and 0 | route-1 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | function check, commit a2e5416 |
 | mutants | 85% all, 70% control | pass (4 survivors listed below) | function check, commit a2e5416 |
-| insertion delay, skew, IR drop, EM, hold | see the specification | not measured yet | |
+| insertion delay | 2.7 ns clk_core, 3.0 ns divided | clk_core 1.95 to 3.10 ns, clk_div4 3.14 to 3.58 ns (slow, before repair) | route-0 |
+| skew | 0.6 ns | 1.15 ns within clk_core (slow, before repair) | route-0 |
+| IR drop, EM, DRC, LVS, power | see the specification | not yet measured | |
 
 Closed: the specification, the protocol models, the RTL, the testbench with
-coverage and mutants, the constraints of both modes and the flow through
-global placement. Open: clock trees, routing, GDS, the whole sign-off run and
-its figures, the hand-off views, and the power grid's connectivity in the
-north-west corner (run place-1).
+coverage and mutants, the constraints of both modes, the flow through
+detailed routing with a GDS (route-1), and CI.
 
-The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
-is 2, the smallest accepted depth, and the front ends are then 9,522 of the
-cells; the merge (about 26,000) and the register file's 35 counters (about
-7,600) make up most of the rest. Function was not cut to reach the estimate.
+Open:
 
-Surviving mutants of the last mutant run, none visible at the ports in
-functional mode: the read arbitration state of one queue bank (it changes
-only which segment reads first), a clock gate's test enable, the first stage
-of the clk_spi reset synchronizer, and a front end's gate enable term that
-only saves power.
+* route-1 was built before the power grid fix of run pdn-1, so in its layout
+  the eight queue SRAMs are islands of the grid. The fix is committed, and the
+  corrected grid has been taken through the clock tree only (route-pdn).
+* Setup at clk_core (the merge's one-cycle grant loop and the SRAM read of
+  bank 3, whose clock pin sees 1.56 ns of slew) and hold between clk_core and
+  the later clk_div4 registers. A timing ECO on the routed database is the
+  next stage.
+* Clock insertion delay and skew miss their targets.
+* The whole sign-off run on route-1 is in progress. Its netlist step found that
+  the flow named each SRAM tie net like its tie cell, which the written
+  netlist cannot hold; the flow now names them apart, and
+  ``flow/tie_net_names.tcl`` renames them in a database built before that.
+* The hand-off views are not built yet.
 
 ## Building
 
