@@ -64,6 +64,17 @@ Open:
   ``flow/tie_net_names.tcl`` renames them in a database built before that.
 * The hand-off views are not built yet.
 
+The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
+is 2, the smallest accepted depth, and the front ends are then 9,522 of the
+cells; the merge (about 26,000) and the register file's 35 counters (about
+7,600) make up most of the rest. Function was not cut to reach the estimate.
+
+Surviving mutants of the last mutant run, none visible at the ports in
+functional mode: the read arbitration state of one queue bank (it changes
+only which segment reads first), a clock gate's test enable, the first stage
+of the clk_spi reset synchronizer, and a front end's gate enable term that
+only saves power.
+
 ## Building
 
 Tools needed on the machine: `signoff` (the project's sign-off command),
