@@ -50,7 +50,8 @@ timing: place
 picture: place
 	cd $(PROJECT_DIR) && RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
 
-picture-routed: finish
+picture-routed:
+	test -f $(RESULTS)/6_final.odb
 	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
 
 # Timing ECO on the routed block, as the variant eco of the base result
@@ -58,6 +59,7 @@ ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/epk/eco
 eco:
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/logs/ihp-sg13g2/epk/eco $(WORK_HOME)/reports/ihp-sg13g2/epk/eco
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -64,7 +64,7 @@ proc split_clock_buffer {buffer max_fanout} {
     set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
     set name "[$buffer getName]_split_$g"
     set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$copy findITerm A] connect [expr {$beside ? $input : $output}]
     [$copy findITerm X] connect $net
@@ -127,7 +127,7 @@ dict for {key pin_names} $sram_groups {
   foreach pin $clock_pins {
     dict incr leaves [[sta::sta_to_db_pin $pin] getNet]
   }
-  set needed [llength $pin_names]
+  set needed 1
   set best ""
   foreach {net count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
     if {[load_count $net] + $needed <= $max_fanout} {
@@ -171,11 +171,25 @@ dict for {key pin_names} $sram_groups {
     }
   }
 
+  # The read-data registers sit at the channel mouth, hundreds of microns
+  # from the SRAM's clock pins. On the leaf itself the pins saw 1.56 ns of
+  # slew at global route, which stretched the read access from 6.6 to 7.5 ns.
+  # A strong buffer beside the leaf driver drives the pins alone.
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set name "[string map {\\ {} [ _ ] _ . _} $inst_name]_[join $pin_names _]_buffer"
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set clock_net [odb::dbNet_create $block "${name}_net"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $clock_net
   foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $best
+    [$inst findITerm $pin_name] connect $clock_net
   }
-  puts [format "SRAM %s %s on %s (%s side, %d loads)" $inst_name [join $pin_names /] [$best getName] $side [load_count $best]]
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM %s %s behind %s (%s side, %d loads)" $inst_name [join $pin_names /] [$best getName] $side [load_count $best]]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Dividers beside their muxes
@@ -291,7 +305,7 @@ foreach clock {clk_div2 clk_div4} divider_pin $divider_clock_pins divider $divid
     for {set i 1} {$i <= $count} {incr i} {
       set name "[$divider getName]_branch_$i"
       set repeater [odb::dbInst_create $block [$root getMaster] $name]
-      set next [odb::dbNet_create $block $name]
+      set next [odb::dbNet_create $block "${name}_net"]
       $next setSigType CLOCK
       [$repeater findITerm A] connect $net
       [$repeater findITerm X] connect $next
@@ -337,6 +351,14 @@ if {$latest ne ""} {
   estimate_parasitics -placement
   puts [format "seg_clk buffer on %s, %.3f ns" [$latest getName] [arrival [get_pins [$seg_buffer getName]/A]]]
 }
+
+# test_mode buffer
+# test_mode is held by case analysis, so repair_design never sees its slew
+# (3.2 ns at the clock muxes' select pins against a limit of 2.51). A strong
+# buffer at the port drives the whole net instead.
+insert_buffer -net [get_nets [[[$block findBTerm test_mode] getNet] getName]] -buffer_cell sg13g2_buf_8 \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered
+detailed_placement
 
 # Constraints on the built tree
 # The port budgets follow the tree's mean arrivals, so the functional SDC is

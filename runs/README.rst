@@ -11,5 +11,5 @@ place-0   36d8e6a      global route        -1.977    -341.1      n/a       0    
 place-1   7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
 route-0   a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
 route-pdn a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
-route-1   a2e5416      detailed route      -0.783    n/a         -1.021    0         0          n/a
+route-1   a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
