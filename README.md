@@ -17,10 +17,11 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 [doc/models.rst](doc/models.rst) and the chip owner's notes in
 [doc/integration.rst](doc/integration.rst).
 
-![placed layout](runs/epk_placed.png)
+![routed layout](runs/epk_routed.png)
 
-*Placed design, run place-1: four facing pairs of rotated queue SRAMs above the
-front ends, the output FIFO SRAM in the north-west corner, the notch empty.*
+*Routed design, run route-1: four facing pairs of rotated queue SRAMs above the
+front ends, the merge in the band above them, the output FIFO SRAM in the
+north-west corner and the notch empty.*
 
 ## Status
 
@@ -29,8 +30,8 @@ and the runs named in the table (records in [runs/](runs/README.rst)).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS -0.783 ns at global route, after repair | route-1 |
-| hold, slow and fast | 0.05 ns uncertainty | WNS -1.021 ns slow, -1.360 ns fast at global route | route-1 |
+| clk_core setup, slow | 8.51 ns period | WNS -0.123 ns routed (flow's extraction), -0.614 ns in sign-off | route-1 |
+| hold, slow and fast | 0.05 ns uncertainty | WNS -0.149 ns slow, -0.199 ns fast in sign-off (func) | route-1 |
 | throughput (workload) | at least 995 hits per 1000 cycles | 997 | bench, commit a2e5416 |
 | token bits x100 (workload) | 1500 to 1600 | 1550 | bench, commit a2e5416 |
 | size | about 31,000 cells | 50,507 cells without synthesis buffers | place-1 |
