@@ -43,7 +43,9 @@ and the runs named in the table (records in [runs/](runs/README.rst)).
 | mutants | 85% all, 70% control | pass (4 survivors listed below) | function check, commit a2e5416 |
 | insertion delay | 2.7 ns clk_core, 3.0 ns divided | clk_core 1.95 to 3.10 ns, clk_div4 3.14 to 3.58 ns (slow, before repair) | route-0 |
 | skew | 0.6 ns | 1.15 ns within clk_core (slow, before repair) | route-0 |
-| IR drop, EM, DRC, LVS, power | see the specification | not yet measured | |
+| scan shift through every chain | 8 chains | 8,107 flops on 8 chains of 1013 or 1014, all pass | route-1 |
+| LVS | clean | VDD and VSS each in 9 pieces (grid islands, fixed in pdn-1) | signoff-1 |
+| IR drop, EM, power, DRC | see the specification | not measured: the final netlist did not build, DRC unfinished | signoff-1 |
 
 Closed: the specification, the protocol models, the RTL, the testbench with
 coverage and mutants, the constraints of both modes, the flow through
@@ -59,10 +61,15 @@ Open:
   the later clk_div4 registers. A timing ECO on the routed database is the
   next stage.
 * Clock insertion delay and skew miss their targets.
-* The whole sign-off run on route-1 is in progress. Its netlist step found that
-  the flow named each SRAM tie net like its tie cell, which the written
-  netlist cannot hold; the flow now names them apart, and
-  ``flow/tie_net_names.tcl`` renames them in a database built before that.
+* The first whole sign-off run (signoff-1, on route-1) is recorded in
+  runs/signoff-1.rst, and each failing check stands in signoff/pending. Its
+  netlist checks stopped because the flow had named 643 nets like the cells
+  that drive them; the flow now names them apart, and
+  ``flow/tie_net_names.tcl`` and the ECO rename them in an older database.
+  Its DRC run with the kit's extra rules had not finished at the end of the
+  session.
+* Hold in scan_shift (-2.07 ns at slow) and removal of spi_rst_n in
+  scan_shift: the flow repairs hold only with the functional constraints.
 * The hand-off views are not built yet.
 
 The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
