@@ -55,7 +55,8 @@ Open:
 
 * route-1 was built before the power grid fix of run pdn-1, so in its layout
   the eight queue SRAMs are islands of the grid. The fix is committed, and the
-  corrected grid has been taken through the clock tree only (route-pdn).
+  corrected grid (route-2) reached global routing with no overflow and was in
+  detailed routing at the end of the session.
 * Setup at clk_core (the merge's one-cycle grant loop and the SRAM read of
   bank 3, whose clock pin sees 1.56 ns of slew) and hold between clk_core and
   the later clk_div4 registers. A timing ECO on the routed database is the
