@@ -42,18 +42,22 @@ takes its share from the chip's budget, because the two drops add.
 Figures for the chip
 --------------------
 
-The figures below come from the sign-off run named in the README. They are
-filled in from that run's reports.
+The figures below come from run route-1 (``scripts/clock_report`` on its
+routed database with the sign-off run's extraction). Its power grid predates
+the fix of run pdn-1, which does not touch the clock trees.
 
-.. table:: Clock figures
+.. table:: Clock figures, from the clk_core port edge
 
-   ===========================================  ==========  ==========
-   figure                                       slow        fast
-   ===========================================  ==========  ==========
-   clk_core insertion delay to registers (ns)
-   clk_div4 to seg_clk pin, from clk_core (ns)
-   clk_div2 to out_clk pin, from clk_core (ns)
-   ===========================================  ==========  ==========
+   ===========================================  ==============  ==============
+   figure                                       slow            fast
+   ===========================================  ==============  ==============
+   clk_core insertion delay to registers (ns)   0.226 to 2.137  0.102 to 1.054
+   clk_div4 to the seg_clk pin (ns)             2.598 to 2.889  1.135 to 1.262
+   clk_div2 to the out_clk pin (ns)             5.920 to 6.555  2.631 to 2.911
+   ===========================================  ==============  ==============
+
+The earliest clk_core arrivals are the divider flops, which are clocked ahead
+of the rest of the tree on purpose.
 
 Hand-off views
 --------------

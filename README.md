@@ -41,8 +41,9 @@ and the runs named in the table (records in [runs/](runs/README.rst)).
 | router violations, antennas | none | 0 and 0 | route-1 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | function check, commit a2e5416 |
 | mutants | 85% all, 70% control | pass (4 survivors listed below) | function check, commit a2e5416 |
-| insertion delay | 2.7 ns clk_core, 3.0 ns divided | clk_core 1.95 to 3.10 ns, clk_div4 3.14 to 3.58 ns (slow, before repair) | route-0 |
-| skew | 0.6 ns | 1.15 ns within clk_core (slow, before repair) | route-0 |
+| insertion delay | 2.7 ns clk_core, 3.0 ns divided | slow: clk_core 2.137, clk_div2 2.104, clk_div4 3.318 ns (miss); fast: all pass | route-1 |
+| skew | 0.6 ns | slow: clk_core 1.911, clk_div4 0.740, clk_core/clk_div2 1.877, clk_core/clk_div4 3.092 ns; fast: 0.952, 0.313, 0.807, 1.332 ns | route-1 |
+| seg_clk latency from clk_core | for the chip owner | 2.598 to 2.889 ns slow, 1.135 to 1.262 ns fast | route-1 |
 | scan shift through every chain | 8 chains | 8,107 flops on 8 chains of 1013 or 1014, all pass | route-1 |
 | LVS | clean | VDD and VSS each in 9 pieces (grid islands, fixed in pdn-1) | signoff-1 |
 | IR drop, EM, power, DRC | see the specification | not measured: the final netlist did not build, DRC unfinished | signoff-1 |
