@@ -99,7 +99,6 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # filler cells only.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # Static IR drop is left to sign-off, which feeds the grid at its real

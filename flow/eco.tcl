@@ -35,16 +35,21 @@ global_route -start_incremental
 # test_mode buffer
 # test_mode is held by case analysis, so repair_design never sees its slew
 # (3.2 ns at the clock muxes' select pins against a limit of 2.51). A strong
-# buffer at the port drives the whole net instead.
-insert_buffer -net [get_nets [[[$block findBTerm test_mode] getNet] getName]] -buffer_cell sg13g2_buf_8 \
-  -buffer_name test_mode_buffer -net_name test_mode_buffered
+# buffer at the port drives the whole net instead, unless the tree hook has
+# already put it there.
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {[llength [$test_mode_net getITerms]] > 1} {
+  insert_buffer -net [get_nets [$test_mode_net getName]] -buffer_cell sg13g2_buf_8 \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+}
 
 # SRAM clock buffers
 # The SRAM clock pins hang on the leaf of their read-data registers, which
 # sit at the channel mouth, hundreds of microns from the pins. At global
 # route the clock reached bank 3's B_CLK with 1.56 ns of slew, which stretched
 # its read access from 6.6 to 7.5 ns and made the read path the worst one.
-# A strong buffer beside the leaf driver now drives the SRAM pins alone.
+# A strong buffer beside the leaf driver now drives the SRAM pins alone,
+# unless the tree hook has already given them one.
 foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
   set pins [get_pins -of_objects $sram -filter "name == A_CLK || name == B_CLK"]
   set leaves [dict create]
@@ -52,6 +57,9 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_
     dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
   dict for {leaf leaf_pins} $leaves {
+    if {[llength [[$block findNet $leaf] getITerms]] == [llength $leaf_pins] + 1} {
+      continue
+    }
     set driver [[[$block findNet $leaf] getFirstOutput] getInst]
     lassign [$driver getLocation] x y
     insert_buffer -net [get_nets $leaf] -load_pins $leaf_pins -buffer_cell sg13g2_buf_16 \

@@ -12,5 +12,5 @@ place-1   7a822a2      global route        -4.434    -1634.2     n/a       42   
 route-0   a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
 route-pdn a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
 route-1   a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
-route-2   a2e5416      detailed route      -0.539    -17.9       -0.519    0         not done   n/a
+route-2   a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
