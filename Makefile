@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds views early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views early check-floorplan signoff scan-sim xcheck clock-report em clean
 
 all: views
 
@@ -45,6 +45,10 @@ route:
 gds:
 	$(FLOW) finish
 
+# Timing ECO on the routed block; its result is the one signed off
+eco: gds
+	$(FLOW) eco
+
 check-floorplan: place
 	$(FLOW) check
 
@@ -57,17 +61,17 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
 
 # Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
-views: gds
-	$(FLOW) views
+views: eco
+	$(FLOW) views FLOW_VARIANT=eco
 
 # Sign-off: every result rebuilt from the checkout, then the command and the project's own scripts
-FINAL := build/flow/results/ihp-sg13g2/epk/base/6_final.odb
+FINAL := build/flow/results/ihp-sg13g2/epk/eco/6_final.odb
 
-power-sources: gds
+power-sources: eco
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(FINAL) signoff/epk.power.toml
 
-signoff: gds power-sources
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/epk; \
+signoff: eco power-sources
+	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/epk; \
 	status=$$?; \
 	$(MAKE) scan-sim xcheck clock-report em || status=1; \
 	exit $$status

@@ -438,11 +438,24 @@ its register within 34.04 - 14 = 20 ns. out_data and out_valid have 17.02 -
 7.5 = 9.5 ns after the mean clk_div2 arrival, and out_ready's 8.5 ns leaves 8.5
 ns for its gate to the enables of the output registers.
 
-Clock trees. clk_core enters on the west edge at the merge band. The clk_div2
-and clk_div4 dividers are clk_core flops, so their trees start one divider and
-one mux after clk_core's. The targets are 2.7 ns of insertion delay for
-clk_core and 3.0 ns for the divided clocks, with at most 0.6 ns of skew within
-a domain and between communicating domains, at both corners. The front ends'
-registers (clk_div4) and the queue banks' capture registers (clk_core) are
-balanced against each other so that the enable, bank_ready and frame paths
-from clk_core into clk_div4 hold at the fast corner.
+Clock trees. clk_core enters on the west edge at the merge band, where a
+strong buffer drives its trunk. The clk_div2 and clk_div4 dividers are
+clk_core flops, so a divided register sees the divider's clock-to-output, its
+mux and a tree of its own on top of the divider's own clock arrival. Each
+divider is therefore tapped off the clk_core tree where its domain comes out
+centred on the clk_core registers, and a short chain of buffers after the root
+buffer holds the whole clk_core tree back by about 0.4 ns, so that such a tap
+exists ahead of it. The clk_div4 divider sits at the centre of the front ends,
+about 2.8 mm of wire from the root, and even its own branch from the root buffer
+brings clk_div4 out later than clk_core. The targets are 2.7 ns of insertion
+delay for clk_core and 3.0 ns for the divided clocks, with at most 0.6 ns of
+skew within a domain and between communicating domains, at both corners. The
+divider flops, whose taps are early on purpose, count as the divided clocks'
+sources and not as clk_core registers in these figures.
+
+In scan shift each mux passes clk_core from its second input. A divided
+clock's mux takes it from its divider's tap, so the shift clock reaches the
+divided registers about one clock-to-output before the functional clock does,
+and the clk_spi mux takes it from the clk_core buffer that centres the
+register port's registers on clk_core's. Shift paths between the domains then
+see the same skew as in function.

@@ -6,22 +6,30 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 read_def $::env(RESULTS_DIR)/6_0_eco.def
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set flow_dir [file dirname [info script]]
+set ::project_dir [file dirname $flow_dir]
 
 # Parasitics of the routed block
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+# Sign-off's own extraction, when ECO_SPEF_DIR names it, gives the repair the
+# slack that sign-off judges. Otherwise OpenRCX extracts with the flow's rules.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $::env(CORNERS) {
+    set spef [lindex [glob $::env(ECO_SPEF_DIR)/*${corner}*.spef] 0]
+    puts "Parasitics of the $corner corner from $spef"
+    read_spef -corner $corner $spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
+  }
 }
-source $flow_dir/timing_summary.tcl
 
 # Placement before the repair
 set placed [dict create]
@@ -69,45 +77,101 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_
   }
 }
 
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
-
 # Hold leftovers
-# repair_timing gives up on some hold endpoints for good (RSZ-0064), mostly
-# scan_en into the SCE pins of the late clk_div4 registers and the seg_credit
-# outputs. Each net that feeds such endpoints gets a delay cell in front of
-# them, round by round, as long as they keep 1 ns of setup slack. An output
-# port is delayed at the input of its port buffer.
-for {set round 1} {$round <= 6} {incr round} {
-  set endpoints {}
-  foreach path [find_timing_paths -corner fast -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
-  }
-  set groups [dict create]
-  foreach name $endpoints {
-    if {[string first / $name] < 0} {
-      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
-      set pin [get_pins [[$driver getInst] getName]/A]
-    } else {
-      set pin [get_pins $name]
+# repair_timing gives up on some hold endpoints for good (RSZ-0064), such as
+# the seg_credit outputs. Each net that feeds such endpoints gets a delay cell
+# in front of them, round by round, as long as they keep 1 ns of setup slack
+# in the mode at hand. An output port is delayed at the input of its port
+# buffer.
+proc repair_hold_leftovers {mode} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 6} {incr round} {
+    set endpoints {}
+    foreach corner $::env(CORNERS) {
+      foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+      }
     }
-    if {[get_property $pin slack_max] > 1.0} {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    set groups [dict create]
+    foreach name [lsort -unique $endpoints] {
+      if {[string first / $name] < 0} {
+        set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+        set pin [get_pins [[$driver getInst] getName]/A]
+      } else {
+        set pin [get_pins $name]
+      }
+      if {[get_property $pin slack_max] > 1.0} {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
     }
+    if {[dict size $groups] == 0} {
+      break
+    }
+    set count 0
+    dict for {net pins} $groups {
+      insert_buffer -net [get_nets $net] -load_pins [lsort -unique $pins] -buffer_cell sg13g2_dlygate4sd3_1 \
+        -buffer_name hold_fix_${mode}_${round}_$count -net_name hold_fix_${mode}_${round}_${count}_net
+      incr count
+    }
+    detailed_placement
+    puts "Hold round $round in $mode: [llength $endpoints] endpoints, $count delay cells"
   }
-  if {[dict size $groups] == 0} {
-    break
+}
+
+# Modes
+# Each round reads one corner alone. With both loaded, a divided clock gets
+# the slow corner's latency up to its divider at the fast corner too, which
+# put the fast seg_clk 1.2 ns late and hid hold misses into clk_core.
+proc read_mode {mode} {
+  if {$mode eq "func"} {
+    # Sign-off holds scan_en at 0 in this mode, so the repair does too. The
+    # shift mode's clocks go first, and their port delays with them.
+    delete_generated_clock [get_clocks {seg_clk out_clk}]
+    delete_clock [get_clocks clk_scan]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set ::env(SCAN_EN_FREE) 0
   }
-  set count 0
-  dict for {net pins} $groups {
-    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
-      -buffer_name hold_fix_${round}_$count -net_name hold_fix_${round}_${count}_net
-    incr count
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  puts "Hold round $round: [llength $endpoints] endpoints, $count delay cells"
+  set ::clock_tree_built 1
+  read_sdc $::project_dir/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  puts "Constraints of $mode"
+}
+
+set round $::env(ECO_ROUND)
+if {$round eq "hold"} {
+  # Hold at the fast corner, scan shift first
+  # In shift every register is on the scan clock, so paths between the
+  # clock domains are timed on one edge, and the register port's reset
+  # input is timed against it. The flow repairs with func alone.
+  read_mode scan_shift
+  source $flow_dir/timing_summary.tcl
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_leftovers scan_shift
+  source $flow_dir/timing_summary.tcl
+
+  read_mode func
+  source $flow_dir/timing_summary.tcl
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_leftovers func
+  source $flow_dir/timing_summary.tcl
+} else {
+  # Setup, electrical and hold at the slow corner
+  read_mode scan_shift
+  source $flow_dir/timing_summary.tcl
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_leftovers scan_shift
+
+  read_mode func
+  source $flow_dir/timing_summary.tcl
+  repair_design -verbose
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_leftovers func
+
+  # Delay cells drive SRAM inputs and port buffers with slow edges, so the
+  # electrical repair runs once more at the end.
+  repair_design -verbose
+  source $flow_dir/timing_summary.tcl
 }
 detailed_placement
 check_placement -verbose
@@ -132,17 +196,13 @@ foreach inst [$block getInsts] {
 puts "ECO: $changed cells new, moved or resized"
 
 global_route -end_incremental
-estimate_parasitics -global_routing
-source $flow_dir/timing_summary.tcl
 
 # Antennas, detailed route and fill
 repair_antennas -iterations 5 -ratio_margin 30
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${round}_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${round}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(ECO_OUTPUT)

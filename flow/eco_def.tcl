@@ -2,7 +2,7 @@
 # The router cannot read some of its own pin stubs back from the .odb
 # (DRT-1010, a U-turn of three points read as one diagonal segment), so the
 # ECO starts from a DEF of the routed block, whose reader stores them anew.
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
 # Nets named as cells

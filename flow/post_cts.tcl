@@ -266,6 +266,36 @@ proc window {clock exclude} {
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# clk_core delay
+# Each divided clock reaches its registers through its divider flop, its mux
+# and a tree of its own, so clk_div4 comes out about a nanosecond after
+# clk_core. A chain of buffers after the root buffer holds the whole clk_core
+# tree back, so that the divider taps below can centre clk_div2 on it and
+# clk_div4 comes closer. The placement estimate reads about 0.6 ns over the
+# routed tree, so an estimate of 3.2 ns puts the latest routed clk_core
+# register near 2.6 ns, under its insertion target of 2.7 ns.
+set core_target 3.2
+set root [sta::sta_to_db_inst [get_cells clk_core_root*]]
+lassign [$root getLocation] root_x root_y
+set chain_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+set trunk_name [[[$root findITerm X] getNet] getName]
+set divider_names [lmap pin $divider_clock_pins {get_full_name $pin}]
+lassign [window clk_core $divider_names] core_min core_max
+set chain_cell sg13g2_buf_16
+set chain_length 0
+while {$core_max < $core_target - 0.05 && $chain_length < 20} {
+  insert_buffer -net [get_nets $trunk_name] -buffer_cell $chain_cell -location $chain_location \
+    -buffer_name clk_core_delay_$chain_length -net_name clk_core_delay_${chain_length}_net
+  set chain_cell sg13g2_buf_8
+  incr chain_length
+  estimate_parasitics -placement
+  lassign [window clk_core $divider_names] core_min core_max
+}
+detailed_placement
+estimate_parasitics -placement
+lassign [window clk_core $divider_names] core_min core_max
+puts [format "clk_core delay chain of %d buffers: clk_core registers %.3f to %.3f ns" $chain_length $core_min $core_max]
+
 set core_buffers {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf*" {clk_core_root* clkbuf_*}] -filter "direction == output"] {
   if {[clock_names $pin] eq "clk_core"} {
@@ -319,10 +349,69 @@ foreach clock {clk_div2 clk_div4} divider_pin $divider_clock_pins divider $divid
   }
   $divider_clock connect $best
   estimate_parasitics -placement
+
+  # A branch of its own can come out earlier than the target. Buffers at
+  # its end make up the difference.
+  lassign [$divider getLocation] x y
+  set step 0
+  while {[string match "*_branch_*" [$best getName]] && [arrival $divider_pin] < $target - 0.1 && $step < 20} {
+    insert_buffer -net [get_nets [$best getName]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name "[$divider getName]_delay_$step" -net_name "[$divider getName]_delay_${step}_net"
+    incr step
+    estimate_parasitics -placement
+  }
+  if {$step > 0} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
   lassign [window $clock {}] new_min new_max
   puts [format "Divider %s on %s: target %.3f ns, now %.3f ns; %s %.3f to %.3f ns, clk_core %.3f to %.3f ns" \
     [get_full_name $divider_pin] [$best getName] $target [arrival $divider_pin] $clock $new_min $new_max $core_min $core_max]
 }
+
+# Scan clock taps
+# In scan shift each clock mux passes clk_core from its second input, which
+# the tree builder hung on some leaf, so the divided trees came out up to 2 ns
+# after clk_core and shift paths into them missed hold. The mux input of a
+# divided clock joins its divider's clock net, so that in shift its registers
+# come out where they do in function, a clock-to-output earlier. The clk_spi
+# mux input takes the clk_core buffer whose arrival centres the register
+# port's registers on the clk_core registers.
+lassign [window clk_core $divider_names] core_min core_max
+set core_centre [expr {($core_min + $core_max) / 2.0}]
+foreach mux_name {*u_clock_gen*u_div2_mux* *u_clock_gen*u_div4_mux* *u_clock_gen*u_spi_mux*} clock {clk_div2 clk_div4 clk_spi} {
+  set mux_cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" $mux_name]
+  set mux [sta::sta_to_db_inst $mux_cell]
+  set scan_input [$mux findITerm A1]
+  if {$clock eq "clk_spi"} {
+    lassign [window clk_spi {}] spi_min spi_max
+    set tree_delay [expr {($spi_min + $spi_max) / 2.0 - [arrival [get_pins -of_objects $mux_cell -filter "name == A0"]]}]
+    set target [expr {$core_centre - $tree_delay}]
+    set tap ""
+    set best_error 1e9
+    foreach pin $core_buffers {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[load_count $net] >= $max_fanout} {
+        continue
+      }
+      set reach [expr {[distance [sta::sta_to_db_pin $pin] $scan_input] / double($dbu)}]
+      set error [expr {abs([arrival $pin] + $reach / 1000.0 - $target)}]
+      if {$error < $best_error} {
+        set tap $net
+        set best_error $error
+      }
+    }
+  } else {
+    set divider [[[[$mux findITerm A0] getNet] getFirstOutput] getInst]
+    set tap [[$divider findITerm CLK] getNet]
+  }
+  set old [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect $tap
+  puts [format "Scan clock of %s from %s now on %s" [$mux getName] [$old getName] [$tap getName]]
+}
+estimate_parasitics -placement
 
 # Forwarded segment clock
 # The tree builder hangs the seg_clk port buffer on the shallow tree of the

@@ -76,7 +76,36 @@ foreach clock [dict keys $insertion_target] {
   dict set macros $clock {}
 }
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13*" *] -filter "name =~ ?_CLK"]
-foreach group {registers macros} pins [list [all_registers -clock_pins -edge_triggered] $sram_pins] {
+# Divider flops, which drive the clock muxes, are the divided clocks'
+# sources rather than sinks of the clk_core tree, and their taps are chosen
+# early on purpose. They are listed apart and left out of the skew.
+set mux_inputs {}
+foreach mux [get_cells -filter "ref_name =~ sg13g2_mux2*" *] {
+  set output [get_pins -of_objects $mux -filter "direction == output"]
+  if {[llength [get_property $output clocks]] > 0} {
+    foreach input [get_pins -of_objects $mux -filter "direction == input"] {
+      lappend mux_inputs [get_full_name $input]
+    }
+  }
+}
+set sources {}
+set sinks {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set source 0
+  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      if {[get_full_name $load] in $mux_inputs} {
+        set source 1
+      }
+    }
+  }
+  if {$source} {
+    lappend sources $pin
+  } else {
+    lappend sinks $pin
+  }
+}
+foreach group {registers macros} pins [list $sinks $sram_pins] {
   foreach pin $pins {
     foreach clock [get_property $pin clocks] {
       set name [get_name $clock]
@@ -158,6 +187,13 @@ foreach pair $crossings {
     incr misses
   }
   lappend lines [format "%-22s %7.3f %7.2f  %s" "$first/$second" $skew $skew_target $result]
+}
+lappend lines ""
+
+lappend lines "Clock sources (ns): divider flops, left out of the figures above"
+lappend lines [format "%-40s %7s" register arrival]
+foreach pin $sources {
+  lappend lines [format "%-40s %7.3f" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $origin}]]
 }
 lappend lines ""
 

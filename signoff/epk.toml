@@ -3,10 +3,14 @@ design = "design.json"
 # About 70,000 instances and nine SRAMs: the tools get three times their usual time
 patience = 3
 
+# The signed-off layout is the ECO result; -D variant=base judges the routed block before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/epk/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/epk/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/epk/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/epk/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/epk/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -16,6 +20,11 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
+
+# DRC with the kit's main rules, as at a release: at over 5 mm2 the extra rules
+# had not finished after 90 minutes
+[decks]
+extra_rules = false
 
 # Queue and output FIFO memories
 [[macro]]
