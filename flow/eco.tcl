@@ -137,6 +137,18 @@ proc read_mode {mode} {
   puts "Constraints of $mode"
 }
 
+# Slow setup seen from the fast corner
+# The hold round has no slow corner loaded, yet its delay cells must not
+# break slow setup. Late delays scaled by 2.4 on cells (a little over their
+# slow-to-fast ratio) and 1.25 on wires let the repair keep setup about as it
+# stands at the slow corner. On the placed block the worst clk_core path still
+# read 0.3 ns better this way, hence the setup margin. Early delays, and so
+# hold, keep the constraints' derate.
+proc setup_guard {} {
+  set_timing_derate -late -cell_delay 2.4
+  set_timing_derate -late -net_delay 1.25
+}
+
 set round $::env(ECO_ROUND)
 if {$round eq "hold"} {
   # Hold at the fast corner, scan shift first
@@ -144,14 +156,16 @@ if {$round eq "hold"} {
   # clock domains are timed on one edge, and the register port's reset
   # input is timed against it. The flow repairs with func alone.
   read_mode scan_shift
+  setup_guard
   source $flow_dir/timing_summary.tcl
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.4 -verbose
   repair_hold_leftovers scan_shift
   source $flow_dir/timing_summary.tcl
 
   read_mode func
+  setup_guard
   source $flow_dir/timing_summary.tcl
-  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.4 -verbose
   repair_hold_leftovers func
   source $flow_dir/timing_summary.tcl
 } else {

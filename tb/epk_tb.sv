@@ -1805,6 +1805,45 @@ module epk_tb;
       fail($sformatf("lone hit of segment %0d reached out_data %0d ps after its capture edge", s, delay));
   endtask
 
+  // Each frame opens with 19 hits of segment 3, then three of segment 0 and one of segment 2. Port B serves the
+  // segment granted last and otherwise alternates, so with every queue stocked segment 3 gets the first read of
+  // bank 1 after each close and never waits, and a frame takes 23 grants and a close, 24 clk_core cycles. At 36
+  // bytes a frame the headers keep their place in the output words, so their spacing on out_data is exact.
+  task automatic close_streaks(int first, int frames);
+    int opened;
+    longint span;
+    longint expected;
+
+    // Queues stocked behind a silent segment 8
+    m.silent[8] = 1;
+    m.send_markers(first);
+    for (int f = first + 1; f < first + 12; f++) begin
+      for (int k = 0; k < 19; k++)
+        m.send_hit(f, 0, 3 * 128 + k, k % 16);
+      for (int k = 0; k < 3; k++)
+        m.send_hit(f, 1, k, k);
+      m.send_hit(f, 2, 2 * 128 + 9, 5);
+      m.send_markers(f);
+    end
+    cycles(2000);
+    m.silent[8] = 0;
+
+    // Timed from the second frame, because the first waits for segment 8
+    wait_header(first + 2 + frames, 3000);
+    opened = 0;
+    while (m.header_number[opened] != first + 2)
+      opened++;
+    span = m.header_time[opened + frames] - m.header_time[opened];
+    expected = frames * 24 * period_ps;
+    $display("latency: %0d frames with a 19-hit streak after each close took %0.1f clk_core cycles on out_data",
+             frames, real'(span) / real'(period_ps));
+    if (span > expected + 2 * period_ps)
+      fail($sformatf("%0d frames of 23 hits took %0d ps between headers, more than a grant or close every cycle (%0d ps)",
+                     frames, span, expected));
+    drain(20000);
+    finish_checks(1);
+  endtask
+
   task automatic test_latency();
     int waited;
     m.send_markers(2);
@@ -1885,6 +1924,9 @@ module epk_tb;
       fail("120 hits of one segment on one row were not granted back to back");
     drain(5000);
     finish_checks(1);
+
+    // Streaks right after a close
+    close_streaks(10, 5);
 
     // Resets at every clk_div4 phase
     for (int k = 0; k < 4; k++) begin
@@ -2034,15 +2076,30 @@ module epk_tb;
       if (m.tag_errors[s] == 0)
         fail($sformatf("segment %0d's lost marker gave no tag error in the bench's model", s));
     finish_checks(1);
+
+    // Start with six segments enabled
+    reg_write_value(ADDR_SEG_ENABLE, 0);
+    for (int f = 173; f < 176; f++)
+      m.send_frame(f, 60, 50, 200, 10);
+    drain(20000);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h4A52);
+    for (int f = 176; f < 181; f++)
+      m.send_frame(f, 120, 50, 200, 10);
+    wait_header((176 & 63) + 1, 5000);
+    drain(40000);
+    finish_checks(1);
   endtask
 
   // After a reset every segment but the holder sends its first marker and four frames. The merge must not start,
   // and each front end must hold after its first marker. Then the holder's first marker comes, one frame earlier
-  // or two frames later than the others'.
-  task automatic staggered_start(int holder, int first, bit holder_earlier);
+  // or two frames later than the others'. A later first marker stays at the holder's head through the start, so
+  // the merge must close the two frames up to it even while the holder pauses there.
+  task automatic staggered_start(int holder, int first, bit holder_earlier, bit holder_pauses = 0);
     logic [31:0] status;
     longint words_at;
     int headers_at;
+    int sent_at;
+    int to_marker;
     rx_entry_t entry;
     reset_block(200.0);
     cycles(80);
@@ -2076,6 +2133,18 @@ module epk_tb;
       while (m.queue[holder].size() > 0 && !(m.queue[holder][0].word[31] && int'(m.queue[holder][0].frame) == first + 1))
         void'(m.queue[holder].pop_front());
       void'(m.queue[holder].pop_front());
+    end
+
+    // Holder paused after its first marker
+    if (holder_pauses) begin
+      to_marker = 1;
+      while (!m.queue[holder][to_marker - 1].word[31])
+        to_marker++;
+      sent_at = rx_sent[holder];
+      m.silent[holder] = 0;
+      wait (rx_sent[holder] == sent_at + to_marker);
+      m.silent[holder] = 1;
+      wait_header(first + 3, 3000);
     end
     m.silent[holder] = 0;
     drain(40000);
@@ -2131,6 +2200,7 @@ module epk_tb;
       staggered_start(s, 10 + 4 * s, 1);
     staggered_start(0, 62, 0);
     staggered_start(9, 33, 0);
+    staggered_start(5, 40, 0, 1);
 
     // Restarts, one segment last
     for (int s = 0; s < SEGMENTS; s++)
