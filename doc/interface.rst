@@ -93,6 +93,14 @@ not at all. A request raised in the first clk_spi cycle after spi_rst_n ends
 waits until clk_core has dropped the acknowledge of the interrupted access, and
 is then carried out.
 
+The clk_spi side leaves reset on the second rising clk_spi edge at which
+spi_rst_n is high, through a two-flop reset synchronizer, and takes no request
+for two more edges while its acknowledge synchronizer restarts. With clk_core
+out of reset and no interrupted access, a request that is high from the release
+of spi_rst_n on is taken at the fifth rising edge, and reg_ack rises at exactly
+the eighth, once the acknowledge has come back through clk_core and the two-flop
+acknowledge synchronizer.
+
 Registers
 ---------
 

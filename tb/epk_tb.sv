@@ -1698,6 +1698,7 @@ module epk_tb;
     logic [31:0] old_value;
     logic [31:0] written;
     logic [31:0] after;
+    int          edges;
     m.send_markers(2);
     for (int f = 3; f < 80; f++)
       m.send_frame(f, 150, 40, 200, 10);
@@ -1782,6 +1783,31 @@ module epk_tb;
     end
     drain(40000);
     finish_checks(1);
+
+    // Request held across the release of spi_rst_n
+    spi_step();
+    spi_rst_n = 0;
+    repeat (2) @(posedge clk_spi);
+    #20.0;
+    spi_rst_n = 1;
+    reg_setup(0, ADDR_ID, 0);
+    #1.0;
+    reg_req = 1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 12) begin
+      @(posedge clk_spi);
+      edges++;
+      #1.0;
+    end
+    if (reg_ack !== 1'b1)
+      fail("no reg_ack within 12 clk_spi edges for a request held from the release of spi_rst_n");
+    if (edges != 8)
+      fail($sformatf("a request held from the release of spi_rst_n raised reg_ack at clk_spi edge %0d, not 8", edges));
+    if (reg_rdata !== ID_VALUE)
+      fail($sformatf("ID read across the release of spi_rst_n returned %08h", reg_rdata));
+    spi_step();
+    reg_req = 0;
+    wait_ack(0);
   endtask
 
   task automatic lone_hit(int s, int frame, int row, int column, int sub);
