@@ -55,27 +55,27 @@ picture-routed:
 	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
 
 # Timing ECO on the routed block, as the variant eco of the base result, in
-# two rounds of one corner each: hold at the fast corner into eco_hold, then
-# setup, electrical and slow-corner hold into eco. Sign-off extracts each
-# round's input first, so that the repair reads its parasitics.
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/epk/eco
-ECO_HOLD = $(WORK_HOME)/results/ihp-sg13g2/epk/eco_hold
+# three routed rounds: scan_shift hold at both corners (eco_shift), func hold
+# at the fast corner alone (eco_hold), then func setup, electrical and hold at
+# the slow corner alone (eco). Sign-off extracts each round's input first, so
+# that the repair reads its parasitics.
+ECO_DIR = $(WORK_HOME)/results/ihp-sg13g2/epk
 ECO_SPEF = $(PROJECT_DIR)/build/signoff/eco_input
+ECO_ROUND = \
+	cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(1) --only parasitics -j 8 --out $(ECO_SPEF)_$(2); \
+	ls $(ECO_SPEF)_$(2)/parasitics/*.spef; \
+	mkdir -p $(ECO_DIR)/$(3); \
+	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=$(ECO_DIR)/$(1)/6_final.odb run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def_$(2); \
+	$(ORFS) FLOW_VARIANT=eco CORNERS="$(4)" ECO_ROUND=$(2) ECO_SPEF_DIR=$(ECO_SPEF)_$(2)/parasitics ECO_OUTPUT=$(ECO_DIR)/$(3)/$(5) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
+
 eco:
 	test -f $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_RESULTS) $(ECO_HOLD) $(WORK_HOME)/logs/ihp-sg13g2/epk/eco $(WORK_HOME)/reports/ihp-sg13g2/epk/eco
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(FLOW_VARIANT) --only parasitics -j 8 --out $(ECO_SPEF)_hold
-	ls $(ECO_SPEF)_hold/parasitics/*fast*.spef
-	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=$(RESULTS)/6_final.odb run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def_hold
-	$(ORFS) FLOW_VARIANT=eco CORNERS=fast ECO_ROUND=hold ECO_SPEF_DIR=$(ECO_SPEF)_hold/parasitics ECO_OUTPUT=$(ECO_HOLD)/6_final.odb \
-	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_hold
-	cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=eco_hold --only parasitics -j 8 --out $(ECO_SPEF)_setup
-	ls $(ECO_SPEF)_setup/parasitics/*slow*.spef
-	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=$(ECO_HOLD)/6_final.odb run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def_setup
-	$(ORFS) FLOW_VARIANT=eco CORNERS=slow ECO_ROUND=setup ECO_SPEF_DIR=$(ECO_SPEF)_setup/parasitics ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_setup
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	mkdir -p $(ECO_DIR)/eco $(WORK_HOME)/logs/ihp-sg13g2/epk/eco $(WORK_HOME)/reports/ihp-sg13g2/epk/eco
+	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),shift,eco_shift,slow fast,6_final.odb)
+	set -e; $(call ECO_ROUND,eco_shift,hold,eco_hold,fast,6_final.odb)
+	set -e; $(call ECO_ROUND,eco_hold,setup,eco,slow,6_1_fill.odb)
+	cp $(RESULTS)/6_final.sdc $(ECO_DIR)/eco/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the

@@ -31,10 +31,19 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   }
 }
 
-# Placement before the repair
+# Placement and connections before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_pins $net]
+  }
 }
 
 remove_fillers
@@ -110,89 +119,142 @@ proc repair_hold_leftovers {mode} {
     set count 0
     dict for {net pins} $groups {
       insert_buffer -net [get_nets $net] -load_pins [lsort -unique $pins] -buffer_cell sg13g2_dlygate4sd3_1 \
-        -buffer_name hold_fix_${mode}_${round}_$count -net_name hold_fix_${mode}_${round}_${count}_net
+        -buffer_name hold_fix_$::env(ECO_ROUND)_${round}_$count -net_name hold_fix_$::env(ECO_ROUND)_${round}_${count}_net
       incr count
     }
     detailed_placement
-    puts "Hold round $round in $mode: [llength $endpoints] endpoints, $count delay cells"
+    puts "Hold round $round, $mode: [llength $endpoints] endpoints, $count delay cells"
   }
 }
 
-# Modes
-# Each round reads one corner alone. With both loaded, a divided clock gets
-# the slow corner's latency up to its divider at the fast corner too, which
-# put the fast seg_clk 1.2 ns late and hid hold misses into clk_core.
+# Clock fanout
+# The tree builder's delay buffers drive up to 28 sinks, over the Liberty
+# fanout limit of 8, which binds clock nets too. Each such buffer gets copies
+# on its own input net, each driving at most eight neighbouring sinks from
+# their centre.
+proc split_clock_nets {max_fanout} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match "sg13g2_buf*" [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {[llength $loads] <= $max_fanout} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set g 1} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set name "[$buffer getName]_split_$g"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+    }
+    puts "Clock buffer [$buffer getName] split into $groups"
+  }
+}
+
+# Modes and corners
+# Each round reads one mode, because a port delay with a reference pin can't
+# be replaced in the same session. func rounds read one corner alone: with
+# both loaded, a divided clock gets the slow corner's latency up to its
+# divider at the fast corner too, which put the fast seg_clk 1.2 ns late and
+# hid hold misses into clk_core. scan_shift has no divided clock.
 proc read_mode {mode} {
   if {$mode eq "func"} {
-    # Sign-off holds scan_en at 0 in this mode, so the repair does too. The
-    # shift mode's clocks go first, and their port delays with them.
-    delete_generated_clock [get_clocks {seg_clk out_clk}]
-    delete_clock [get_clocks clk_scan]
-    unset_case_analysis [get_ports {test_mode scan_en}]
+    # Sign-off holds scan_en at 0 in this mode, so the repair does too
     set ::env(SCAN_EN_FREE) 0
   }
   set ::clock_tree_built 1
   read_sdc $::project_dir/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
+  set_max_fanout 8 [current_design]
   puts "Constraints of $mode"
 }
 
 # Slow setup seen from the fast corner
-# The hold round has no slow corner loaded, yet its delay cells must not
-# break slow setup. Late delays scaled by 2.4 on cells (a little over their
-# slow-to-fast ratio) and 1.25 on wires let the repair keep setup about as it
-# stands at the slow corner. On the placed block the worst clk_core path still
-# read 0.3 ns better this way, hence the setup margin. Early delays, and so
-# hold, keep the constraints' derate.
+# The fast round has no slow corner loaded, yet its delay cells must not
+# break slow setup. Late data delays scaled by 2.4 on cells (a little over
+# their slow-to-fast ratio) and 1.25 on wires let the repair keep setup about
+# as it stands at the slow corner, hence also the setup margin. Clock paths
+# and early delays, and so hold, keep the constraints' derate.
 proc setup_guard {} {
-  set_timing_derate -late -cell_delay 2.4
-  set_timing_derate -late -net_delay 1.25
+  set_timing_derate -late -data -cell_delay 2.4
+  set_timing_derate -late -data -net_delay 1.25
 }
 
-set round $::env(ECO_ROUND)
-if {$round eq "hold"} {
-  # Hold at the fast corner, scan shift first
-  # In shift every register is on the scan clock, so paths between the
-  # clock domains are timed on one edge, and the register port's reset
-  # input is timed against it. The flow repairs with func alone.
-  read_mode scan_shift
-  setup_guard
-  source $flow_dir/timing_summary.tcl
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.4 -verbose
-  repair_hold_leftovers scan_shift
-  source $flow_dir/timing_summary.tcl
+set eco_round $::env(ECO_ROUND)
+switch $eco_round {
+  shift {
+    # Clock fanout, then hold in scan shift at both corners
+    # In shift every register is on the scan clock, so paths between the
+    # clock domains are timed on one edge, and the register port's reset
+    # input is timed against it. The flow repairs with func alone.
+    split_clock_nets 8
+    detailed_placement
+    read_mode scan_shift
+    source $flow_dir/timing_summary.tcl
+    repair_design -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_hold_leftovers scan_shift
+  }
+  hold {
+    # Hold in func at the fast corner
+    read_mode func
+    setup_guard
+    source $flow_dir/timing_summary.tcl
+    repair_timing -hold -hold_margin 0.05 -setup_margin 0.4 -verbose
+    repair_hold_leftovers func
+  }
+  setup {
+    # Setup, electrical and hold in func at the slow corner
+    read_mode func
+    source $flow_dir/timing_summary.tcl
+    repair_design -verbose
+    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_hold_leftovers func
 
-  read_mode func
-  setup_guard
-  source $flow_dir/timing_summary.tcl
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.4 -verbose
-  repair_hold_leftovers func
-  source $flow_dir/timing_summary.tcl
-} else {
-  # Setup, electrical and hold at the slow corner
-  read_mode scan_shift
-  source $flow_dir/timing_summary.tcl
-  repair_timing -hold -hold_margin 0.05 -verbose
-  repair_hold_leftovers scan_shift
-
-  read_mode func
-  source $flow_dir/timing_summary.tcl
-  repair_design -verbose
-  repair_timing -setup -setup_margin 0.05 -verbose
-  repair_timing -hold -hold_margin 0.05 -verbose
-  repair_hold_leftovers func
-
-  # Delay cells drive SRAM inputs and port buffers with slow edges, so the
-  # electrical repair runs once more at the end.
-  repair_design -verbose
-  source $flow_dir/timing_summary.tcl
+    # Delay cells drive SRAM inputs and port buffers with slow edges, so the
+    # electrical repair runs once more at the end.
+    repair_design -verbose
+  }
 }
+source $flow_dir/timing_summary.tcl
 detailed_placement
 check_placement -verbose
 
-# Nets of new, moved or resized cells are routed again
-# The router keeps wires that still reach their pins, so every net at a
-# changed cell loses its wires and gets a new guide.
+# Nets of new, moved or resized cells, and nets whose pins changed, are
+# routed again
+# The router keeps wires that still reach their pins, so each such net loses
+# its wires and gets a new guide.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -207,14 +269,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: $changed cells new, moved or resized"
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+puts "ECO: $changed cells new, moved or resized, $rewired more nets with changed pins"
 
 global_route -end_incremental
 
 # Antennas, detailed route and fill
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${round}_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${round}_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${eco_round}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
