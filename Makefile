@@ -45,9 +45,19 @@ route:
 gds:
 	$(FLOW) finish
 
-# Timing ECO on the routed block; its result is the one signed off
+# Timing ECO on the routed block; its result is the one signed off. It runs
+# again whenever the content of one of its inputs has changed.
+ECO_INPUTS := build/flow/results/ihp-sg13g2/epk/base/6_final.odb flow/eco.tcl flow/eco_def.tcl flow/Makefile \
+	constraints/func.sdc constraints/scan_shift.sdc
+ECO_STAMP := build/flow/results/ihp-sg13g2/epk/eco/inputs.sha1
+
 eco: gds
-	$(FLOW) eco
+	@if [ -f build/flow/results/ihp-sg13g2/epk/eco/6_final.gds ] && [ -f $(ECO_STAMP) ] && \
+	    sha1sum $(ECO_INPUTS) | cmp -s - $(ECO_STAMP); then \
+	  echo "eco: up to date with its inputs"; \
+	else \
+	  rm -f $(ECO_STAMP) && $(FLOW) eco && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
+	fi
 
 check-floorplan: place
 	$(FLOW) check

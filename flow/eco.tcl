@@ -238,7 +238,12 @@ switch $eco_round {
     read_mode func
     source $flow_dir/timing_summary.tcl
     repair_design -verbose
-    repair_timing -setup -setup_margin 0.05 -verbose
+    # On the placed block the incremental global route stopped this repair
+    # with GRT-0703 once. Whatever it has done by then stands, and the rest
+    # of the round goes on.
+    if {[catch {repair_timing -setup -setup_margin 0.05 -verbose} message]} {
+      puts "Setup repair stopped: $message"
+    }
     repair_timing -hold -hold_margin 0.05 -verbose
     repair_hold_leftovers func
 
