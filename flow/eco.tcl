@@ -31,6 +31,13 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   }
 }
 
+proc read_file {name} {
+  set channel [open $name]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # Placement and connections before the repair
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
@@ -39,6 +46,25 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Only new and resized cells move when placement is legalized, so that the
+# router keeps the rest of its wiring.
+proc place_new_cells {} {
+  global placed
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 set connected [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -122,7 +148,7 @@ proc repair_hold_leftovers {mode} {
         -buffer_name hold_fix_$::env(ECO_ROUND)_${round}_$count -net_name hold_fix_$::env(ECO_ROUND)_${round}_${count}_net
       incr count
     }
-    detailed_placement
+    place_new_cells
     puts "Hold round $round, $mode: [llength $endpoints] endpoints, $count delay cells"
   }
 }
@@ -218,7 +244,7 @@ switch $eco_round {
     # clock domains are timed on one edge, and the register port's reset
     # input is timed against it. The flow repairs with func alone.
     split_clock_nets 8
-    detailed_placement
+    place_new_cells
     read_mode scan_shift
     source $flow_dir/timing_summary.tcl
     repair_design -verbose
@@ -253,7 +279,7 @@ switch $eco_round {
   }
 }
 source $flow_dir/timing_summary.tcl
-detailed_placement
+place_new_cells
 check_placement -verbose
 
 # Nets of new, moved or resized cells, and nets whose pins changed, are
@@ -291,7 +317,39 @@ global_route -end_incremental
 
 # Antennas, detailed route and fill
 repair_antennas -iterations 5 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1
+# Detailed route
+# The router can stop with DRT-1231 on a few pins without an access point,
+# on nets that the ECO did not touch. Those nets lose their wires too, and
+# the router runs again.
+set log_file $::env(LOG_DIR)/6_0_eco_${eco_round}.log
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set seen [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have} [read_file $log_file]]]
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1} message]} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_file $log_file]]
+  set pins [lrange [lmap {match pin} $pins {set pin}] $seen end]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "detailed_route: $message"
+  }
+  foreach pin $pins {
+    set inst_name [string map {\\ {}} [file dirname $pin]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed_route: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "Detailed route attempt $attempt stopped on [llength $pins] pins without access points, whose nets route again"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${eco_round}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
