@@ -52,6 +52,12 @@ modes = ["func"]
 reason = "asserted at once and released through the two-flop reset synchronizers in epk_clock_gen, one on clk_core and one on clk_spi"
 
 [[crossing]]
+scheme = "other"
+from = ["u_reg_port.spi_addr"]
+to = ["scan_out*"]
+reason = "scan chain 7 ends on a register port address flop, so scan_out[7] shows it in functional mode too; scan_out is only read in scan shift, where every flop is on the scan clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.spi_req"]
 reason = "request level of the register handshake, taken into clk_core by a two-flop synchronizer in epk_regs"
