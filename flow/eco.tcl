@@ -48,16 +48,29 @@ foreach inst [$block getInsts] {
 }
 # Only new and resized cells move when placement is legalized, so that the
 # router keeps the rest of its wiring.
+# New cells keep a site clear on each side, so that the router still finds
+# access points on their neighbours' pins (DRT-1231).
 proc place_new_cells {} {
   global placed
   set block [ord::get_db_block]
   set locked {}
+  set moving {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {![$inst isFixed]} {
+      set cell [get_cells -quiet [$inst getName]]
+      if {$cell ne ""} {
+        lappend moving $cell
+      }
     }
+  }
+  if {[llength $moving] > 0} {
+    set_placement_padding -instances $moving -left 1 -right 1
   }
   detailed_placement
   foreach inst $locked {
@@ -322,14 +335,14 @@ repair_antennas -iterations 5 -ratio_margin 30
 # on nets that the ECO did not touch. Those nets lose their wires too, and
 # the router runs again.
 set log_file $::env(LOG_DIR)/6_0_eco_${eco_round}.log
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+for {set attempt 1} {$attempt <= 8} {incr attempt} {
   set seen [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have} [read_file $log_file]]]
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1} message]} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_file $log_file]]
   set pins [lrange [lmap {match pin} $pins {set pin}] $seen end]
-  if {$attempt == 3 || [llength $pins] == 0} {
+  if {$attempt == 8 || [llength $pins] == 0} {
     error "detailed_route: $message"
   }
   foreach pin $pins {
