@@ -42,22 +42,23 @@ takes its share from the chip's budget, because the two drops add.
 Figures for the chip
 --------------------
 
-The figures below come from run route-1 (``scripts/clock_report`` on its
-routed database with the sign-off run's extraction). Its power grid predates
-the fix of run pdn-1, which does not touch the clock trees.
+The figures below come from run route-4 (``scripts/clock_report`` on its
+routed database with the extraction of sign-off run signoff-2), before the
+timing ECO. The ECO splits the tree builder's widest delay buffers, so the
+signed-off figures will differ a little from these.
 
 .. table:: Clock figures, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core insertion delay to registers (ns)   0.226 to 2.137  0.102 to 1.054
-   clk_div4 to the seg_clk pin (ns)             2.598 to 2.889  1.135 to 1.262
-   clk_div2 to the out_clk pin (ns)             5.920 to 6.555  2.631 to 2.911
+   clk_core insertion delay to registers (ns)   2.041 to 2.618  0.910 to 1.257
+   clk_div4 to the seg_clk pin (ns)             2.694 to 2.988  1.204 to 1.336
+   clk_div2 to the out_clk pin (ns)             6.630 to 7.332  2.925 to 3.235
    ===========================================  ==============  ==============
 
-The earliest clk_core arrivals are the divider flops, which are clocked ahead
-of the rest of the tree on purpose.
+The divider flops are clocked ahead of the rest of the tree on purpose and
+are not counted as clk_core registers here.
 
 Hand-off views
 --------------

@@ -53,6 +53,7 @@ picture: place
 picture-routed:
 	test -f $(RESULTS)/6_final.odb
 	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
+	convert $(PROJECT_DIR)/runs/epk_routed.png -colors 64 PNG8:$(PROJECT_DIR)/runs/epk_routed.png
 
 # Timing ECO on the routed block, as the variant eco of the base result, in
 # three routed rounds: scan_shift hold at both corners (eco_shift), func hold

@@ -13,4 +13,10 @@ route-0   a2e5416      global route        -0.518    -43.6       +0.104    1556 
 route-pdn a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
 route-1   a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
 route-2   a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
+route-3   a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
+route-4   a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+
+route-4's figures are sign-off's own (run signoff-2), with its extraction;
+the rows above it give the flow's. signoff-1 and signoff-2 are whole sign-off
+runs on route-1 and route-4.

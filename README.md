@@ -19,71 +19,95 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![routed layout](runs/epk_routed.png)
 
-*Routed design, run route-1: four facing pairs of rotated queue SRAMs above the
+*Routed design, run route-4: four facing pairs of rotated queue SRAMs above the
 front ends, the merge in the band above them, the output FIFO SRAM in the
 north-west corner and the notch empty.*
 
 ## Status
 
-The block is **not signed off**. The figures below come from commit a74d56a
-and the runs named in the table (records in [runs/](runs/README.rst)).
+The block is **not signed off**. The last whole sign-off run, signoff-2 on the
+routed design route-4 (RTL of commit a2e5416, flow of commit c081010), ended
+SIGNOFF FAIL with 24 checks passed. The figures below come from that run and
+from the project's own scripts on the same database, unless the table names
+another run. Records are in [runs/](runs/README.rst).
+
+RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
+RTL change needs a reason from a report, a review or a failing test.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS -0.123 ns routed (flow's extraction), -0.614 ns in sign-off | route-1 |
-| hold, slow and fast | 0.05 ns uncertainty | WNS -0.149 ns slow, -0.199 ns fast in sign-off (func) | route-1 |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | bench, commit a2e5416 |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | bench, commit a2e5416 |
-| size | about 31,000 cells | 50,507 cells without synthesis buffers | place-1 |
-| utilization of the L core | 52% at floorplan | 52.0% | place-1 |
-| outline | L, 1.2:1, notch 35% x 40% | 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | place-1 |
-| global route overflow | none | 0 | route-1 |
-| router violations, antennas | none | 0 and 0 | route-1 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | function check, commit a2e5416 |
-| mutants | 85% all, 70% control | pass (4 survivors listed below) | function check, commit a2e5416 |
-| insertion delay | 2.7 ns clk_core, 3.0 ns divided | slow: clk_core 2.137, clk_div2 2.104, clk_div4 3.318 ns (miss); fast: all pass | route-1 |
-| skew | 0.6 ns | slow: clk_core 1.911, clk_div4 0.740, clk_core/clk_div2 1.877, clk_core/clk_div4 3.092 ns; fast: 0.952, 0.313, 0.807, 1.332 ns | route-1 |
-| seg_clk latency from clk_core | for the chip owner | 2.598 to 2.889 ns slow, 1.135 to 1.262 ns fast | route-1 |
-| scan shift through every chain | 8 chains | 8,107 flops on 8 chains of 1013 or 1014, all pass | route-1 |
-| LVS | clean | VDD and VSS each in 9 pieces (grid islands, fixed in pdn-1) | signoff-1 |
-| IR drop, EM, power, DRC | see the specification | not measured: the final netlist did not build, DRC unfinished | signoff-1 |
+| clk_core setup, slow | 8.51 ns period | WNS -0.470 ns, 245 endpoints, TNS -35.0 ns | signoff-2 |
+| hold, func | 0.05 ns uncertainty | -0.229 ns slow, -0.139 ns fast (scan_in into front-end SCD pins) | signoff-2 |
+| hold, scan_shift | 0.05 ns uncertainty | -0.111 ns, output hold -0.249 ns on reg_rdata | signoff-2 |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-2 |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-2 |
+| size | about 31,000 cells | 50,507 cells without synthesis buffers (sign-off counts 98,495 with them) | place-1, signoff-2 |
+| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | route-4 |
+| L core area | from the floorplan | 4,302,109 um2 | route-4 |
+| utilization at floorplan | 52% | 52.3% (54.7% placed) | route-4 |
+| global route overflow | none | 0 | route-4 |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-2 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | signoff-2 |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-2 |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.618, clk_div2 2.992, clk_div4 3.673 ns (miss) | route-4 |
+| skew within a domain, slow | 0.6 ns | clk_core 0.577, clk_div2 0.360, clk_div4 0.894 ns (miss) | route-4 |
+| skew between domains | 0.6 ns | slow 0.951 (clk_core/clk_div2), 1.632 (clk_core/clk_div4); fast 0.371, 0.738 ns | route-4 |
+| seg_clk latency from clk_core | for the chip owner | 2.694 to 2.988 ns slow, 1.204 to 1.336 ns fast | route-4 |
+| scan shift through every chain | 8 chains | 8,107 flops on 8 chains, all pass | route-4 |
+| four-state reset check | no unknown control output | RTL pass; netlist fails on scan_out | route-4 |
+| power, workload | for the chip owner | 75.5 mW | signoff-2 |
+| IR drop, EM | 3% per rail, LEF limits | see Open | signoff-2 |
 
-Closed: the specification, the protocol models, the RTL, the testbench with
-coverage and mutants, the constraints of both modes, the flow through
-detailed routing with a GDS (route-1), and CI.
+Closed: the specification, the protocol models, the RTL (frozen), the
+testbench with coverage and mutants, the constraints of both modes, the flow
+to a GDS with a clean DRC and LVS, scan, the clock tree structure for clk_core
+and clk_div2, and CI.
 
-Open:
+Open, each with a row in signoff/pending:
 
-* route-1 was built before the power grid fix of run pdn-1, so in its layout
-  the eight queue SRAMs are islands of the grid. The fix is committed, and the
-  corrected grid (route-2) reached global routing with no overflow and was in
-  detailed routing at the end of the session.
-* Setup at clk_core (the merge's one-cycle grant loop and the SRAM read of
-  bank 3, whose clock pin sees 1.56 ns of slew) and hold between clk_core and
-  the later clk_div4 registers. A timing ECO on the routed database is the
-  next stage.
-* Clock insertion delay and skew miss their targets.
-* The first whole sign-off run (signoff-1, on route-1) is recorded in
-  runs/signoff-1.rst, and each failing check stands in signoff/pending. Its
-  netlist checks stopped because the flow had named 643 nets like the cells
-  that drive them; the flow now names them apart, and
-  ``flow/tie_net_names.tcl`` and the ECO rename them in an older database.
-  Its DRC run with the kit's extra rules had not finished at the end of the
-  session.
-* Hold in scan_shift (-2.07 ns at slow) and removal of spi_rst_n in
-  scan_shift: the flow repairs hold only with the functional constraints.
-* The hand-off views are not built yet.
+* Timing. Setup at the slow corner (-0.47 ns) on bank write paths, where
+  a chain of placement buffers and two hold delay cells meet the SRAM's setup
+  time, and small hold misses in both modes. The ECO stage (flow/eco.tcl, three
+  routed rounds: scan_shift hold, func hold at the fast corner alone, func
+  setup and electrical at the slow corner alone) targets them. Its first runs
+  stopped in detailed routing with DRT-1231 on pins without access points;
+  the committed version keeps a site clear beside every new cell and routes
+  again, and `make signoff` was running it when this was written.
+* Electrical: the tree builder's delay buffers drive up to 28 sinks (limit
+  8), SRAM address pins see up to 0.665 ns of slew (limit 0.595) and one bank
+  read register 356 fF (limit 300). The ECO splits the clock nets and repairs
+  with a fanout limit.
+* Clock pin slew of 312 ps at the typical corner on four register port flops
+  (limit 150).
+* clk_div4 insertion and skew, and the skew between clk_core and the divided
+  clocks. clk_div4's divider sits at the front ends' centre, and even its own
+  branch from the root brings clk_div4 out about 0.5 ns after clk_core.
+  Holding clk_core back by a buffer chain (route-4) brought clk_core's skew
+  under target and clk_div2 inside clk_core's window, and halved the fast
+  corner's cross-domain skew.
+* The four-state check fails on the netlist, because scan_out shows the last
+  flop of a chain in functional mode, and some chains end on registers without
+  a reset.
+* IR drop and EM: signoff-2 read grid feed points generated from route-1's
+  grid, two of which lie on no strap of route-4, so ir could not run. The feed
+  points are generated again from route-4.
+* The hand-off views are not built yet; `make views` builds them from the ECO
+  result.
+
+DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
+had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
+in signoff/epk.toml).
 
 The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
 is 2, the smallest accepted depth, and the front ends are then 9,522 of the
 cells; the merge (about 26,000) and the register file's 35 counters (about
 7,600) make up most of the rest. Function was not cut to reach the estimate.
 
-Surviving mutants of the last mutant run, none visible at the ports in
-functional mode: the read arbitration state of one queue bank (it changes
-only which segment reads first), a clock gate's test enable, the first stage
-of the clk_spi reset synchronizer, and a front end's gate enable term that
-only saves power.
+Two mutants survive, neither visible at the ports nor inside the blocks that
+the bench may observe: a front end's clock gate test enable inverted, and a
+front end's gate enable term stuck, both of which only leave a clock gate open
+more often. The bench may not reference the design's hierarchy, so a check on
+the gated clock itself is not possible there.
 
 ## Building
 
@@ -98,7 +122,9 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | `make function` | bench, coverage and mutants in one sign-off run |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
-| `make signoff` | every result from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make gds` | the flow through clock tree, routing and GDS |
+| `make eco` | the timing ECO on the routed block, again only when its inputs' content changed |
+| `make signoff` | every result from a clean checkout to the ECO's GDS, then `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM) |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC |
 
 build/ is a link to a folder under /var/cache on the development machine and is
