@@ -55,3 +55,9 @@ the last flop of each chain in functional mode too, and is unknown after
 reset wherever a chain ends on a register without a reset, such as the
 register port's address flop at the end of chain 7
 (``../route-4/xcheck_netlist.txt``).
+
+With feed points generated again from route-4 (commit a6e267b), a run of
+power and ir alone on the same database passed: the static drop is 0.237% on
+VDD and 0.188% on VSS (2.84 and 2.26 mV, at clock tree leaf buffers), and
+``scripts/em_check.py`` on its current files passes with the worst segment at
+0.26 of its limit, on a Metal1 followpin (``../route-4/em_check.txt``).

@@ -56,7 +56,8 @@ RTL change needs a reason from a report, a review or a failing test.
 | scan shift through every chain | 8 chains | 8,107 flops on 8 chains, all pass | route-4 |
 | four-state reset check | no unknown control output | RTL pass; netlist fails on scan_out | route-4 |
 | power, workload | for the chip owner | 75.5 mW | signoff-2 |
-| IR drop, EM | 3% per rail, LEF limits | see Open | signoff-2 |
+| static IR drop | 3% per rail | VDD 0.237%, VSS 0.188% (2.84 and 2.26 mV) | ir run on route-4 |
+| DC electromigration | LEF limits | pass, worst 0.26 of the limit (Metal1 followpins) | route-4 |
 
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
@@ -88,9 +89,6 @@ Open, each with a row in signoff/pending:
 * The four-state check fails on the netlist, because scan_out shows the last
   flop of a chain in functional mode, and some chains end on registers without
   a reset.
-* IR drop and EM: signoff-2 read grid feed points generated from route-1's
-  grid, two of which lie on no strap of route-4, so ir could not run. The feed
-  points are generated again from route-4.
 * The hand-off views are not built yet; `make views` builds them from the ECO
   result.
 
