@@ -345,6 +345,9 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
   if {$attempt == 8 || [llength $pins] == 0} {
     error "detailed_route: $message"
   }
+  # A new cell that the router cannot reach moves ten sites along its row
+  set insts {}
+  set moved 0
   foreach pin $pins {
     set inst_name [string map {\\ {}} [file dirname $pin]]
     set inst [$block findInst $inst_name]
@@ -354,6 +357,17 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
     if {$inst eq "NULL"} {
       error "detailed_route: no instance for pin $pin"
     }
+    lappend insts $inst
+    if {![dict exists $placed [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 10 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    place_new_cells
+  }
+  foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
