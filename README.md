@@ -62,7 +62,8 @@ RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
 to a GDS with a clean DRC and LVS, scan, the clock tree structure for clk_core
-and clk_div2, and CI.
+and clk_div2, and CI (`.ci/run` passed in a clean clone at commit a6e267b
+in 22 minutes, with an empty HOME).
 
 Open, each with a row in signoff/pending:
 
