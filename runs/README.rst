@@ -15,6 +15,7 @@ route-1   a2e5416      GDS                 -0.123    -0.4        -0.499    0    
 route-2   a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
 route-3   a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
 route-4   a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
+eco-1     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's figures are sign-off's own (run signoff-2), with its extraction;
