@@ -38,7 +38,8 @@ proc distance {first second} {
 
 # Wide tree buffers
 # Where a subtree is smaller than the buffer distance, the tree builder drops
-# its inner levels and the top buffer drives up to 32 branches, over the
+# its inner levels and the top buffer drives up to 32 branches, and its
+# latency-balancing delay buffers drive up to 28 sinks, over the
 # Liberty fanout limit of 8. Such a buffer gets copies, each driving at most
 # eight neighbouring branches. Under another buffer the copies go on the same
 # input net, so the number of levels stays the same, and that net is split in
@@ -81,13 +82,13 @@ proc split_clock_buffer {buffer max_fanout} {
     $copy setPlacementStatus PLACED
   }
   puts "Clock buffer [$buffer getName] split into $groups [expr {$beside ? {beside it} : {below it}}]"
-  if {$beside && [load_count $input] > $max_fanout && [string match "clkbuf_*" [[$driver getInst] getName]]} {
+  if {$beside && [load_count $input] > $max_fanout && [regexp {^(clkbuf|delaybuf)_} [[$driver getInst] getName]]} {
     split_clock_buffer [$driver getInst] $max_fanout
   }
 }
 
 foreach inst [$block getInsts] {
-  if {[string match "clkbuf_*" [$inst getName]] && [load_count [[$inst findITerm X] getNet]] > $max_fanout} {
+  if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]] && [load_count [[$inst findITerm X] getNet]] > $max_fanout} {
     split_clock_buffer $inst $max_fanout
   }
 }
