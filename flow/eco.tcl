@@ -105,7 +105,8 @@ if {[llength [$test_mode_net getITerms]] > 1} {
 # route the clock reached bank 3's B_CLK with 1.56 ns of slew, which stretched
 # its read access from 6.6 to 7.5 ns and made the read path the worst one.
 # A strong buffer beside the leaf driver now drives the SRAM pins alone,
-# unless the tree hook has already given them one.
+# unless the tree hook has already given them one (which antenna repair may
+# have hung diodes on).
 foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
   set pins [get_pins -of_objects $sram -filter "name == A_CLK || name == B_CLK"]
   set leaves [dict create]
@@ -113,7 +114,16 @@ foreach sram [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_
     dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
   }
   dict for {leaf leaf_pins} $leaves {
-    if {[llength [[$block findNet $leaf] getITerms]] == [llength $leaf_pins] + 1} {
+    # Loads other than the SRAM and antenna diodes
+    set others 0
+    set sram_inst [sta::sta_to_db_inst $sram]
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $sram_inst
+          && ![string match "sg13g2_antenna*" [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+      }
+    }
+    if {$others == 0} {
       continue
     }
     set driver [[[$block findNet $leaf] getFirstOutput] getInst]
