@@ -65,20 +65,22 @@ to a GDS with a clean DRC and LVS, scan, the clock tree structure for clk_core
 and clk_div2, and CI (`.ci/run` passed in a clean clone at commit a6e267b
 in 22 minutes, with an empty HOME).
 
-Open, each with a row in signoff/pending:
+Open (signoff/pending has a row for each failing check):
 
 * Timing. Setup at the slow corner (-0.47 ns) on bank write paths, where
   a chain of placement buffers and two hold delay cells meet the SRAM's setup
   time, and small hold misses in both modes. The ECO stage (flow/eco.tcl, three
   routed rounds: scan_shift hold, func hold at the fast corner alone, func
   setup and electrical at the slow corner alone) targets them. Its first runs
-  stopped in detailed routing with DRT-1231 on pins without access points;
-  the committed version keeps a site clear beside every new cell and routes
-  again, and `make signoff` was running it when this was written.
+  stopped in detailed routing with DRT-1231 on pins without access points
+  (run eco-1). The committed version no longer adds a second buffer on an SRAM
+  clock net, keeps a site clear beside every new cell, and moves a new cell
+  that the router cannot reach before it routes again.
 * Electrical: the tree builder's delay buffers drive up to 28 sinks (limit
   8), SRAM address pins see up to 0.665 ns of slew (limit 0.595) and one bank
   read register 356 fF (limit 300). The ECO splits the clock nets and repairs
-  with a fanout limit.
+  with a fanout limit, and since commit 5d61e91 the clock tree hook splits the
+  delay buffers itself, so the next full run starts without them.
 * Clock pin slew of 312 ps at the typical corner on four register port flops
   (limit 150).
 * clk_div4 insertion and skew, and the skew between clk_core and the divided
