@@ -46,10 +46,11 @@ set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-# Only new and resized cells move when placement is legalized, so that the
-# router keeps the rest of its wiring.
-# New cells keep a site clear on each side, so that the router still finds
-# access points on their neighbours' pins (DRT-1231).
+
+# Legalization
+# Only new and resized cells move, so that the router keeps the rest of its
+# wiring, and new cells keep a site clear on each side, so that the router
+# still finds access points on their neighbours' pins (DRT-1231).
 proc place_new_cells {} {
   global placed
   set block [ord::get_db_block]
