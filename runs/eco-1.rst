@@ -52,9 +52,33 @@ access point, on new and on untouched cells:
 
 The first run gave up after three attempts. The second, with a site kept clear
 beside each new cell, stopped on the same pins in the same order, so the
-padding did not change the placement around them. The committed version also
-moves a new cell that the router cannot reach by ten sites before the next
-attempt; it had not run on the shift round when this record was written.
+padding did not change the placement around them. A third run also left out
+bank 5's second SRAM clock buffer (the first rounds had added it because
+antenna diodes hung on the tree hook's own buffer net) and moved each new
+cell that the router could not reach by ten sites before routing again. It
+stopped once per attempt, on a different pin each time, and in the fourth
+attempt on three, one of them an untouched delay buffer of the tree builder:
+
+::
+
+  Detailed route attempt 1 stopped on 1 pins without access points, whose nets route again
+  [ERROR DRT-1231] Pin _174765_/A1 does not have access point
+  Detailed route attempt 2 stopped on 1 pins without access points, whose nets route again
+  [ERROR DRT-1231] Pin delaybuf_13_clk_core_split_1/X does not have access point
+  Detailed route attempt 3 stopped on 1 pins without access points, whose nets route again
+  [ERROR DRT-1231] Pin delaybuf_29_clk_core/X does not have access point
+  [ERROR DRT-1231] Pin u_reg_port.settled\[1\]$_DFF_PN0_/SCD does not have access point
+  [ERROR DRT-1231] Pin delaybuf_23_clk_core_split_2/X does not have access point
+  Detailed route attempt 4 stopped on 3 pins without access points, whose nets route again
+
+Each attempt reruns the router's pin access and first iterations (about
+seven minutes), so this way does not converge within the session. Most of
+the pins are the ECO's copies of the tree builder's delay buffers
+(sg13g2_buf_16) at the centres of their sinks. The clock tree hook now splits
+those buffers before routing (commit 5d61e91), so the next full run brings no
+such copies to the ECO. If the router still stops there, the fallback is to
+unroute every net and keep the guides, which took 20 minutes on a smaller
+block.
 
 Not reached in this session: the hold and setup rounds, the ECO's GDS, and a
 sign-off run on it. Every figure of the README therefore still comes from
