@@ -75,7 +75,10 @@ Open (signoff/pending has a row for each failing check):
   stopped in detailed routing with DRT-1231 on pins without access points
   (run eco-1). The committed version no longer adds a second buffer on an SRAM
   clock net, keeps a site clear beside every new cell, and moves a new cell
-  that the router cannot reach before it routes again.
+  that the router cannot reach before it routes again, yet it still stopped
+  on a new pin in each attempt, mostly on the ECO's copies of the tree
+  builder's delay buffers. So `make signoff` has not yet run whole: the hold
+  and setup rounds, the ECO's GDS and a sign-off run on it are still to come.
 * Electrical: the tree builder's delay buffers drive up to 28 sinks (limit
   8), SRAM address pins see up to 0.665 ns of slew (limit 0.595) and one bank
   read register 356 fF (limit 300). The ECO splits the clock nets and repairs
