@@ -310,41 +310,66 @@ check_placement -verbose
 # routed again
 # The router keeps wires that still reach their pins, so each such net loses
 # its wires and gets a new guide.
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc unroute_changed_nets {} {
+  global placed connected
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "ECO: $changed cells new, moved or resized, $rewired more nets with changed pins"
 }
-set rewired 0
+unroute_changed_nets
+set unrouted {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend unrouted $net
   }
 }
-puts "ECO: $changed cells new, moved or resized, $rewired more nets with changed pins"
 
 global_route -end_incremental
 
 # Antennas, detailed route and fill
+# On a routed block, the global router gives each net that has no wires yet
+# a wire along its global route, to check antennas, and leaves it there. The
+# router then takes such a net as routed, and stops on its pins for want of
+# an access point (DRT-1231). Those nets lose the wires again, as do nets
+# that got a diode.
 repair_antennas -iterations 5 -ratio_margin 30
+set count 0
+foreach net $unrouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+}
+puts "ECO: $count of [llength $unrouted] unrouted nets had wires from the antenna check, which are removed"
+unroute_changed_nets
 # Detailed route
-# The router can stop with DRT-1231 on a few pins without an access point,
-# on nets that the ECO did not touch. Those nets lose their wires too, and
-# the router runs again.
+# Should the router still stop with DRT-1231 on a few pins without an access
+# point, those pins' nets lose their wires too, a new cell among them moves,
+# and the router runs again.
 set log_file $::env(LOG_DIR)/6_0_eco_${eco_round}.log
 for {set attempt 1} {$attempt <= 8} {incr attempt} {
   set seen [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have} [read_file $log_file]]]
@@ -387,6 +412,11 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
     }
   }
   puts "Detailed route attempt $attempt stopped on [llength $pins] pins without access points, whose nets route again"
+}
+# Rerouted nets can break the antenna rule again: the flow's own loop of
+# repair and routing, as after the first detailed route.
+for {set round 1} {$round <= 2 && [repair_antennas]} {incr round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${eco_round}_antennas.log
 filler_placement $::env(FILL_CELLS)
