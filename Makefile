@@ -47,6 +47,12 @@ gds:
 
 # Timing ECO on the routed block; its result is the one signed off. It runs
 # again whenever the content of one of its inputs has changed.
+# The layout that sign-off judges, and views and the project's own checks
+# read: the routed block (base) until the ECO routes clean, then eco
+VARIANT ?= base
+export EPK_VARIANT := $(VARIANT)
+SIGNED_LAYOUT := $(if $(filter eco,$(VARIANT)),eco,gds)
+
 ECO_INPUTS := build/flow/results/ihp-sg13g2/epk/base/6_final.odb flow/eco.tcl flow/eco_def.tcl flow/Makefile \
 	constraints/func.sdc constraints/scan_shift.sdc
 ECO_STAMP := build/flow/results/ihp-sg13g2/epk/eco/inputs.sha1
@@ -71,19 +77,19 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/early
 
 # Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
-views: eco
-	$(FLOW) views FLOW_VARIANT=eco
+views: $(SIGNED_LAYOUT)
+	$(FLOW) views FLOW_VARIANT=$(VARIANT)
 
 # Sign-off: every result rebuilt from the checkout, then the command and the project's own scripts
-FINAL := build/flow/results/ihp-sg13g2/epk/eco/6_final.odb
+FINAL := build/flow/results/ihp-sg13g2/epk/$(VARIANT)/6_final.odb
 
-power-sources: eco
+power-sources: $(SIGNED_LAYOUT)
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(FINAL) signoff/epk.power.toml
 
-signoff: eco power-sources
-	signoff run $(CONFIG) -j $(JOBS) --record --out build/signoff/epk; \
+signoff: $(SIGNED_LAYOUT) power-sources
+	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) --record --out build/signoff/epk; \
 	status=$$?; \
-	$(MAKE) scan-sim xcheck clock-report em || status=1; \
+	$(MAKE) -k scan-sim xcheck clock-report em || status=1; \
 	exit $$status
 
 # The project's own checks

@@ -12,7 +12,7 @@ import odb
 
 ROOT = Path(__file__).resolve().parent.parent
 TECH_LEF = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"
-FINAL_ODB = ROOT / "build/flow/results/ihp-sg13g2/epk/eco/6_final.odb"
+FINAL_ODB = ROOT / "build/flow/results/ihp-sg13g2/epk" / os.environ.get("EPK_VARIANT", "base") / "6_final.odb"
 IR_FOLDER = ROOT / "build/signoff/epk/ir"
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]

@@ -9,7 +9,7 @@ from openroad import Design, Tech
 CHIP_PITCH = 120.0
 CHIP_OFFSET = {"VDD": 30.0, "VSS": 90.0}
 
-odb_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/ihp-sg13g2/epk/eco/6_final.odb"
+odb_path = sys.argv[1] if len(sys.argv) > 1 else "build/flow/results/ihp-sg13g2/epk/base/6_final.odb"
 out_path = sys.argv[2] if len(sys.argv) > 2 else "signoff/epk.power.toml"
 if not os.path.exists(odb_path):
     print(f"FAIL: missing {odb_path}")

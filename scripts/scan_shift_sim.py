@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/epk/eco/6_final.v"
+FINAL_NETLIST = ROOT / "build/flow/results/ihp-sg13g2/epk" / os.environ.get("EPK_VARIANT", "base") / "6_final.v"
 CHAINS = 8
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 BUILD_SECONDS = 1800

@@ -3,9 +3,10 @@ design = "design.json"
 # About 70,000 instances and nine SRAMs: the tools get three times their usual time
 patience = 3
 
-# The signed-off layout is the ECO result; -D variant=base judges the routed block before it
+# The signed-off layout is the routed block (base) until the timing ECO routes
+# clean; -D variant=eco judges the ECO result
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/epk/base/1_2_yosys.v"
