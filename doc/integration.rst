@@ -42,19 +42,18 @@ takes its share from the chip's budget, because the two drops add.
 Figures for the chip
 --------------------
 
-The figures below come from run route-4 (``scripts/clock_report`` on its
-routed database with the extraction of sign-off run signoff-2), before the
-timing ECO. The ECO splits the tree builder's widest delay buffers, so the
-signed-off figures will differ a little from these.
+The figures below come from run route-5 (``scripts/clock_report`` on its
+routed database with the extraction of sign-off run signoff-3), the layout
+that sign-off judged. A timing ECO on it would move them a little.
 
 .. table:: Clock figures, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core insertion delay to registers (ns)   2.041 to 2.618  0.910 to 1.257
-   clk_div4 to the seg_clk pin (ns)             2.694 to 2.988  1.204 to 1.336
-   clk_div2 to the out_clk pin (ns)             6.630 to 7.332  2.925 to 3.235
+   clk_core insertion delay to registers (ns)   1.920 to 2.570  0.852 to 1.224
+   clk_div4 to the seg_clk pin (ns)             2.748 to 3.046  1.224 to 1.357
+   clk_div2 to the out_clk pin (ns)             6.465 to 7.150  2.851 to 3.153
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose and
