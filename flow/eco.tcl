@@ -366,37 +366,201 @@ foreach net $unrouted {
 }
 puts "ECO: $count of [llength $unrouted] unrouted nets had wires from the antenna check, which are removed"
 unroute_changed_nets
+
+# Wires over cells that need new access
+# Where an old wire of another net crosses a cell whose pin needs a new
+# access (a new or resized cell, or an old one whose net routes again), the
+# router left a Metal2 short at the access via for good. Every net whose
+# wires cross such a cell routes again along its old guide.
+# Nets whose wires cross the given cells (each cell's box grown by margin dbu)
+proc nets_over_cells {insts margin} {
+  set block [ord::get_db_block]
+  set step 20000
+  set rects {}
+  set buckets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set r [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    set i [llength $rects]
+    lappend rects $r
+    lassign $r x1 y1 x2 y2
+    for {set gx [expr {$x1 / $step}]} {$gx <= $x2 / $step} {incr gx} {
+      for {set gy [expr {$y1 / $step}]} {$gy <= $y2 / $step} {incr gy} {
+        dict lappend buckets "$gx,$gy" $i
+      }
+    }
+  }
+  set found {}
+  set pitr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    # the box of its terminals, grown by 10 um, as a first filter
+    set bx1 inf; set by1 inf; set bx2 -inf; set by2 -inf
+    foreach iterm [$net getITerms] {
+      set b [[$iterm getInst] getBBox]
+      if {[$b xMin] < $bx1} { set bx1 [$b xMin] }
+      if {[$b yMin] < $by1} { set by1 [$b yMin] }
+      if {[$b xMax] > $bx2} { set bx2 [$b xMax] }
+      if {[$b yMax] > $by2} { set by2 [$b yMax] }
+    }
+    foreach bterm [$net getBTerms] {
+      set b [$bterm getBBox]
+      if {[$b xMin] < $bx1} { set bx1 [$b xMin] }
+      if {[$b yMin] < $by1} { set by1 [$b yMin] }
+      if {[$b xMax] > $bx2} { set bx2 [$b xMax] }
+      if {[$b yMax] > $by2} { set by2 [$b yMax] }
+    }
+    if {$bx1 eq "inf"} { continue }
+    set bx1 [expr {$bx1 - 10000}]; set by1 [expr {$by1 - 10000}]
+    set bx2 [expr {$bx2 + 10000}]; set by2 [expr {$by2 + 10000}]
+    # candidate rectangles from the buckets under the net's box
+    set cand [dict create]
+    set gx1 [expr {$bx1 / $step}]; set gx2 [expr {$bx2 / $step}]
+    set gy1 [expr {$by1 / $step}]; set gy2 [expr {$by2 / $step}]
+    if {($gx2 - $gx1 + 1) * ($gy2 - $gy1 + 1) > [dict size $buckets]} {
+      dict for {key list} $buckets { foreach i $list { dict set cand $i 1 } }
+    } else {
+      for {set gx $gx1} {$gx <= $gx2} {incr gx} {
+        for {set gy $gy1} {$gy <= $gy2} {incr gy} {
+          if {[dict exists $buckets "$gx,$gy"]} {
+            foreach i [dict get $buckets "$gx,$gy"] { dict set cand $i 1 }
+          }
+        }
+      }
+    }
+    set hit 0
+    foreach i [dict keys $cand] {
+      lassign [lindex $rects $i] x1 y1 x2 y2
+      if {$bx2 >= $x1 && $bx1 <= $x2 && $by2 >= $y1 && $by1 <= $y2} { set hit 1; break }
+    }
+    if {!$hit} { continue }
+    # shape by shape
+    set hit 0
+    $pitr begin $wire
+    while {!$hit && [$pitr getNextPath $path]} {
+      while {[$pitr getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        set sx1 [$shape xMin]; set sy1 [$shape yMin]; set sx2 [$shape xMax]; set sy2 [$shape yMax]
+        foreach i [dict keys $cand] {
+          lassign [lindex $rects $i] x1 y1 x2 y2
+          if {$sx2 > $x1 && $sx1 < $x2 && $sy2 > $y1 && $sy1 < $y2} { set hit 1; break }
+        }
+        if {$hit} { break }
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+set access [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      dict set access [$inst getName] $inst
+    }
+  }
+}
+set count 0
+foreach net [nets_over_cells [dict values $access] 0] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+}
+puts "ECO: $count nets cross the [dict size $access] cells whose pins need new access, and route again"
+
+# Non-default rules
+# Clock nets that route again with the tree builder's double spacing left
+# Metal1 spacing errors against the supply rails at their pins, which the
+# router did not mend (144 of 261 errors after four iterations). In the ECO
+# they route with the default rule; their old wires stay as they are.
+set count 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr count
+  }
+}
+puts "ECO: $count nets route with the default rule"
 # Detailed route
-# Should the router still stop with DRT-1231 on a few pins without an access
-# point, those pins' nets lose their wires too, a new cell among them moves,
-# and the router runs again.
+# Should the router stop with DRT-1231 on a pin without an access point, or
+# leave errors after twenty iterations, the cells there that the ECO changed
+# move along their row (ten sites one way, then twenty the other), the nets
+# of those cells and of the pins named, and every net crossing those cells,
+# lose their wires, and the router runs again.
 set log_file $::env(LOG_DIR)/6_0_eco_${eco_round}.log
-for {set attempt 1} {$attempt <= 8} {incr attempt} {
+set drc_report $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+proc changed {inst} {
+  global placed
+  set name [$inst getName]
+  return [expr {![dict exists $placed $name] || [dict get $placed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+for {set attempt 1} {$attempt <= 6} {incr attempt} {
   set seen [llength [regexp -all -inline {DRT-1231\] Pin \S+ does not have} [read_file $log_file]]]
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1} message]} {
-    break
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_file $log_file]]
-  set pins [lrange [lmap {match pin} $pins {set pin}] $seen end]
-  if {$attempt == 8 || [llength $pins] == 0} {
-    error "detailed_route: $message"
-  }
-  # A new cell that the router cannot reach moves ten sites along its row
   set insts {}
+  file delete -force $drc_report
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_file $log_file]]
+    set pins [lrange [lmap {match pin} $pins {set pin}] $seen end]
+    if {$attempt == 6 || [llength $pins] == 0} {
+      error "detailed_route: $message"
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname $pin]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed_route: no instance for pin $pin"
+      }
+      lappend insts $inst
+    }
+    set what "stopped on [llength $pins] pins without access points"
+  } else {
+    set boxes {}
+    set text [expr {[file exists $drc_report] ? [read_file $drc_report] : ""}]
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+      lappend boxes [lmap v [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] {expr {round($v * $dbu)}}]
+    }
+    if {[llength $boxes] == 0} {
+      break
+    }
+    if {$attempt == 6} {
+      error "detailed_route: [llength $boxes] errors remain"
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || ![changed $inst]} {
+        continue
+      }
+      set b [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$b xMax] > $x1 && [$b xMin] < $x2 && [$b yMax] > $y1 && [$b yMin] < $y2} {
+          lappend insts $inst
+          break
+        }
+      }
+    }
+    if {[llength $insts] == 0} {
+      error "detailed_route: [llength $boxes] errors remain, and no cell that the ECO changed lies under them"
+    }
+    set what "left [llength $boxes] errors"
+  }
   set moved 0
-  foreach pin $pins {
-    set inst_name [string map {\\ {}} [file dirname $pin]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin]]
-    }
-    if {$inst eq "NULL"} {
-      error "detailed_route: no instance for pin $pin"
-    }
-    lappend insts $inst
-    if {![dict exists $placed [$inst getName]]} {
+  foreach inst $insts {
+    if {![$inst isFixed] && [changed $inst]} {
       lassign [$inst getLocation] x y
-      $inst setLocation [expr {$x + 10 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+      $inst setLocation [expr {$x + ($attempt % 2 ? 10 : -20) * $site_width}] $y
       incr moved
     }
   }
@@ -411,12 +575,18 @@ for {set attempt 1} {$attempt <= 8} {incr attempt} {
       }
     }
   }
-  puts "Detailed route attempt $attempt stopped on [llength $pins] pins without access points, whose nets route again"
+  foreach net [nets_over_cells $insts 0] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  unroute_changed_nets
+  puts "Detailed route attempt $attempt $what; $moved cells moved, and their nets route again"
 }
 # Rerouted nets can break the antenna rule again: the flow's own loop of
 # repair and routing, as after the first detailed route.
 for {set round 1} {$round <= 2 && [repair_antennas]} {incr round} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_${eco_round}_drc.rpt -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${eco_round}_antennas.log
 filler_placement $::env(FILL_CELLS)
