@@ -10,6 +10,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Global routing guides of the routed block, which the DEF does not carry
+# (flow/eco_def.tcl writes them): the router leaves a net without guides
+# unrouted, with no error.
+proc read_guides {file_name} {
+  set block [ord::get_db_block]
+  set tech [[$block getDataBase] getTech]
+  set channel [open $file_name]
+  set count 0
+  while {[gets $channel line] >= 0} {
+    lassign $line name layer via x1 y1 x2 y2 congested connected jumper
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "guides: no net $name"
+    }
+    set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+    incr count
+  }
+  close $channel
+  return $count
+}
+puts "ECO: [read_guides $::env(RESULTS_DIR)/6_0_eco.guides] guides read"
 set flow_dir [file dirname [info script]]
 set ::project_dir [file dirname $flow_dir]
 

@@ -20,3 +20,23 @@ foreach net [$block getNets] {
 puts "Renamed $renamed nets"
 
 write_def $::env(RESULTS_DIR)/6_0_eco.def
+
+# Global routing guides
+# A DEF carries no guides, and the router leaves a net without guides
+# unrouted, with no error. The ECO unroutes nets that it did not change (those
+# that cross changed cells), so it gets every net's guides from here, one
+# line each as a Tcl list: net, layer, via layer, box, congested, connected
+# to a pin, jumper.
+set channel [open $::env(RESULTS_DIR)/6_0_eco.guides w]
+set count 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    puts $channel [list [$net getName] [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    incr count
+  }
+}
+close $channel
+puts "Wrote $count guides"
