@@ -40,14 +40,27 @@ ECO stage of ``make signoff``, 8 threads).
    needs a new access (718 cells and 2,601 nets in the shift round on
    route-5; 1,233 cells and 7,194 nets on route-4) unrouted as well, route-4's
    shift round went from 835 errors after the first iteration to 3, 2, 2 and
-   2. The last two were one short between repair buffer wire7's input via and
+   2 (but see 6). The last two were one short between repair buffer wire7's input via and
    the wire to SRAM bank 3's B_DOUT[16] pin right above it, which no routing
    can mend.
 
-flow/eco.tcl now removes the antenna check's wires, takes the non-default
-rule off for the ECO's routing (old clock wires stay as they are), unroutes
-the nets that cross changed cells, caps the router at twenty iterations, and,
-should errors or a DRT-1231 stop remain, moves the changed cells under them
-along their row (ten sites, then twenty the other way), unroutes their nets
-and the nets over them, and routes again, up to six times. The outcome of the
-ECO stage with these changes on route-5 is recorded below.
+6. Nets without guides. The ECO stage of ``make signoff`` on route-5, with
+   the changes of 3 to 5, routed its shift round to 0 errors after four
+   iterations (1,016, 52, 41, 0), but with 3,901,084 um of wire against the
+   routed block's 4,536,561. The ECO reads the routed block from a DEF, which
+   carries no global routing guides, and the router leaves a net without
+   guides unrouted and says nothing: only the nets that the incremental
+   global route had touched were routed. So the nets unrouted in step 5 stayed
+   open, and the low error counts of step 5 on route-4 came partly from
+   that; they are no evidence that those changes converge. The run was
+   stopped. The DEF step now writes every net's guides to a file (646,211 on
+   route-5), and the ECO creates them again after reading the DEF (14 s).
+
+flow/eco.tcl now keeps every net's guides, removes the antenna check's
+wires, takes the non-default rule off for the ECO's routing (old clock wires
+stay as they are), unroutes the nets that cross changed cells, caps the
+router at twenty iterations, and, should errors or a DRT-1231 stop remain,
+moves the changed cells under them along their row (ten sites, then twenty
+the other way), unroutes their nets and the nets over them, and routes
+again, up to six times. The outcome of the ECO stage with these changes on
+route-5 is recorded below.
