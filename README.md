@@ -97,8 +97,8 @@ Open (signoff/pending has a row for each failing check):
 * The four-state check fails on the netlist, because scan_out shows the last
   flop of a chain in functional mode, and some chains end on registers without
   a reset.
-* The hand-off views are not built yet; `make views` builds them from the
-  layout that VARIANT names.
+* The hand-off views were built once, of route-5 (run views-1), but not yet
+  read back at a chip top or compared against the block's own timing.
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
