@@ -609,8 +609,11 @@ for {set attempt 1} {$attempt <= 6} {incr attempt} {
   puts "Detailed route attempt $attempt $what; $moved cells moved, and their nets route again"
 }
 # Rerouted nets can break the antenna rule again: the flow's own loop of
-# repair and routing, as after the first detailed route.
-for {set round 1} {$round <= 2 && [repair_antennas]} {incr round} {
+# check, repair and routing, as after the first detailed route. (The value of
+# repair_antennas itself is true even when it finds nothing to repair, which
+# cost the shift round on route-5 one idle routing pass.)
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${eco_round}_antennas.log
