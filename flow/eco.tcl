@@ -99,6 +99,11 @@ proc place_new_cells {} {
     set_placement_padding -instances $moving -left 1 -right 1
   }
   detailed_placement
+  # The padding serves this legalization only: fill cells later abut the
+  # new cells, and check_placement would fail them on it (DPL-0011).
+  if {[llength $moving] > 0} {
+    set_placement_padding -instances $moving -left 0 -right 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
