@@ -62,5 +62,24 @@ stay as they are), unroutes the nets that cross changed cells, caps the
 router at twenty iterations, and, should errors or a DRT-1231 stop remain,
 moves the changed cells under them along their row (ten sites, then twenty
 the other way), unroutes their nets and the nets over them, and routes
-again, up to six times. The outcome of the ECO stage with these changes on
-route-5 is recorded below.
+again, up to six times.
+
+7. The shift round on route-5 with guides. From sign-off's extraction of
+   route-5, the round repaired scan_shift hold from -0.184 ns (slow) and
+   -0.124 ns (fast) to +0.089 and +0.051 ns by the repair's own timing, with
+   135 new, moved or resized cells. Before routing, 244 of 571 unrouted nets
+   lost the antenna check's wires, 2,601 nets crossing 718 cells that needed
+   new access were unrouted, and 154 clock nets lost their non-default rule.
+   The router then reached 0 errors in three iterations (198, 101, 0) with
+   4,542,166 um of wire (routed block: 4,536,561). Antenna repair put in 13
+   diodes for 8 violations, and the router reached 0 errors again (287, 9, 1,
+   0). A second routing pass followed with nothing to repair, because
+   ``repair_antennas`` returns true even then; the loop now asks
+   ``check_antennas``, which returns 0 on route-5's clean block. The round
+   then stopped at its final placement check: the padding that legalization
+   had given a new repair buffer (fanout46) failed once fill cells abutted it
+   (DPL-0011). The padding is now taken off after legalization (commit
+   0f80cce). The round took 61 minutes, and its database was not written.
+
+The ECO stage started again at commit 0f80cce; its outcome is for the next
+record.
