@@ -83,8 +83,15 @@ Open (signoff/pending has a row for each failing check):
   routed rounds, scan_shift hold at both corners, func hold at the fast
   corner alone, func setup and electrical at the slow corner alone, each on
   sign-off's own extraction) targets them. Its repair works (the shift round
-  takes scan_shift hold from -0.184/-0.124 ns to +0.089/+0.051 ns), but its
-  detailed routing has not yet converged (runs eco-1, eco-2).
+  takes scan_shift hold from -0.184/-0.124 ns to +0.089/+0.051 ns). Its
+  detailed routing on the routed block stopped or stalled for four causes,
+  each found and mended in run eco-2: wires that the antenna check leaves on
+  unrouted nets (DRT-1231), the tree builder's double-spacing rule on
+  rerouted clock nets, old wires over changed cells, and the guides that the
+  DEF loses. With those mended, the shift round on route-5 routed clean with
+  its antennas repaired, and then stopped on a placement padding check, now
+  mended too. No ECO round has yet written its database, so no sign-off run
+  has judged an ECO result.
 * Electrical: SRAM A_DIN slew up to 0.976 ns (limit 0.595) and SRAM B_DOUT
   load up to 104 fF (limit 64). The ECO's electrical repair targets them.
 * Clock pin slew of 220 ps at the typical corner on five bank 0 capture
