@@ -71,8 +71,8 @@ Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
 from an empty build folder to a GDS with a clean DRC and LVS, scan, the
 clock tree structure, a whole run of `make signoff` (signoff-3), and CI
-(`.ci/run` passed in a clean clone at commit a6e267b in 22 minutes, with an
-empty HOME).
+(`.ci/run` passed in a clean clone at commit 58e4d83 in 29 minutes, with an
+empty HOME, on a machine shared with an ECO run).
 
 Open (signoff/pending has a row for each failing check):
 
