@@ -16,8 +16,14 @@ route-2   a2e5416      GDS                 -0.060    -0.1        -0.300    0    
 route-3   a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
 route-4   a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
 eco-1     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+route-5   a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
+eco-2     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
-route-4's figures are sign-off's own (run signoff-2), with its extraction;
-the rows above it give the flow's. signoff-1 and signoff-2 are whole sign-off
-runs on route-1 and route-4.
+route-4's and route-5's figures are sign-off's own (runs signoff-2 and
+signoff-3), with its extraction; the rows above them give the flow's.
+signoff-1, signoff-2 and signoff-3 are whole sign-off runs on route-1,
+route-4 and route-5; signoff-3 is the first whole run of ``make signoff``
+from an empty build folder. ``signoff.csv`` holds the figures that
+``make signoff`` (``signoff run --record``) wrote in signoff-3.
+views-1 records the hand-off views that ``make views`` built of route-5.
