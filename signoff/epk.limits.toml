@@ -3,7 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size about 31,000 cells; a ceiling of twice that
+# Planned size: estimated at about 31,000 cells, measured at 50,507 logic cells
+# at the first synthesis with the smallest accepted skid depth and nothing cut.
+# The ceiling stays at 62,000.
 cells = 62000
 
 [limits]
@@ -95,3 +97,9 @@ min = 995
 figure = "bench_token_bits_x100"
 min = 1500
 max = 1600
+
+# Outline at RTL freeze: the L that the 52% starting utilization gives, with a
+# 2476.80 x 2063.88 um bounding box (the figure counts the bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 5112000
