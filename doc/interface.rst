@@ -34,7 +34,7 @@ reg_rdata        out    32      clk_spi    read data, valid while reg_ack is hig
 test_mode        in     1       static     1 in scan_shift: clock muxes to clk_core
 scan_en          in     1       clk_core   1 shifts the scan chains
 scan_in          in     8       clk_core   scan chain inputs
-scan_out         out    8       clk_core   scan chain outputs (tied low in the RTL)
+scan_out         out    8       clk_core   scan chain outputs, low while test_mode is low
 ===============  =====  ======  =========  =================================================
 
 Port timing (func mode, slow and fast corners):

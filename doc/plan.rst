@@ -357,7 +357,10 @@ Modes
 clock, the scan clock on port clk_core at 25 MHz: the clock muxes put every
 flop on it, and every clock gate passes the clock through its test enable
 (scan_en). Eight scan chains run from scan_in[7:0] to scan_out[7:0]. In the RTL
-scan_out is tied low and the chains are stitched after placement.
+scan_out is tied low and the chains are stitched after placement. Each chain
+end reaches its scan_out through an AND gate with test_mode, so scan_out stays
+low in ``func`` as in the RTL. Some chains end on flops without a reset, and
+without the gate scan_out would be unknown after a functional reset.
 
 Floorplan
 ---------

@@ -23,9 +23,32 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/epk/$(FLOW_VARIANT)
 
 OPENROAD = $(OPENROAD_EXE) -no_init -threads 8 -exit
 
-.PHONY: synth floorplan place cts route finish eco views units congestion timing check picture picture-routed clean
+.PHONY: synth floorplan place cts grt route finish eco views units congestion timing check picture picture-routed clean
 
-synth floorplan place cts route finish:
+synth floorplan place:
+	$(ORFS) $@
+
+# Hold in the scan_shift mode, after the tree and after global routing. A
+# stage's database is repaired once: the stamp holds its checksum afterwards.
+SHIFT_HOLD = \
+	if [ -f $(RESULTS)/$(1).shift ] && sha1sum < $(RESULTS)/$(1).odb | cmp -s - $(RESULTS)/$(1).shift; then \
+	  echo "$(1): scan_shift hold already repaired"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold \
+	    SHIFT_STAGE=$(1) SHIFT_SDC=$(PROJECT_DIR)/constraints/scan_shift.sdc SHIFT_HOLD_MARGIN=0.05 && \
+	  ! grep -E '^(\[ERROR|Error)' $(LOGS)/$(1)_shift_hold.log && \
+	  sha1sum < $(RESULTS)/$(1).odb > $(RESULTS)/$(1).shift; \
+	fi
+
+cts:
+	$(ORFS) cts
+	$(call SHIFT_HOLD,4_cts)
+
+grt: cts
+	$(ORFS) grt
+	$(call SHIFT_HOLD,5_1_grt)
+
+route finish: grt
 	$(ORFS) $@
 
 # Cell count per unit: the same synthesis with the module hierarchy kept

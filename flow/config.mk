@@ -22,11 +22,13 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
-# Constraints leave scan_en free in the flow, so that shift paths are repaired too
-export SCAN_EN_FREE = 1
-
 # Timing corners
-export CORNERS = slow fast
+# The flow times sign-off's three corners, with the wire capacitance scaled as
+# sign-off's extraction scales it (flow/layer_rc.tcl). scan_en is held at 0 in
+# the functional constraints, as at sign-off; the scan_shift mode is repaired
+# for hold in a pass of its own after the tree and after global routing.
+export CORNERS = slow typ fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Synthesis
@@ -68,7 +70,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # improve_placement misplaces cells into the rows under the SRAMs here
 # (DPL-0200, then hundreds of overlaps), while detailed_placement alone is
@@ -86,11 +88,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300
 
 # Global route
-# Hold is repaired after the tree (0.1 ns margin, in flow/post_cts.tcl) and
-# in the ECO. At global route the hold repair ran for over 2,500 rounds on
-# scan_en into front-end SCE pins without gaining anything, so its margin
-# here lets every endpoint pass.
-export HOLD_SLACK_MARGIN = -1
+# Repair after global routing, with margins for the detailed router's detours
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 

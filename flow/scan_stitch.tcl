@@ -35,9 +35,8 @@ dict for {clock members} $groups {
 }
 
 # clk_spi last
-# In the functional mode scan_en is free, so every link between two clocks is
-# a timed path. The constraints bound only clk_core to clk_spi, so the flops
-# on clk_spi close the last chain, right behind the flops on clk_core itself.
+# The flops on clk_spi close the last chain, right behind the flops on
+# clk_core itself, so that the chain crosses between those two trees once.
 set core_clock [[[$block findBTerm clk_core] getNet] getName]
 set spi_clock ""
 foreach clock [dict keys $groups] {
@@ -109,6 +108,10 @@ proc insert_lockup {from_inst to_iterm name} {
   $to_iterm connect $latch_net
 }
 
+# scan_out gates
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+
 # Stitching
 # A chain never ends on the first flop of a synchronizer, whose input is
 # asynchronous to its clock. Such a flop is swapped with the one before it.
@@ -145,11 +148,33 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
   }
 
-  # scan_out, tied low in the RTL, takes the end of the chain
+  # scan_out gate
+  # scan_out shows the end of the chain only in test mode, and stays low while
+  # test_mode is low, as the RTL ties it. Some chains end on flops without a
+  # reset, which would leave scan_out unknown after a functional reset. The
+  # port keeps the output buffer that placement gave its tied net.
   set scan_out [$block findBTerm "scan_out\[$c\]"]
-  set tied [$scan_out getNet]
+  set port_net [$scan_out getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$c"]
+  set port_buffer ""
+  if {$port_net != "NULL"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver != "NULL" && [string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+      set port_buffer [$driver getInst]
+    }
+  }
+  if {$port_buffer != ""} {
+    set tied [[$port_buffer findITerm A] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $gated
+  } else {
+    set tied $port_net
+    if {$tied != "NULL"} {
+      $scan_out disconnect
+    }
+    $scan_out connect $gated
+  }
   if {$tied != "NULL"} {
-    $scan_out disconnect
     foreach iterm [$tied getITerms] {
       set driver [$iterm getInst]
       if {[string match "sg13g2_tie*" [[$driver getMaster] getName]] && [llength [$tied getITerms]] == 1} {
@@ -161,10 +186,13 @@ for {set c 0} {$c < $chain_count} {incr c} {
     }
   }
   set end_net [output_net [lindex $chain end]]
-  set kept [$end_net isDoNotTouch]
-  $end_net setDoNotTouch 0
-  $scan_out connect $end_net
-  $end_net setDoNotTouch $kept
+  set gate [odb::dbInst_create $block $and_master "scan_out_gate_$c"]
+  attach [$gate findITerm A] $end_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  lassign [[lindex $chain end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   puts "Scan chain $c: [llength $chain] flops, ends on [[lindex $chain end] getName]"
 }
 puts "Scan chains: $chain_count, $total flops, $lockups lockup latches"

@@ -36,7 +36,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched by the flow after global placement, and scan_out is tied low in the RTL"
+reason = "the scan chains are stitched by the flow after global placement; scan_out is tied low in the RTL and gated low by test_mode in the layout"
 
 # Scan ports in functional mode, at the scan shift budget's share of the clk_core period
 [[timing.port]]
@@ -51,12 +51,6 @@ scheme = "reset"
 from = ["rst_n", "spi_rst_n"]
 modes = ["func"]
 reason = "asserted at once and released through the two-flop reset synchronizers in epk_clock_gen, one on clk_core and one on clk_spi"
-
-[[crossing]]
-scheme = "other"
-from = ["u_reg_port.spi_addr"]
-to = ["scan_out*"]
-reason = "scan chain 7 ends on a register port address flop, so scan_out[7] shows it in functional mode too; scan_out is only read in scan shift, where every flop is on the scan clock"
 
 [[crossing]]
 scheme = "synchroniser"
