@@ -462,3 +462,55 @@ divided registers about one clock-to-output before the functional clock does,
 and the clk_spi mux takes it from the clk_core buffer that centres the
 register port's registers on clk_core's. Shift paths between the domains then
 see the same skew as in function.
+
+Merge size
+~~~~~~~~~~
+
+The first-cut budget gave the merge about 14,000 cells, and it synthesizes to
+26,380. The figures here come from the synthesis with the module hierarchy
+kept (``make -f flow/Makefile units``) of the RTL at commit a2e5416, which the
+later commits leave unchanged. Of its cells, 2,564 are buffers from ABC that
+the flow removes before placement, so the merge places with about 23,800 cells.
+Each cell is counted under the registers that it feeds and reads.
+
+.. table:: Merge cells by function (units synthesis)
+
+   ====================================  =====  ======  ======
+   function                              flops  logic   total
+   ====================================  =====  ======  ======
+   prefetch entries, 64 of 29 bits       1,856   9,127  10,983
+   key comparators, 120 of 14 bits           0   6,397   6,397
+   start search                             60   1,454   1,514
+   head offsets and current flags           64   1,231   1,295
+   head words, 16 of 29 bits               464     795   1,259
+   candidates, winner, pops and loads       48   1,450   1,498
+   output item and frame number             70     607     677
+   prefetch counts and releases             64     129     193
+   buffers from synthesis                    0   2,564   2,564
+   total                                 2,626  23,754  26,380
+   ====================================  =====  ======  ======
+
+Most of the difference is storage. The kit has no flop with an enable, so
+every register bit that holds its value has a multiplexer in front of it, and
+the prefetch entries move toward the head at every head load. Entries 0 to 2
+choose between their own value, the next entry and the fill word, at about 5.4
+cells a bit besides the flop, and entry 3 chooses between its own value and the
+fill word at 2.4 cells a bit. The prefetch entries alone take 10,983 cells,
+more than three quarters of the first-cut budget. The comparators take 53 cells
+each, about 3.8 a key bit. The first cut names the heads, the prefetch entries,
+the comparators and the grant, and the start search, the heads' frame offsets
+and the output item add 3,486 cells to those. Scan and reset add no cells. Scan
+flops replace the flops one for one after the floorplan (63.50 instead of
+48.99 um2 each), every flop resets on rst_n, and the merge has no tie cell.
+
+Two parts of the merge are more than the function needs. The offset bits of
+the keys only keep heads of later frames from winning, and the current flag of
+each head does the same, because only hits of offset 0 are granted. Candidates
+qualified by that flag and compared on their 11-bit rows get the same grant,
+without the 48 offset flops and with 3 fewer bits in each comparator. The
+prefetch shift is not needed either. Entries that are written in place and read
+through a pointer per segment keep the same order, and a head load then
+reaches only the pointer and the head. A trial synthesis of the merge alone
+with the same Yosys and ABC settings, outside the flow, gave 2,088 fewer cells
+(without synthesis buffers) for the first change, 2,458 fewer for the second
+and 5,196 fewer for both. The RTL is frozen, so neither change is made.
