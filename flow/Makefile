@@ -28,15 +28,20 @@ OPENROAD = $(OPENROAD_EXE) -no_init -threads 8 -exit
 synth floorplan place:
 	$(ORFS) $@
 
-# Hold in the scan_shift mode, after the tree and after global routing. A
-# stage's database is repaired once: the stamp holds its checksum afterwards.
+# Hold in the scan_shift mode, after the tree and after global routing, one
+# corner to a session as at sign-off: with several corners loaded, the port
+# budgets' reference arrivals mix them, and on route-5 reg_rdata output hold
+# read 0.08 to 0.15 ns better than sign-off's. A stage's database is repaired
+# once: the stamp holds its checksum afterwards.
 SHIFT_HOLD = \
 	if [ -f $(RESULTS)/$(1).shift ] && sha1sum < $(RESULTS)/$(1).odb | cmp -s - $(RESULTS)/$(1).shift; then \
 	  echo "$(1): scan_shift hold already repaired"; \
 	else \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold \
-	    SHIFT_STAGE=$(1) SHIFT_SDC=$(PROJECT_DIR)/constraints/scan_shift.sdc SHIFT_HOLD_MARGIN=0.05 && \
-	  ! grep -E '^(\[ERROR|Error)' $(LOGS)/$(1)_shift_hold.log && \
+	  set -e; for corner in slow typ fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold_$$corner CORNERS=$$corner \
+	      SHIFT_STAGE=$(1) SHIFT_SDC=$(PROJECT_DIR)/constraints/scan_shift.sdc SHIFT_HOLD_MARGIN=0.1; \
+	    if grep -E '^(\[ERROR|Error|Signal)' $(LOGS)/$(1)_shift_hold_$$corner.log; then exit 1; fi; \
+	  done; \
 	  sha1sum < $(RESULTS)/$(1).odb > $(RESULTS)/$(1).shift; \
 	fi
 

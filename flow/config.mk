@@ -88,9 +88,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 300
 
 # Global route
-# Repair after global routing, with margins for the detailed router's detours
-export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.05
+# Repair after global routing. On route-5 the flow's estimate at this stage,
+# with sign-off's capacitance scaling, still read the worst merge endpoints
+# 0.34 to 0.47 ns better than sign-off's extraction of the routed nets, and
+# SRAM input hold 0.05 to 0.12 ns better: the crowded merge nets came out
+# with up to twice the estimated capacitance. The margins cover that gap.
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.15
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

@@ -9,8 +9,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/timing_summary.tcl
 
-# Setup and hold at both corners
-repair_timing_helper -hold_margin 0.1
+# Setup and hold at every corner
+repair_timing_helper -setup_margin 0.05 -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

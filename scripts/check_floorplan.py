@@ -228,6 +228,14 @@ def chain_successor(net):
     return None
 
 
+def passes(iterm):
+    # A buffer, or the test_mode gate at a scan_out port, from its data input
+    inst = iterm.getInst()
+    if inst.getMaster().getName().startswith("sg13g2_buf_"):
+        return True
+    return inst.getName().startswith("scan_out_gate_") and iterm.getMTerm().getName() == "A"
+
+
 def drives(net, bterm):
     # True where the net reaches the port, directly or through buffers
     if net is None:
@@ -235,7 +243,7 @@ def drives(net, bterm):
     if any(b.getId() == bterm.getId() for b in net.getBTerms()):
         return True
     return any(drives(it.getInst().findITerm("X").getNet(), bterm) for it in net.getITerms()
-               if it.isInputSignal() and it.getInst().getMaster().getName().startswith("sg13g2_buf_"))
+               if it.isInputSignal() and passes(it))
 
 
 chained = set()

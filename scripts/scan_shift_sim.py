@@ -126,6 +126,8 @@ def trace(instances, aliases, drivers, start, stop, what, chain):
             net = single(pins, "D")
         elif re.match(r"sg13g2_(buf|dlygate4sd\d)_\d+$", master):
             net = single(pins, "A")
+        elif master == "sg13g2_and2_1" and instance.startswith("scan_out_gate_"):
+            net = single(pins, "A")
         elif re.match(r"sg13g2_inv_\d+$", master):
             inverted = not inverted
             net = single(pins, "A")
