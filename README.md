@@ -116,11 +116,22 @@ is 2, the smallest accepted depth, and the front ends are then 9,522 of the
 cells; the merge (about 26,000) and the register file's 35 counters (about
 7,600) make up most of the rest. Function was not cut to reach the estimate.
 
-Two mutants survive, neither visible at the ports nor inside the blocks that
-the bench may observe: a front end's clock gate test enable inverted, and a
-front end's gate enable term stuck, both of which only leave a clock gate open
-more often. The bench may not reference the design's hierarchy, so a check on
-the gated clock itself is not possible there.
+Two mutants survive the mutant run: front end 14's clock gate with its test
+enable inverted, and front end 0's gate enable with the stop flag stuck at 1
+in its term. Neither can be seen at the ports in any mode. A front end's gate
+is closed only in cycles in which none of its registers would change except
+fe_word, which would then load an idle input word, and the queue bank reads
+that word only while fe_valid or fe_ahead is high. In functional mode both
+mutants open the gate in such cycles. In scan shift the inverted test enable
+leaves the gate to its functional enable, which would stop shifting through
+the front end on the netlist, but the RTL that the mutant run simulates has no
+chains and ties scan_out low. Only a receiver that sends more words than it
+has credits for, which the interface forbids, would make the mutants change
+fe_ahead. The bench may not reference the design's hierarchy, so a check on
+the gated clock itself is not possible there. A k-induction proof of one front end
+against each mutant (SymbiYosys, outside the repository, every input free and
+a receiver that keeps the credit rule) found the ports equal; it is not part
+of the project's checks.
 
 ## Building
 
