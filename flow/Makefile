@@ -74,14 +74,16 @@ check: place
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_placed.tcl RUN_LOG_NAME_STEM=3_9_timing
 
-# Layout pictures for the README
+# Layout pictures for the README, cells coloured by unit, of the stage's
+# database or of the one that PICTURE_DB names
 picture: place
-	cd $(PROJECT_DIR) && RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
+	cd $(PROJECT_DIR) && RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads 2 -exit flow/picture.tcl
+	convert $(PROJECT_DIR)/runs/epk_placed.png +dither -colors 256 PNG8:$(PROJECT_DIR)/runs/epk_placed.png
 
 picture-routed:
-	test -f $(RESULTS)/6_final.odb
-	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -exit flow/picture.tcl
-	convert $(PROJECT_DIR)/runs/epk_routed.png -colors 64 PNG8:$(PROJECT_DIR)/runs/epk_routed.png
+	test -f $(or $(PICTURE_DB),$(RESULTS)/6_final.odb)
+	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads 2 -exit flow/picture.tcl
+	convert $(PROJECT_DIR)/runs/epk_routed.png +dither -colors 256 PNG8:$(PROJECT_DIR)/runs/epk_routed.png
 
 # Timing ECO on the routed block, as the variant eco of the base result, in
 # three routed rounds: scan_shift hold at both corners (eco_shift), func hold
