@@ -28,30 +28,33 @@ OPENROAD = $(OPENROAD_EXE) -no_init -threads 8 -exit
 synth floorplan place:
 	$(ORFS) $@
 
-# Hold in the scan_shift mode, after the tree and after global routing, one
-# corner to a session as at sign-off: with several corners loaded, the port
-# budgets' reference arrivals mix them, and on route-5 reg_rdata output hold
-# read 0.08 to 0.15 ns better than sign-off's. A stage's database is repaired
-# once: the stamp holds its checksum afterwards.
-SHIFT_HOLD = \
-	if [ -f $(RESULTS)/$(1).shift ] && sha1sum < $(RESULTS)/$(1).odb | cmp -s - $(RESULTS)/$(1).shift; then \
-	  echo "$(1): scan_shift hold already repaired"; \
+# Hold in each mode at the slow and the fast corner, after the tree and after
+# global routing, one corner to a session as at sign-off: with several corners
+# loaded, the forwarded clocks' latency and the port budgets' reference
+# arrivals mix them (on route-5, reg_rdata output hold in scan_shift read 0.08
+# to 0.15 ns better than sign-off's). A stage's database is repaired once: the
+# stamp holds its checksum afterwards. In func the passes take only the ports
+# (see flow/hold_pass.tcl).
+HOLD_PASSES = \
+	if [ -f $(RESULTS)/$(1).hold ] && sha1sum < $(RESULTS)/$(1).odb | cmp -s - $(RESULTS)/$(1).hold; then \
+	  echo "$(1): hold already repaired one corner at a time"; \
 	else \
-	  set -e; for corner in slow typ fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=$(1)_shift_hold_$$corner CORNERS=$$corner \
-	      SHIFT_STAGE=$(1) SHIFT_SDC=$(PROJECT_DIR)/constraints/scan_shift.sdc SHIFT_HOLD_MARGIN=0.1; \
-	    if grep -E '^(\[ERROR|Error|Signal)' $(LOGS)/$(1)_shift_hold_$$corner.log; then exit 1; fi; \
-	  done; \
-	  sha1sum < $(RESULTS)/$(1).odb > $(RESULTS)/$(1).shift; \
+	  set -e; for mode in func scan_shift; do for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_pass.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner \
+	      CORNERS=$$corner HOLD_STAGE=$(1) HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_PASS_MARGIN=$(2) \
+	      HOLD_PORTS_ONLY=$$([ $$mode = func ] && echo 1 || echo 0); \
+	    if grep -E '^(\[ERROR|Error|Signal)' $(LOGS)/$(1)_hold_$${mode}_$$corner.log; then exit 1; fi; \
+	  done; done; \
+	  sha1sum < $(RESULTS)/$(1).odb > $(RESULTS)/$(1).hold; \
 	fi
 
 cts:
 	$(ORFS) cts
-	$(call SHIFT_HOLD,4_cts)
+	$(call HOLD_PASSES,4_cts,0.1)
 
 grt: cts
 	$(ORFS) grt
-	$(call SHIFT_HOLD,5_1_grt)
+	$(call HOLD_PASSES,5_1_grt,0.15)
 
 route finish: grt
 	$(ORFS) $@
