@@ -114,20 +114,39 @@ eco:
 
 # Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the
 # Liberty model, SPEF and SDC, each corner in a session of its own
-# (FLOW_VARIANT=eco for the views of the ECO result)
-VIEWS = $(PROJECT_DIR)/build/views
+# (FLOW_VARIANT=eco for the views of the ECO result). The SPEF is sign-off's
+# own extraction of the layout: VIEWS_PARASITICS names the parasitics folder
+# of a sign-off run on this same layout, or else one is run here (about six
+# minutes, since it also loads every mode and corner). HANDOFF names a folder
+# that gets the LEF and Liberty files as well (views, for the committed
+# copies).
+VIEWS ?= $(PROJECT_DIR)/build/views
+VIEWS_SCRATCH = $(VIEWS)/scratch
+VIEWS_THREADS ?= 4
+VIEWS_PARASITICS ?=
+HANDOFF ?=
 views:
 	test -f $(RESULTS)/6_final.odb -a -f $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/epk_top.lef $(VIEWS)/epk_top.lef
+	rm -rf $(VIEWS_SCRATCH) $(VIEWS)/epk_top.lef $(VIEWS)/epk_top_*.lib
+	mkdir -p $(VIEWS) $(VIEWS_SCRATCH)
+	if [ -z "$(VIEWS_PARASITICS)" ]; then \
+	  cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(FLOW_VARIANT) --only parasitics \
+	    -j $(VIEWS_THREADS) --out $(VIEWS_SCRATCH)/signoff; \
+	fi
+	cp $(or $(VIEWS_PARASITICS),$(VIEWS_SCRATCH)/signoff/parasitics)/slow_*.spef $(VIEWS)/epk_top_slow.spef
+	cp $(or $(VIEWS_PARASITICS),$(VIEWS_SCRATCH)/signoff/parasitics)/fast_*.spef $(VIEWS)/epk_top_fast.spef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/epk_top.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/epk_top.v
 	set -e; for corner in slow fast; do for mode in func scan_shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$${corner} \
-	    VIEWS_DIR=$(VIEWS) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR); \
+	    NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR); \
+	  ! grep -E '^(\[ERROR|Error)' $(VIEWS)/logs/7_views_$${mode}_$${corner}.log; \
+	  test -s $(VIEWS)/epk_top_$${mode}_$${corner}.lib; \
 	done; done
-	rm -rf $(VIEWS)/tmp
+	test -s $(VIEWS)/epk_top.lef
+	if [ -n "$(HANDOFF)" ]; then mkdir -p $(HANDOFF) && cp $(VIEWS)/epk_top.lef $(VIEWS)/epk_top_*.lib $(HANDOFF)/; fi
+	rm -rf $(VIEWS_SCRATCH)
 
 clean:
 	$(ORFS) clean_all
