@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report em clean
 
 all: views
 
@@ -79,6 +79,29 @@ early: place
 # Hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC
 views: $(SIGNED_LAYOUT)
 	$(FLOW) views FLOW_VARIANT=$(VARIANT)
+
+# Read-back of the committed LEF and Liberty against the routed block, timed
+# with sign-off's extraction, one session for each mode and corner. The
+# block's own figures are kept while they are newer than their inputs.
+VIEWS_DIR ?= views
+VIEWS_SPEF ?= build/signoff/epk/parasitics
+VIEWS_WORK ?= build/views_check
+
+views-check:
+	test -f $(FINAL)
+	mkdir -p $(VIEWS_WORK)
+	status=0; for corner in slow fast; do for mode in func scan_shift; do \
+	  spef=$$(ls $(VIEWS_SPEF)/$${corner}_*.spef) || { status=1; continue; }; \
+	  figures=$(VIEWS_WORK)/block_$${mode}_$${corner}.tsv; \
+	  for role in block top; do \
+	    if [ $$role = block ] && [ -s $$figures ] && [ -z "$$(find $(FINAL) $$spef constraints/$$mode.sdc \
+	        scripts/read_views.tcl -newer $$figures)" ]; then continue; fi; \
+	    VIEWS_CHECK_ROLE=$$role VIEWS_CHECK_MODE=$$mode VIEWS_CHECK_CORNER=$$corner VIEWS_CHECK_WORK=$(VIEWS_WORK) \
+	    VIEWS_CHECK_DIR=$(VIEWS_DIR) VIEWS_CHECK_ODB=$(FINAL) VIEWS_CHECK_SPEF=$$spef \
+	    FLOW_HOME=$${FLOW_HOME:-/opt/orfs/flow} openroad -no_init -no_splash -threads 4 -exit scripts/read_views.tcl \
+	      || { status=1; break; }; \
+	  done; \
+	done; done; exit $$status
 
 # Sign-off: every result rebuilt from the checkout, then the command and the project's own scripts
 FINAL := build/flow/results/ihp-sg13g2/epk/$(VARIANT)/6_final.odb
