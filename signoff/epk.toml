@@ -77,3 +77,12 @@ reason = "held stable while core_ack is high, and taken into reg_rdata only behi
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, added by the flow's scan stitching"
+
+# Hand-off views, committed as make views HANDOFF=views writes them
+[[rebuilt]]
+committed = "views/epk_top.lef"
+built = "build/views/epk_top.lef"
+
+[[rebuilt]]
+committed = "views/epk_top_*.lib"
+built = "build/views/epk_top_*.lib"
