@@ -109,10 +109,11 @@ FINAL := build/flow/results/ihp-sg13g2/epk/$(VARIANT)/6_final.odb
 power-sources: $(SIGNED_LAYOUT)
 	openroad -no_init -no_splash -exit -python scripts/power_sources.py $(FINAL) signoff/epk.power.toml
 
-signoff: $(SIGNED_LAYOUT) power-sources
+# The views come first: sign-off's rebuilt check holds the committed ones to them.
+signoff: $(SIGNED_LAYOUT) power-sources views
 	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) --record --out build/signoff/epk; \
 	status=$$?; \
-	$(MAKE) -k scan-sim xcheck clock-report em || status=1; \
+	$(MAKE) -k scan-sim xcheck clock-report em views-check || status=1; \
 	exit $$status
 
 # The project's own checks

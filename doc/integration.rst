@@ -26,6 +26,37 @@ Rules for the chip
 * Nothing of the block lies in the notch, so the chip may use the notch and
   every layer above it.
 
+Reset and test mode
+-------------------
+
+rst_n asserts asynchronously and is released into clk_core through a
+two-flop synchronizer in the clock generator. While it is low, clk_div2 and
+clk_div4 stop low, and so do out_clk and seg_clk. After rst_n rises, both
+divided clocks stay low for two clk_core rising edges and rise together on
+the third, so they leave reset in phase with clk_core. spi_rst_n does the same
+for the clk_spi side of the register port.
+
+In functional operation test_mode and scan_en must both be 0. For scan:
+
+=================  ===========================================================
+signal             in scan shift
+=================  ===========================================================
+test_mode          1: every flop on clk_core through the clock muxes, and the
+                   reset synchronizers' outputs held inactive
+scan_en            1: every scan flop takes its scan input, and every clock
+                   gate opens through its test enable
+clk_core           the scan clock, at most 25 MHz (40 ns)
+scan_in[7:0]       chain inputs
+scan_out[7:0]      chain outputs; each is the chain's last flop ANDed with
+                   test_mode, so it stays low while test_mode is low
+=================  ===========================================================
+
+The eight chains hold about 1,013 flops each, with lockup latches where a
+chain passes from one clock tree to another. Their order is set by placement,
+so the tester must take it from the final netlist of the release;
+``scripts/scan_shift_sim.py`` traces every chain there and shifts a pattern
+through it.
+
 Supply
 ------
 
