@@ -7,17 +7,10 @@ foreach name $::kept_cells {
   [$block findInst $name] setDoNotTouch 1
 }
 
-# clk_core root
-# The tree's first buffer stands at the centre of the registers, over a
-# millimetre from the west-edge port, and the port's driver would charge that
-# whole wire. A strong buffer right inside the port drives it instead, so the
-# root of clk_core sits on the west edge and its trunk runs east along the band.
-set port [$block findBTerm clk_core]
-set root_y [expr {[[$port getBBox] yMin] / double($dbu)}]
-set root_x [expr {[[$block getCoreArea] xMin] / double($dbu) + 5.0}]
-insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell sg13g2_buf_16 -location [list $root_x $root_y] \
-  -buffer_name clk_core_root -net_name clk_core_trunk
-detailed_placement
+# Dividers back on the distribution point
+foreach name $::divider_clock_pins {
+  [[$block findInst $name] findITerm CLK] connect [$block findNet $::point_net]
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -193,200 +186,45 @@ dict for {key pin_names} $sram_groups {
 detailed_placement
 estimate_parasitics -placement
 
-# Dividers beside their muxes
-# The tree builder moves each divided clock's mux to the middle of its
-# registers, 1.9 mm away for clk_div4, while the net from the divider flop to
-# the mux is dont-touch and cannot be buffered. Scan stitching also left the
-# next flop's SCD on that net. Every load other than the mux goes behind the
-# divider's data buffer, and the flop and that buffer move onto the mux. Every load other than the mux goes behind the
-# divider's data buffer, and the flop and that buffer move onto the mux.
-set divider_clock_pins {}
-set dividers {}
-foreach clock {clk_div2 clk_div4} mux_name {*u_clock_gen*u_div2_mux* *u_clock_gen*u_div4_mux*} {
-  set mux [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" $mux_name]]
-  set divider_net [[$mux findITerm A0] getNet]
-  set divider [[$divider_net getFirstOutput] getInst]
-  $divider_net setDoNotTouch 0
-  set others {}
-  set data_buffer ""
-  foreach iterm [$divider_net getITerms] {
-    if {[string match "*_data_buffer*" [[$iterm getInst] getName]]} {
-      set data_buffer [$iterm getInst]
-    } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $mux} {
-      lappend others $iterm
-    }
-  }
-  if {$data_buffer eq "" && [llength $others] > 0} {
-    insert_buffer -net [get_nets [$divider_net getName]] -buffer_cell sg13g2_buf_2 \
-      -load_pins [lmap iterm $others {get_pins [$iterm getName]}] \
-      -buffer_name "[$divider_net getName]_data_buffer" -net_name "[$divider_net getName]_data"
-    set others {}
-    foreach iterm [$divider_net getITerms] {
-      if {[string match "*_data_buffer*" [[$iterm getInst] getName]]} {
-        set data_buffer [$iterm getInst]
-      }
-    }
-  }
-  lassign [$mux getLocation] x y
-  if {$data_buffer ne ""} {
-    set data_net [[$data_buffer findITerm X] getNet]
-    foreach iterm $others {
-      $iterm disconnect
-      $iterm connect $data_net
-    }
-    $data_buffer setLocation $x $y
-  }
-  $divider_net setDoNotTouch 1
-  $divider setLocation $x $y
-  lappend divider_clock_pins [get_pins [$divider getName]/CLK]
-  lappend dividers $divider
-  puts "Divider [$divider getName] moved to [$mux getName] at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Divider taps
-# Each divider flop is a clk_core register ahead of its mux and of the whole
-# divided tree, so at a leaf of the clk_core tree its domain comes out late by
-# the clock-to-output, the mux and that tree. The flop moves up the clk_core
-# tree to the buffer whose arrival centres the divided registers' arrivals on
-# the clk_core registers' arrivals. A tap far away pays for its wire, about
-# 1 ns a millimetre. Where no buffer comes within 0.2 ns of the target, the
-# flop gets a branch of its own from the root, repeated every 700 um.
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
 
-proc window {clock exclude} {
-  set times {}
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {$clock in [clock_names $pin] && [get_full_name $pin] ni $exclude} {
-      lappend times [arrival $pin]
-    }
-  }
+# Scan clock taps
+# In scan shift each clock mux passes clk_core from its second input. A
+# divided clock's input joins its divider's clock net at the distribution
+# point, so that in shift its registers come out a clock-to-output earlier
+# than in function. The clk_spi mux input takes the clk_core tree buffer
+# whose arrival centres the register port's registers on the clk_core
+# registers.
+proc window {pins} {
+  set times [lmap pin $pins {arrival $pin}]
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# clk_core delay
-# Each divided clock reaches its registers through its divider flop, its mux
-# and a tree of its own, so clk_div4 comes out about a nanosecond after
-# clk_core. A chain of buffers after the root buffer holds the whole clk_core
-# tree back, so that the divider taps below can centre clk_div2 on it and
-# clk_div4 comes closer. The placement estimate reads about 0.6 ns over the
-# routed tree, so an estimate of 3.2 ns puts the latest routed clk_core
-# register near 2.6 ns, under its insertion target of 2.7 ns.
-set core_target 3.2
-set root [sta::sta_to_db_inst [get_cells clk_core_root*]]
-lassign [$root getLocation] root_x root_y
-set chain_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
-set trunk_name [[[$root findITerm X] getNet] getName]
-set divider_names [lmap pin $divider_clock_pins {get_full_name $pin}]
-lassign [window clk_core $divider_names] core_min core_max
-set chain_cell sg13g2_buf_16
-set chain_length 0
-while {$core_max < $core_target - 0.05 && $chain_length < 20} {
-  insert_buffer -net [get_nets $trunk_name] -buffer_cell $chain_cell -location $chain_location \
-    -buffer_name clk_core_delay_$chain_length -net_name clk_core_delay_${chain_length}_net
-  set chain_cell sg13g2_buf_8
-  incr chain_length
-  estimate_parasitics -placement
-  lassign [window clk_core $divider_names] core_min core_max
+proc clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {$clock in [clock_names $pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
-detailed_placement
-estimate_parasitics -placement
-lassign [window clk_core $divider_names] core_min core_max
-puts [format "clk_core delay chain of %d buffers: clk_core registers %.3f to %.3f ns" $chain_length $core_min $core_max]
 
 set core_buffers {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf*" {clk_core_root* clkbuf_*}] -filter "direction == output"] {
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf*" {clk_core_trunk* clkbuf_* delaybuf_*}] -filter "direction == output"] {
   if {[clock_names $pin] eq "clk_core"} {
     lappend core_buffers $pin
   }
 }
-
-foreach clock {clk_div2 clk_div4} divider_pin $divider_clock_pins divider $dividers {
-  set divider_clock [sta::sta_to_db_pin $divider_pin]
-  lassign [window clk_core [lmap pin $divider_clock_pins {get_full_name $pin}]] core_min core_max
-  lassign [window $clock {}] divided_min divided_max
-  set target [expr {[arrival $divider_pin] + (($core_min + $core_max) - ($divided_min + $divided_max)) / 2.0}]
-
-  set best ""
-  set best_error 1e9
-  foreach pin $core_buffers {
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq [$divider_clock getNet] || [load_count $net] >= $max_fanout} {
-      continue
-    }
-    set reach [expr {[distance [sta::sta_to_db_pin $pin] $divider_clock] / double($dbu)}]
-    set error [expr {abs([arrival $pin] + $reach / 1000.0 - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  $divider_clock disconnect
-  if {$best_error > 0.2} {
-    set root [sta::sta_to_db_inst [get_cells clk_core_root*]]
-    set root_net [[$root findITerm X] getNet]
-    lassign [[$root findITerm X] getAvgXY] ok x0 y0
-    lassign [$divider_clock getAvgXY] ok x1 y1
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / 700.0)))}]
-    set net $root_net
-    for {set i 1} {$i <= $count} {incr i} {
-      set name "[$divider getName]_branch_$i"
-      set repeater [odb::dbInst_create $block [$root getMaster] $name]
-      set next [odb::dbNet_create $block "${name}_net"]
-      $next setSigType CLOCK
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm X] connect $next
-      set f [expr {($i - 0.5) / $count}]
-      $repeater setLocation [expr {round($x0 + $f * ($x1 - $x0))}] [expr {round($y0 + $f * ($y1 - $y0))}]
-      $repeater setPlacementStatus PLACED
-      set net $next
-    }
-    set best $net
-    detailed_placement
-  }
-  $divider_clock connect $best
-  estimate_parasitics -placement
-
-  # A branch of its own can come out earlier than the target. Buffers at
-  # its end make up the difference.
-  lassign [$divider getLocation] x y
-  set step 0
-  while {[string match "*_branch_*" [$best getName]] && [arrival $divider_pin] < $target - 0.1 && $step < 20} {
-    insert_buffer -net [get_nets [$best getName]] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name "[$divider getName]_delay_$step" -net_name "[$divider getName]_delay_${step}_net"
-    incr step
-    estimate_parasitics -placement
-  }
-  if {$step > 0} {
-    detailed_placement
-    estimate_parasitics -placement
-  }
-  lassign [window $clock {}] new_min new_max
-  puts [format "Divider %s on %s: target %.3f ns, now %.3f ns; %s %.3f to %.3f ns, clk_core %.3f to %.3f ns" \
-    [get_full_name $divider_pin] [$best getName] $target [arrival $divider_pin] $clock $new_min $new_max $core_min $core_max]
-}
-
-# Scan clock taps
-# In scan shift each clock mux passes clk_core from its second input, which
-# the tree builder hung on some leaf, so the divided trees came out up to 2 ns
-# after clk_core and shift paths into them missed hold. The mux input of a
-# divided clock joins its divider's clock net, so that in shift its registers
-# come out where they do in function, a clock-to-output earlier. The clk_spi
-# mux input takes the clk_core buffer whose arrival centres the register
-# port's registers on the clk_core registers.
-lassign [window clk_core $divider_names] core_min core_max
+lassign [window [clock_pins clk_core]] core_min core_max
 set core_centre [expr {($core_min + $core_max) / 2.0}]
-foreach mux_name {*u_clock_gen*u_div2_mux* *u_clock_gen*u_div4_mux* *u_clock_gen*u_spi_mux*} clock {clk_div2 clk_div4 clk_spi} {
-  set mux_cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" $mux_name]
-  set mux [sta::sta_to_db_inst $mux_cell]
-  set scan_input [$mux findITerm A1]
+foreach clock {clk_div2 clk_div4 clk_spi} {
+  set mux_cell [get_cells [dict get $::clock_muxes $clock]]
+  set scan_input [[sta::sta_to_db_inst $mux_cell] findITerm A1]
   if {$clock eq "clk_spi"} {
-    lassign [window clk_spi {}] spi_min spi_max
+    lassign [window [clock_pins clk_spi]] spi_min spi_max
     set tree_delay [expr {($spi_min + $spi_max) / 2.0 - [arrival [get_pins -of_objects $mux_cell -filter "name == A0"]]}]
     set target [expr {$core_centre - $tree_delay}]
     set tap ""
@@ -404,43 +242,171 @@ foreach mux_name {*u_clock_gen*u_div2_mux* *u_clock_gen*u_div4_mux* *u_clock_gen
       }
     }
   } else {
-    set divider [[[[$mux findITerm A0] getNet] getFirstOutput] getInst]
-    set tap [[$divider findITerm CLK] getNet]
+    set tap [$block findNet $::point_net]
   }
-  set old [$scan_input getNet]
-  $scan_input disconnect
   $scan_input connect $tap
-  puts [format "Scan clock of %s from %s now on %s" [$mux getName] [$old getName] [$tap getName]]
+  puts [format "Scan clock of %s on %s" [get_full_name $mux_cell] [$tap getName]]
 }
 estimate_parasitics -placement
 
-# Forwarded segment clock
-# The tree builder hangs the seg_clk port buffer on the shallow tree of the
-# clk_div4 gates, about a nanosecond ahead of the clk_div4 registers, and the
-# segment inputs, which count from seg_clk at the port, then need that much
-# hold delay each. The buffer takes the latest leaf of the free clk_div4 tree
-# near the port instead. The outputs seg_credit pay for it with a little
-# hold delay, and the inputs have over 15 ns of setup slack to give.
-set seg_buffer [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf*" *u_seg_clk_buffer*]]
-set seg_input [$seg_buffer findITerm A]
-set latest ""
-set latest_arrival -1e9
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_buf*" clkbuf_*clk_div4_regs*] -filter "direction == output"] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  set reach [expr {[distance [sta::sta_to_db_pin $pin] $seg_input] / double($dbu)}]
-  if {$reach < 400 && [load_count $net] < $max_fanout && [arrival $pin] > $latest_arrival} {
-    set latest $net
-    set latest_arrival [arrival $pin]
+# Forwarded clocks
+# Each forwarded clock's port buffer takes a leaf of the free tree of its
+# clock next to it, so that the port clock leaves with the registers that
+# launch and capture the port's data. Gated leaves are left out, since their
+# clock stops. A leaf here is a buffer that drives register clock pins, and
+# the buffers that drive the clock gates are not leaves.
+foreach port_name {out_clk seg_clk} clock {clk_div2 clk_div4} {
+  set port_buffer [[[[$block findBTerm $port_name] getNet] getFirstOutput] getInst]
+  set port_input [$port_buffer findITerm A]
+  set leaf ""
+  set nearest 1e12
+  foreach inst [$block getInsts] {
+    if {![regexp "^clkbuf_.*${clock}_trunk" [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set registers 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![string match "*lgcp*" [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    set reach [distance $output $port_input]
+    if {$registers > 0 && [load_count [$output getNet]] < $max_fanout && $reach < $nearest} {
+      set leaf [$output getNet]
+      set nearest $reach
+    }
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 941 "No free $clock leaf for $port_name"
+  }
+  $port_buffer setDoNotTouch 0
+  $port_input disconnect
+  $port_input connect $leaf
+  $port_buffer setDoNotTouch 1
+  puts [format "%s buffer on %s, %.0f um away" $port_name [$leaf getName] [expr {$nearest / double($dbu)}]]
+}
+estimate_parasitics -placement
+
+# Branch balance
+# The four branches leave the distribution point together, and the trees
+# below differ. Small buffers at the point, ahead of each branch's first
+# buffer, hold the earlier branches back until each branch's latest register
+# comes within a buffer's delay of the latest register of all. That gives the
+# narrowest window that the latest branch allows, without raising its
+# insertion delay.
+# The placement estimate takes the platform's clock wire resistance, about
+# four times Metal4's, and read the routed route-5 tree 0.5 ns late on
+# clk_core but only 0.05 ns on clk_div2. With Metal4's values it came within
+# 0.15 ns on every clock, so the balance is judged with those and the flow's
+# values are restored for repair.
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+proc branch_windows {} {
+  set branch_of [dict create]
+  dict for {branch driver} $::branch_drivers {
+    dict set branch_of [[[[[ord::get_db_block] findInst $driver] findITerm X] getNet] getName] $branch
+  }
+  set times [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $branch_of [$net getName]] && [$net getName] ni $seen} {
+      lappend seen [$net getName]
+      set driver [$net getFirstOutput]
+      set net NULL
+      if {$driver ne "NULL"} {
+        foreach name {A CLK} {
+          set input [[$driver getInst] findITerm $name]
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set net [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    if {$net ne "NULL" && [dict exists $branch_of [$net getName]]} {
+      dict lappend times [dict get $branch_of [$net getName]] [arrival $pin]
+    }
+  }
+  set windows [dict create]
+  dict for {branch values} $times {
+    dict set windows $branch [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+  }
+  return $windows
+}
+
+proc report_windows {windows label} {
+  dict for {branch window} $windows {
+    lassign $window low high count
+    puts [format "%s: %-16s %5d registers %.3f to %.3f ns" $label $branch $count $low $high]
   }
 }
-if {$latest ne ""} {
-  $seg_buffer setDoNotTouch 0
-  $seg_input disconnect
-  $seg_input connect $latest
-  $seg_buffer setDoNotTouch 1
-  estimate_parasitics -placement
-  puts [format "seg_clk buffer on %s, %.3f ns" [$latest getName] [arrival [get_pins [$seg_buffer getName]/A]]]
+
+proc latest {windows} {
+  set target -1e9
+  dict for {branch window} $windows {
+    lassign $window low high
+    set target [expr {max($target, $high)}]
+  }
+  return $target
 }
+
+set windows [branch_windows]
+report_windows $windows "Branches before balance"
+
+# The first buffer also unloads the branch's driver, so the step is taken
+# from the second. A branch stays at most a quarter step past the target, so
+# that the latest register of all does not creep up.
+set counts [dict create]
+set steps [dict create]
+set target [latest $windows]
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {branch window} $windows {
+    set short [expr {$target - [lindex $window 1]}]
+    set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : 0.1}]
+    set count [expr {$round < 2 ? ($short > 0.75 * $step ? 1 : 0) : max(0, int(floor($short / $step + 0.25)))}]
+    if {$round >= 3} {
+      set count [expr {min($count, 1)}]
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      set driver_input [[$block findInst [dict get $::branch_drivers $branch]] findITerm A]
+      insert_buffer -net [get_nets [[$driver_input getNet] getName]] -load_pins [get_pins [$driver_input getName]] \
+        -buffer_cell sg13g2_buf_2 -location [list $::point_x $::point_y] \
+        -buffer_name ${branch}_hold_back -net_name ${branch}_hold_back
+    }
+    dict incr counts $branch $count
+    dict set inserted $branch $count
+    if {$count > 0} {
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
+  set previous $windows
+  set windows [branch_windows]
+  if {$round == 1} {
+    dict for {branch window} $windows {
+      if {[dict get $inserted $branch] > 0} {
+        dict set steps $branch [expr {max(0.05, [lindex [dict get $windows $branch] 1] - [lindex [dict get $previous $branch] 1])}]
+      }
+    }
+  }
+}
+report_windows $windows "Branches after balance"
+dict for {branch count} $counts {
+  puts "$branch held back by $count buffers"
+}
+detailed_placement
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+estimate_parasitics -placement
 
 # test_mode buffer
 # test_mode is held by case analysis, so repair_design never sees its slew
