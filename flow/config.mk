@@ -78,9 +78,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export ENABLE_DPO = 0
 
 # Clock tree
-# The hooks build the tree from the west-edge port, hang the SRAMs on their
-# read-data leaves and tap the dividers early. Timing is repaired in the post
-# hook, after the functional SDC is read again on the built tree.
+# The hooks put the dividers, their muxes and a matched clk_core delay at the
+# centre of the clk_core registers, run each branch on repeaters to its own
+# tree, balance the branches there and hang the SRAMs on their read-data
+# leaves. Timing is repaired in the post hook, after the functional SDC is
+# read again on the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc

@@ -1,11 +1,13 @@
 # Registers at the SRAM pins
-# Global placement left the cells that drive an SRAM input or load an SRAM
-# output up to a millimetre from the pin, which broke the SRAM's own limits
-# (0.595 ns of slew at A_DIN, 64 fF at B_DOUT). The cells next to each signal
-# pin go in front of it, just outside the halo: the driver of an input with
-# the registers and gates that feed only it, and the loads of an output with
-# the gates between them and their registers. The long wire then lies on the
-# far side of those cells, where repair can buffer it.
+# Global placement left the registers that load an SRAM output up to a
+# millimetre from the pin, which broke the SRAM's 64 fF limit at B_DOUT. The
+# loads of each output, with the gates between them and their registers, go
+# in front of the pin, just outside the halo, and so does a register that
+# drives an input directly. The long wire then lies on the far side of those
+# cells, where repair can buffer it. Input pins behind logic keep their
+# drivers: moved to the pin, a write-data multiplexer took its shared select
+# along, and hold repair at the pin then met the select's setup path (route-6's
+# first tree stage stalled at -0.905 ns of hold on an SRAM's A_DIN).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set outside [expr {16 * $dbu}]
@@ -33,54 +35,13 @@ proc signal_iterms {inst direction} {
   return $found
 }
 
-# Cells whose outputs reach only the given cells or the pin
-proc exclusive {inst cone} {
-  foreach output [signal_iterms $inst OUTPUT] {
-    foreach iterm [[$output getNet] getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[$load getName] ni $cone && ![[$load getMaster] isBlock]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-# Fan-in cone of an input pin
-proc input_cone {iterm depth} {
+# Register driving an input pin directly
+proc input_cone {iterm} {
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![movable [$driver getInst]]} {
+  if {$driver eq "NULL" || ![movable [$driver getInst]] || ![sequential [$driver getInst]]} {
     return {}
   }
-  set cone [list [[$driver getInst] getName]]
-  set front [list [$driver getInst]]
-  for {set level 1} {$level < $depth && [llength $front]} {incr level} {
-    set next {}
-    foreach inst $front {
-      if {[sequential $inst]} {
-        continue
-      }
-      foreach input [signal_iterms $inst INPUT] {
-        set source [[$input getNet] getFirstOutput]
-        if {$source eq "NULL"} {
-          continue
-        }
-        set candidate [$source getInst]
-        if {[$candidate getName] in $cone || ![movable $candidate]} {
-          continue
-        }
-        if {[exclusive $candidate $cone]} {
-          lappend cone [$candidate getName]
-          lappend next $candidate
-        }
-      }
-    }
-    set front $next
-  }
-  return $cone
+  return [list [[$driver getInst] getName]]
 }
 
 # Loads of an output pin, up to their registers
@@ -133,7 +94,7 @@ foreach sram $srams {
       continue
     }
     if {[$iterm getIoType] eq "INPUT"} {
-      set cone [input_cone $iterm $depth]
+      set cone [input_cone $iterm]
     } else {
       set cone [output_cone $iterm $depth]
     }
