@@ -88,29 +88,36 @@ picture-routed:
 	cd $(PROJECT_DIR) && PICTURE_STAGE=routed RESULTS_DIR=$(RESULTS) QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -gui -no_init -threads 2 -exit flow/picture.tcl
 	convert $(PROJECT_DIR)/runs/epk_routed.png +dither -colors 256 PNG8:$(PROJECT_DIR)/runs/epk_routed.png
 
-# Timing ECO on the routed block, as the variant eco of the base result, in
-# three routed rounds: scan_shift hold at both corners (eco_shift), func hold
-# at the fast corner alone (eco_hold), then func setup, electrical and hold at
-# the slow corner alone (eco). Sign-off extracts each round's input first, so
-# that the repair reads its parasitics.
+# Timing ECO on the routed block, written as the variant ECO_VARIANT of the
+# base result, in two routed rounds on 6_final.odb: func at every corner
+# (setup, electrical and hold), then scan_shift hold. Sign-off extracts each
+# round's input first, unless ECO_PARASITICS names its parasitics of the base
+# layout. A round that would run past ECO_MINUTES stops.
+ECO_VARIANT ?= eco
+ECO_THREADS ?= 8
+ECO_MINUTES ?= 60
+ECO_PARASITICS ?=
 ECO_DIR = $(WORK_HOME)/results/ihp-sg13g2/epk
-ECO_SPEF = $(PROJECT_DIR)/build/signoff/eco_input
+ECO_SPEF = $(PROJECT_DIR)/build/signoff/$(ECO_VARIANT)_input
 ECO_ROUND = \
-	cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(1) --only parasitics -j 8 --out $(ECO_SPEF)_$(2); \
-	ls $(ECO_SPEF)_$(2)/parasitics/*.spef; \
+	spef=$(or $(5),$(ECO_SPEF)_$(2)/parasitics); \
+	if [ -z "$(5)" ]; then \
+	  cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(1) --only parasitics -j $(ECO_THREADS) --out $(ECO_SPEF)_$(2); \
+	fi; \
+	ls $$spef/slow_*.spef $$spef/typ_*.spef $$spef/fast_*.spef; \
 	mkdir -p $(ECO_DIR)/$(3); \
-	$(ORFS) FLOW_VARIANT=eco ECO_INPUT=$(ECO_DIR)/$(1)/6_final.odb run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_def.tcl RUN_LOG_NAME_STEM=6_0_eco_def_$(2); \
-	$(ORFS) FLOW_VARIANT=eco CORNERS="$(4)" ECO_ROUND=$(2) ECO_SPEF_DIR=$(ECO_SPEF)_$(2)/parasitics ECO_OUTPUT=$(ECO_DIR)/$(3)/$(5) \
-	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(2)
+	rm -f $(ECO_DIR)/$(3)/$(4); \
+	$(ORFS) FLOW_VARIANT=$(3) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO_DIR)/$(1)/6_final.odb ECO_MODE=$(2) \
+	  ECO_SPEF_DIR=$$spef ECO_OUTPUT=$(ECO_DIR)/$(3)/$(4) ECO_MINUTES=$(ECO_MINUTES) \
+	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(2); \
+	test -s $(ECO_DIR)/$(3)/$(4)
 
 eco:
 	test -f $(RESULTS)/6_final.odb
-	mkdir -p $(ECO_DIR)/eco $(WORK_HOME)/logs/ihp-sg13g2/epk/eco $(WORK_HOME)/reports/ihp-sg13g2/epk/eco
-	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),shift,eco_shift,slow fast,6_final.odb)
-	set -e; $(call ECO_ROUND,eco_shift,hold,eco_hold,fast,6_final.odb)
-	set -e; $(call ECO_ROUND,eco_hold,setup,eco,slow,6_1_fill.odb)
-	cp $(RESULTS)/6_final.sdc $(ECO_DIR)/eco/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),func,$(ECO_VARIANT)_func,6_final.odb,$(ECO_PARASITICS))
+	set -e; $(call ECO_ROUND,$(ECO_VARIANT)_func,scan_shift,$(ECO_VARIANT),6_1_fill.odb,)
+	cp $(RESULTS)/6_final.sdc $(ECO_DIR)/$(ECO_VARIANT)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the
 # Liberty model, SPEF and SDC, each corner in a session of its own
