@@ -1,8 +1,10 @@
 # epk functional mode
 
 # Flow and sign-off
-# After clock tree synthesis the flow sets ::clock_tree_built to 1 and reads this file again,
-# which moves the port delays onto the built tree.
+# The flow's placement leaves scan_en free (SCAN_EN_FREE=1); from the clock tree on the flow holds
+# it at 0, as sign-off always does. After clock tree synthesis the flow sets ::clock_tree_built to
+# 1 and reads this file again, which moves the port delays onto the built tree.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) eq "1" && ![info exists ::env(SIGNOFF_MODE)]}]
 
 # clk_core
 create_clock -name clk_core -period 8.51 [get_ports clk_core]
@@ -13,8 +15,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # test_mode is static in this mode. At 0 every clock mux selects its divider or clk_spi,
 # so each mux output carries one clock.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is 0 in this mode, so scan flops take D and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
+if {!$scan_en_free} {
+  # scan_en is 0 in this mode, so scan flops take D and the clock gates follow their enables.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # clk_div2 and clk_div4
 set div2_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_clock_gen*u_div2_mux*]

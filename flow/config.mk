@@ -24,9 +24,14 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 
 # Timing corners
 # The flow times sign-off's three corners, with the wire capacitance scaled as
-# sign-off's extraction scales it (flow/layer_rc.tcl). scan_en is held at 0 in
-# the functional constraints, as at sign-off; the scan_shift mode is repaired
-# for hold in a pass of its own after the tree and after global routing.
+# sign-off's extraction scales it (flow/layer_rc.tcl). From the clock tree on,
+# scan_en is held at 0 in the functional constraints, as at sign-off; the
+# scan_shift mode is repaired for hold in passes of its own.
+# Placement leaves scan_en free. With it held, the timing-driven placer took
+# the merge's paths as the worst and spread the merge: -4.65 ns and 2,308 ns
+# of TNS at placement on route-6's floorplan, against -0.88 ns and 88 ns with
+# scan_en free, when the worst paths it weights are the scan enable's.
+export SCAN_EN_FREE = 1
 export CORNERS = slow typ fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

@@ -11,6 +11,7 @@ set stage $::env(HOLD_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 0
 source $::env(HOLD_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)

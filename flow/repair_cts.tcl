@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 # The port budgets follow the tree's mean arrivals, so the functional SDC is
 # read again now that the tree stands.
 set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 0
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -63,6 +63,7 @@ def run_session(source, database, mode, endpoints, spef_dir, threads, work):
         PLATFORM_DIR=env.get("PLATFORM_DIR", str(Path(env.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2")),
     )
     env.pop("SIGNOFF_MODE", None)
+    env["SCAN_EN_FREE"] = "0"
     log = work / f"{mode}_{source}.log"
     with open(log, "w") as handle:
         result = subprocess.run(
