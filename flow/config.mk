@@ -29,7 +29,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # scan_shift mode is repaired for hold in passes of its own.
 # Placement leaves scan_en free. With it held, the timing-driven placer took
 # the merge's paths as the worst and spread the merge: -4.65 ns and 2,308 ns
-# of TNS at placement on route-6's floorplan, against -0.88 ns and 88 ns with
+# of TNS at placement on route-6's floorplan, against -0.40 ns and 61 ns with
 # scan_en free, when the worst paths it weights are the scan enable's.
 export SCAN_EN_FREE = 1
 export CORNERS = slow typ fast
