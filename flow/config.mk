@@ -28,7 +28,7 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # scan_en is held at 0 in the functional constraints, as at sign-off; the
 # scan_shift mode is repaired for hold in passes of its own.
 # Placement leaves scan_en free. With it held, the timing-driven placer took
-# the merge's paths as the worst and spread the merge: -4.65 ns and 2,308 ns
+# the merge's paths as the worst and spread the merge: -4.65 ns and 2,315 ns
 # of TNS at placement on route-6's floorplan, against -0.40 ns and 61 ns with
 # scan_en free, when the worst paths it weights are the scan enable's.
 export SCAN_EN_FREE = 1
