@@ -46,8 +46,10 @@ repair_timing -hold -hold_margin $::env(HOLD_PASS_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
+# Congestion left by the incremental route goes to the detailed router, as a
+# few hold buffers near crowded SRAM pins left 13 of them in route-6.
 if {$routed} {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_pass.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_pass.rpt
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
