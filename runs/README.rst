@@ -18,6 +18,9 @@ route-4   a2e5416      GDS                 -0.470    -35.0       -0.229    0    
 eco-1     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
 route-5   a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
 eco-2     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+place-2   a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
+eco-3     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
+route-6   a2e5416      global route        -0.401    -0.8        -0.051    0         not run    2,515,024 *
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -26,4 +29,9 @@ signoff-1, signoff-2 and signoff-3 are whole sign-off runs on route-1,
 route-4 and route-5; signoff-3 is the first whole run of ``make signoff``
 from an empty build folder. ``signoff.csv`` holds the figures that
 ``make signoff`` (``signoff run --record``) wrote in signoff-3.
-views-1 records the hand-off views that ``make views`` built of route-5.
+views-1 records the hand-off views that ``make views`` built of route-5, and
+views-2 their rebuild and read-back. correlation-1 sets the flow's slack
+beside sign-off's on route-5, place-2 is the placement study behind route-6,
+and route-6 gives the flow's own figures at global routing (hold at fast;
+* design area with the SRAMs). eco-3 is the ECO on the routed database of
+route-5; its func round stopped in detailed routing.
