@@ -90,6 +90,32 @@ that sign-off judged. A timing ECO on it would move them a little.
 The divider flops are clocked ahead of the rest of the tree on purpose and
 are not counted as clk_core registers here.
 
+These figures belong to the committed views (route-5). The flow has a new
+clock tree since, which puts the dividers, their clock muxes and a matched
+clk_core delay at the centre of the clk_core registers and takes out_clk
+from a clk_div2 leaf beside the output port. Run route-6 has it only to
+global routing, so its figures below come from the tree stage with the
+placement estimate, which read clk_core about 0.5 ns late against route-5's
+routed tree. They are estimates and change once the block is routed.
+
+.. table:: New clock tree at the tree stage (route-6), from the clk_core port edge
+
+   ===========================================  ==============  ==============
+   figure                                       slow            fast
+   ===========================================  ==============  ==============
+   clk_core registers (ns)                      3.148 to 3.643  1.596 to 1.946
+   clk_div2 registers (ns)                      3.297 to 3.585  1.744 to 1.919
+   clk_div4 registers (ns)                      3.397 to 3.616  1.782 to 1.991
+   seg_clk at its pin (ns)                      3.258 to 3.640  1.745 to 1.952
+   out_clk at its pin (ns)                      3.091 to 3.468  1.658 to 1.858
+   ===========================================  ==============  ==============
+
+With the new tree, out_data and out_valid change shortly after the out_clk
+edge at the pins instead of about 4 ns before it, so the chip's receiver can
+capture them on the next out_clk edge. Where each port's data is valid
+against its forwarded clock at the pins, at both corners, is not given yet:
+it needs the routed block, and route-6 was not routed.
+
 Hand-off views
 --------------
 
@@ -102,6 +128,42 @@ GDS                    the block's layout, cells and SRAMs streamed in
 LEF                    abstract with pins, obstructions and the notch left open
 Liberty                one file per mode (func, scan_shift) and corner (slow, fast)
 netlist                the final Verilog netlist with scan
-SPEF                   extracted parasitics per corner
+SPEF                   sign-off's extracted parasitics per corner
 SDC                    the constraints of each mode
 =====================  ============================================================
+
+The LEF and the Liberty files are also committed in views/, generated from
+route-5 (run views-2).
+
+Reading the views
+-----------------
+
+Each Liberty file holds one mode at one corner (``epk_top_func_slow.lib``
+and so on) and was written by OpenROAD from the routed block with sign-off's
+extraction, in a session that loaded that corner alone. Every arc is related
+to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
+arcs of the segment and output ports count from the clk_core edge that makes
+the divided edge, divider and tree included. seg_clk and out_clk each have a
+rising_edge arc from clk_core whose rise and fall are the forwarded clock's
+latency (func, slow: 2.844 and 2.950 ns for seg_clk, 6.753 and 7.261 ns for
+out_clk, route-5). The clk_spi tree latency is kept as a clock_tree_path on
+clk_spi, so the chip must propagate its clocks. Driving cells are not counted
+in the arcs.
+
+At the chip, seg_clk and out_clk are created on the instance's pins as
+generated clocks of its clk_core pin, divided by 4 and by 2. The segment port
+is then timed against clk_core at the pin, although the block captures and
+launches it only on clk_div4 edges. It needs a multicycle path of 4 for setup
+and 3 for hold (-end into the block, -start out of it). The output port needs
+2 and 1 in the same way.
+
+The models carry no on-chip variation and one clock-to-output figure, the
+late one. Run views-2 lists each port's figure with the block's 5% derates
+beside the model's. The difference reaches 0.34 ns on the segment and output
+ports at slow, and an output's early figure lies up to 0.27 ns below its arc.
+Hold at the ports should keep that margin, or be timed flat from the netlist
+and SPEF.
+
+``make views-check`` reads the committed LEF and Liberty into an empty top
+around the block and holds pins and arcs against the routed database within
+5 ps.
