@@ -40,7 +40,10 @@ out spread over the width above the SRAM row, with wires of up to a
 millimetre on X1 and X2 drivers. Two attempts to hold the merge in one
 placement region (inclusive and exclusive, 1300 x 720 um over the middle of
 the row, the merge's 2,625 flops as members) stopped global placement with
-GPL-0305 (divergence).
+GPL-0305 (divergence). So did a region with the merge's 24,234 cells (its
+flops, and the synthesized logic given to the merge by a majority of its net
+neighbours, 38% of the same box), inclusive and exclusive, on route-6's
+final floorplan with scan_en free.
 
 Fix (commit 055a19c, whose message gives the variant's figures as judged
 with scan_en free, -0.88 ns and 88 ns): placement reads the functional SDC with scan_en free
@@ -49,6 +52,6 @@ passes and everything after the tree hold it at 0, as sign-off always does.
 
 Not tried: the placer's own weighting options
 (``-timing_driven_net_weight_max``, ``-timing_driven_nets_percentage``), a
-region that holds the merge's logic as well as its flops, and the RTL
-restructure of the grant loop. The variants ran in build folders of their
+region without timing-driven placement, and the RTL restructure of the grant
+loop. The variants ran in build folders of their
 own (3 or 4 threads each); none went past placement.
