@@ -116,4 +116,4 @@ on a few endpoints, with the margin of 0.3 ns not reached) lies inside the
 nets, and the congestion that the last hold pass left was not measured, so
 the run did not meet the bar for starting detailed routing. Nothing of
 route-6 was extracted or judged by sign-off. The runs used 8 threads, beside
-helper runs of up to 4 threads.
+other runs of up to 4 threads each on the same machine.
