@@ -92,7 +92,7 @@ testbench with coverage and mutants, the constraints of both modes, the flow
 from an empty build folder to a GDS with a clean DRC and LVS (route-5), scan,
 a whole run of `make signoff` (signoff-3), the hand-off views of route-5 read
 back within 5 ps (views-2), and CI (`.ci/run` passed in a clean clone at
-commit b6a15b9 in 23 minutes, with an empty HOME).
+commit dedff7e in 30 minutes, with an empty HOME; the commits after it change only documents and run records).
 
 Open (signoff/pending has a row for each failing check):
 
