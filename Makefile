@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows em clean
 
 all: views
 
@@ -126,6 +126,9 @@ xcheck:
 
 clock-report:
 	scripts/clock_report
+
+port-windows:
+	scripts/port_windows
 
 em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py

@@ -116,6 +116,23 @@ capture them on the next out_clk edge. Where each port's data is valid
 against its forwarded clock at the pins, at both corners, is not given yet:
 it needs the routed block, and route-6 was not routed.
 
+``scripts/port_windows`` (``make port-windows``) measures these windows on
+the routed database with sign-off's extraction and the SDC's derates, one
+openroad session a corner, into ``build/port_windows/slow.txt`` and
+``fast.txt``. Times are in ns. The report gives the rising edge of seg_clk
+and out_clk at their pins from the clk_core port edge, when seg_credit,
+out_data and out_valid change after the launching edge at the forwarded
+clock's pin, and the setup and hold that seg_word, seg_valid and out_ready
+need against the receiving edge at that pin (a negative hold lets the data
+change before the edge). Against the pin, the part of the clock path that
+data and clock share is counted once. The last table sets the window that
+the SDC's budget promises beside the layout's, around the receiving edge,
+and the report passes when the SDC's own setup and hold slack on these
+ports is not negative. The output port's budgets count from clk_div2 at a
+register near the mean arrival and are moved to the out_clk pin by the
+offset shown, which is exact only to within the on-chip variation between
+the two clock paths.
+
 Hand-off views
 --------------
 
