@@ -101,19 +101,61 @@ proc repair_hold_leftovers {} {
   }
 }
 
+# Port buffers
+# Sign-off wants a buffer between the logic and every port. The scan stitch
+# gates each scan_out with test_mode after placement, and where placement had
+# given the tied port no buffer the gate drives the pin itself (route-6: eight
+# ports, up to 532 fF and 3.35 ns of slew at slow). Such a port gets a buffer
+# beside its driver, and repair_design below sizes the wire to the pin.
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      error "ECO: port [$bterm getName] shares its net with other loads; no port buffer inserted"
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name port_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  puts "ECO: $count output ports get a buffer of their own"
+}
+
 # Repair
-# func takes slew, load and fanout first, since buffers on the SRAM data pins
-# also add hold delay there, then setup and hold. scan_shift has setup to
-# spare, so its round repairs hold alone.
+# func inserts the missing port buffers and takes slew, load and fanout
+# first, since buffers on the SRAM data pins also add hold delay there, then
+# setup. Its hold is not repaired here: with three corners in one session the
+# forwarded clocks' latency mixes them, and on route-6 this session read
+# seg_word input hold at -1.01 ns at slow where one corner a session (as
+# sign-off times) reads +0.45 ns; the flow repairs func hold one corner at a
+# time before detailed routing. scan_shift, whose clocks are all clk_core,
+# has setup to spare, so its round repairs hold alone.
 if {$mode eq "func"} {
+  buffer_output_ports
   repair_design -verbose
   source $flow_dir/timing_summary.tcl
   repair_timing -setup -setup_margin 0.05 -verbose
   source $flow_dir/timing_summary.tcl
+} else {
+  repair_timing -hold -hold_margin 0.05 -verbose
+  repair_hold_leftovers
+  source $flow_dir/timing_summary.tcl
 }
-repair_timing -hold -hold_margin 0.05 -verbose
-repair_hold_leftovers
-source $flow_dir/timing_summary.tcl
 
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move and the
@@ -163,6 +205,16 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [dict size $changed] cells new, moved or resized; $unrouted nets unrouted"
+
+# A round that changed nothing writes its input again, with its fill.
+if {[dict size $changed] == 0} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  puts [format "ECO: round %s changed nothing, done in %.1f minutes" $mode [expr {([clock seconds] - $start) / 60.0}]]
+  write_db $::env(ECO_OUTPUT)
+  return
+}
 
 # Wires over changed cells
 # Where an old Metal1 or Metal2 wire of another net crosses a new, moved or
