@@ -120,7 +120,8 @@ proc buffer_output_ports {} {
       continue
     }
     set inst [$driver getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    # A delay cell in front of a port (a hold repair's) is a buffer too
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
       continue
     }
     if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
