@@ -137,6 +137,112 @@ proc buffer_output_ports {} {
   puts "ECO: $count output ports get a buffer of their own"
 }
 
+# Clock taps of the dividers and the register port
+# The tree joins the clk_spi mux's scan input (A1) to its distribution point,
+# about 800 um away. On route-6 that wire gave the two divider flops' clock
+# pins 183 ps of slew at the typical corner (sign-off's limit 150), and in
+# scan shift the register port's registers, clocked through that input, came
+# 1.3 to 1.5 ns before the mean register arrival at slow (sign-off: 81 of 678
+# port registers more than 1.2 ns from it). The divider flops get a clock
+# buffer of their own beside them, of the size whose delay best makes up for
+# the clock-to-output that the sharper edge saves, so that the divided clocks
+# keep their time against clk_core (route-6: buf_4, 33 ps earlier at slow).
+# The mux input gets delay cells beside the mux, one at a time, until the
+# register port's registers lie on average within 0.6 ns of the mean register
+# arrival (at most twelve; six on route-6). In function test_mode holds the
+# mux on clk_spi, so only scan shift sees them. The round's hold repair
+# follows.
+proc clock_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+proc clock_sinks {net} {
+  # Register and latch clock pins below a net, through buffers and inverters
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GATE}} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+proc scan_clock_taps {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # Divider flops
+  set dividers [lmap name {u_clock_gen.div2_q$_SDFF_PN0_ u_clock_gen.div4_q$_SDFF_PN0_} {$block findInst $name}]
+  set clock_nets [lsort -unique [lmap inst $dividers {[[$inst findITerm CLK] getNet] getName}]]
+  if {[llength $clock_nets] != 1} {
+    error "ECO: the divider flops are not on one clock net: $clock_nets"
+  }
+  set x 0
+  set y 0
+  foreach inst $dividers {
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set q_pins [lmap inst $dividers {get_pins [$inst getName]/Q}]
+  set before [clock_arrival $q_pins]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [lindex $clock_nets 0]] \
+    -load_pins [lmap inst $dividers {get_pins [$inst getName]/CLK}] \
+    -location [list [expr {$x / 2.0 / $dbu}] [expr {$y / 2.0 / $dbu}]] -buffer_name divider_clock_buffer -net_name divider_clock
+  # The size whose delay leaves the dividers' outputs nearest to their old time
+  set buffer [[[[[lindex $dividers 0] findITerm CLK] getNet] getFirstOutput] getInst]
+  puts "ECO: divider clock buffer [$buffer getName]"
+  set buffer [$buffer getName]
+  set best ""
+  foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    replace_cell $buffer $cell
+    set shift [expr {abs([clock_arrival $q_pins] - $before)}]
+    if {$best eq "" || $shift < $best_shift} {
+      set best $cell
+      set best_shift $shift
+    }
+  }
+  replace_cell $buffer $best
+  puts [format "ECO: divider outputs at %.3f ns with a %s, %.3f ns before their clock buffer" [clock_arrival $q_pins] $best $before]
+  # Register port
+  set mux [lindex [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2*" *u_clock_gen*u_spi_mux*] 0]
+  set mux_inst [sta::sta_to_db_inst $mux]
+  set port_pins [clock_sinks [[$mux_inst findITerm X] getNet]]
+  set all_pins [all_registers -clock_pins -edge_triggered]
+  set mean [clock_arrival $all_pins]
+  lassign [$mux_inst getLocation] mx my
+  for {set count 0} {$count < 12} {incr count} {
+    set port_mean [clock_arrival $port_pins]
+    puts [format "ECO: register port clock at %.3f ns on average (%d pins), all registers at %.3f ns, %d buffers" \
+      $port_mean [llength $port_pins] $mean $count]
+    if {$port_mean >= $mean - 0.6} {
+      break
+    }
+    set name spi_scan_delay_$count
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 \
+      -load_pins [get_pins [get_full_name $mux]/A1] -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+  if {[clock_arrival $port_pins] < $mean - 0.6} {
+    error "ECO: twelve buffers left the register port's scan clock more than 0.6 ns early"
+  }
+}
+
 # Repair
 # func inserts the missing port buffers and takes slew, load and fanout
 # first, since buffers on the SRAM data pins also add hold delay there, then
@@ -153,6 +259,7 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -verbose
   source $flow_dir/timing_summary.tcl
 } else {
+  scan_clock_taps
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_hold_leftovers
   source $flow_dir/timing_summary.tcl
