@@ -12,7 +12,7 @@ of b840a83) and is not merged.
 Reading route-6's tree
 ----------------------
 
-We timed route-6's ``4_cts.odb`` at the slow corner with the flow's layer
+route-6's ``4_cts.odb`` was timed at the slow corner with the flow's layer
 values (``flow/layer_rc.tcl``, wire capacitance times 1.12), in the clock
 report's terms: latest rising arrival from the clk_core port edge, with the
 SDC's derates. This reads each clock about 0.12 ns later than
