@@ -484,11 +484,14 @@ for {set attempt 1} {1} {incr attempt} {
 
 # Antennas
 # Rerouted nets can break the antenna rule. check_antennas decides, since
-# repair_antennas is true even with nothing to repair.
+# repair_antennas is true even with nothing to repair. Up to four repairs,
+# each with a detailed route of about 18 minutes: on route-6 the flow's own
+# routing needed three (33, 2 and 1 nets), and the ECO's func round two or
+# more (7, then 2).
 for {set pass 1} {[check_antennas] > 0} {incr pass} {
-  if {$pass > 2} {
+  if {$pass > 4} {
     check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas.log
-    give_up "antenna violations remain after two repairs"
+    give_up "antenna violations remain after four repairs"
   }
   check_time "antenna repair $pass" 25
   repair_antennas
