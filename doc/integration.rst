@@ -73,48 +73,42 @@ takes its share from the chip's budget, because the two drops add.
 Figures for the chip
 --------------------
 
-The figures below come from run route-5 (``scripts/clock_report`` on its
-routed database with the extraction of sign-off run signoff-3), the layout
-that sign-off judged. A timing ECO on it would move them a little.
+The figures below come from run route-6 (``scripts/clock_report`` on its
+routed database with sign-off's extraction of it), the first routed run of
+the current clock tree: the dividers, their clock muxes and a matched
+clk_core delay stand at the centre of the clk_core registers, and out_clk
+comes from a clk_div2 leaf beside the output port. The timing ECO on
+route-6 (eco-4) gives the divider flops a clock buffer of their own, sized
+to keep the divided clocks' time (33 ps earlier at slow in its trial), so
+its figures will differ a little.
 
-.. table:: Clock figures, from the clk_core port edge
-
-   ===========================================  ==============  ==============
-   figure                                       slow            fast
-   ===========================================  ==============  ==============
-   clk_core insertion delay to registers (ns)   1.920 to 2.570  0.852 to 1.224
-   clk_div4 to the seg_clk pin (ns)             2.748 to 3.046  1.224 to 1.357
-   clk_div2 to the out_clk pin (ns)             6.465 to 7.150  2.851 to 3.153
-   ===========================================  ==============  ==============
-
-The divider flops are clocked ahead of the rest of the tree on purpose and
-are not counted as clk_core registers here.
-
-These figures belong to the committed views (route-5). The flow has a new
-clock tree since, which puts the dividers, their clock muxes and a matched
-clk_core delay at the centre of the clk_core registers and takes out_clk
-from a clk_div2 leaf beside the output port. Run route-6 has it only to
-global routing, so its figures below come from the tree stage with the
-placement estimate, which read clk_core about 0.5 ns late against route-5's
-routed tree. They are estimates and change once the block is routed.
-
-.. table:: New clock tree at the tree stage (route-6), from the clk_core port edge
+.. table:: Clock figures of route-6, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      3.148 to 3.643  1.596 to 1.946
-   clk_div2 registers (ns)                      3.297 to 3.585  1.744 to 1.919
-   clk_div4 registers (ns)                      3.397 to 3.616  1.782 to 1.991
-   seg_clk at its pin (ns)                      3.258 to 3.640  1.745 to 1.952
-   out_clk at its pin (ns)                      3.091 to 3.468  1.658 to 1.858
+   clk_core registers (ns)                      2.890 to 3.257  1.264 to 1.449
+   clk_div2 registers (ns)                      2.867 to 3.062  1.264 to 1.360
+   clk_div4 registers (ns)                      3.003 to 3.231  1.326 to 1.439
+   clk_core SRAM clock pins (ns)                3.070 to 3.213  1.328 to 1.437
+   skew within clk_core (ns)                    0.367           0.184
+   skew clk_core/clk_div2, clk_core/clk_div4    0.390, 0.340    0.185, 0.175
+   seg_clk at its pin (ns)                      2.945 to 3.271  1.320 to 1.467
+   out_clk at its pin (ns)                      2.698 to 3.005  1.198 to 1.332
    ===========================================  ==============  ==============
 
-With the new tree, out_data and out_valid change shortly after the out_clk
-edge at the pins instead of about 4 ns before it, so the chip's receiver can
-capture them on the next out_clk edge. Where each port's data is valid
-against its forwarded clock at the pins, at both corners, is not given yet:
-it needs the routed block, and route-6 was not routed.
+The divider flops are clocked ahead of the rest of the tree on purpose
+(0.544 ns at slow, 0.266 ns at fast) and are not counted as clk_core
+registers here. Insertion misses the requirements' 2.7 ns (clk_core) and
+3.0 ns (divided) at slow; the skews pass at both corners. route-5, whose
+layout the committed views still describe, read clk_core 1.920 to 2.570 ns
+and out_clk 6.465 to 7.150 ns at slow.
+
+With this tree out_data and out_valid change shortly after the out_clk edge
+at the pins instead of about 4 ns before it (route-5), so the chip's
+receiver can capture them on the next out_clk edge. The windows of each
+port at the pins, at both corners, come from ``scripts/port_windows`` on
+the layout that is signed off; they have not been run on route-6.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on
 the routed database with sign-off's extraction and the SDC's derates, one

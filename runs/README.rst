@@ -20,7 +20,9 @@ route-5   a2e5416      GDS                 -0.706    -121.2      -0.185    0    
 eco-2     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
 place-2   a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
 eco-3     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
-route-6   a2e5416      global route        -0.401    -0.8        -0.051    0         not run    2,515,024 *
+route-6   a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
+tree-3    a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
+eco-4     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -32,6 +34,12 @@ from an empty build folder. ``signoff.csv`` holds the figures that
 views-1 records the hand-off views that ``make views`` built of route-5, and
 views-2 their rebuild and read-back. correlation-1 sets the flow's slack
 beside sign-off's on route-5, place-2 is the placement study behind route-6,
-and route-6 gives the flow's own figures at global routing (hold at fast;
-* design area with the SRAMs). eco-3 is the ECO on the routed database of
-route-5; its func round stopped in detailed routing.
+and route-6 is the first routed run of that flow: its row gives sign-off's
+figures on the routed block (a whole sign-off run at -j 3, not recorded in
+``signoff.csv``; hold at fast), and its record the flow's own at global
+routing. eco-3 is the ECO on the routed database of route-5; its func round
+stopped in detailed routing. tree-3 is the third attempt at the clock tree's
+insertion delay (on branch tree-3, not merged): the tree stage again from
+route-6's placement, then global routing, with the flow's figures at the
+end of that stage (hold at fast). eco-4 is the ECO on route-6's routed
+database (in progress).

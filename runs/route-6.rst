@@ -110,10 +110,65 @@ incremental global route would not accept (GRT-0116). The pass now leaves
 that congestion to the detailed router (dedff7e); run again, it ended with
 GRT-0115 (congestion left), whose size the run did not report.
 
-Not done: detailed routing. The flow's setup at global routing (-0.401 ns
-on a few endpoints, with the margin of 0.3 ns not reached) lies inside the
-0.3 to 0.5 ns that correlation-1 found the flow optimistic on crowded merge
-nets, and the congestion that the last hold pass left was not measured, so
-the run did not meet the bar for starting detailed routing. Nothing of
-route-6 was extracted or judged by sign-off. The runs used 8 threads, beside
-other runs of up to 4 threads each on the same machine.
+Detailed routing
+----------------
+
+The flow's figure at global routing did not meet the bar set for starting
+detailed routing (the margin of 0.3 ns not reached, and correlation-1's
+0.3 to 0.5 ns on crowded merge nets). It was routed all the same, at the
+start of the next working session, because the one-corner sessions and the
+scan_en fix since correlation-1 had removed two of that gap's three causes,
+and only sign-off's extraction could tell the third. Detailed routing from
+the global-routed database (commit dedff7e's flow; 8 threads) took 1 h 38 min
+with its antenna rounds: 18,393 violations after the first iteration, 0 after
+the eighth; then three antenna repair and routing rounds (33, 2 and 1 nets
+with violations), the last clean.
+
+Sign-off's extraction then stopped on six clock nets with partial
+parasitics: nets of the tree's hold-back chains that bear another buffer's
+name (insert_buffer numbers buffers and nets from one counter), which
+OpenSTA reads as partly unannotated. The final stage now renames such nets
+(1f1c006), and the final report and GDS ran again on the same routed
+database.
+
+Sign-off on the routed block (``signoff run -D variant=base -j 3 --out
+build/signoff/route6``, at 224aa78, not recorded in ``signoff.csv``; the
+views were not built for it, so ``rebuilt`` could not run). Worst slack in
+ns, one corner to a session:
+
+============  ======  ======  ======  ======  ======  ======
+mode          setup                   hold
+------------  ----------------------  ----------------------
+..            slow    typ     fast    slow    typ     fast
+============  ======  ======  ======  ======  ======  ======
+func          +0.048  +2.450  +3.028  +0.095  +0.061  +0.043
+scan_shift    +14.89  +16.41  +17.27  +0.095  +0.061  +0.043
+============  ======  ======  ======  ======  ======  ======
+
+against route-5's -0.706 ns setup and -0.169 ns hold (signoff-3). Every
+slack item passed; the one failure of the slack check was the pending row
+that no longer had anything under it. DRC, LVS, routing, antennas, the
+grid, IR drop, power, equivalence, the gate-level bench and crossings passed.
+What failed:
+
+* electrical: SRAM input slew (bank 3 A_DIN[15] 1.531 ns at slow, limit
+  0.595; A_ADDR[4] too), load on two read-word registers' outputs (365 fF,
+  limit 300), and the eight scan_out gates, which drive their pins without
+  a port buffer (532 fF, 3.35 ns);
+* clocks: clock pin slew of 183 ps at typ on the two divider flops (limit
+  150), whose clock net also carries the 800 um wire to the clk_spi mux's
+  scan input; and in scan_shift, 81 of 678 port registers more than 1.2 ns
+  from the mean clock arrival (the register port's registers at 1.33 ns
+  against a mean of 2.76), because that scan input sits at the distribution
+  point, before the clk_core hold-back.
+
+The clock report on the routed block with sign-off's extraction (slow,
+fast): clk_core 2.890 to 3.257 ns and 1.264 to 1.449 ns, clk_div2 2.867 to
+3.062 and 1.264 to 1.360, clk_div4 3.003 to 3.231 and 1.326 to 1.439;
+skew within clk_core 0.367 and 0.184, between domains 0.390 and 0.340 at
+slow, 0.185 and 0.175 at fast; seg_clk at its pin 2.945 to 3.271 ns (slow)
+and 1.320 to 1.467 ns (fast), out_clk 2.698 to 3.005 and 1.198 to 1.332.
+Insertion misses at slow (targets 2.7 and 3.0 ns); everything else passes.
+Cell area without fill and SRAMs: 1,159,614 um2 (route-5: 1,187,850).
+
+The timing ECO of eco-4 takes the electrical and clock misses.

@@ -173,6 +173,35 @@ Lines from run 2's log::
     Branches after balance: clk_div4          2352 registers 2.847 to 2.995 ns
     Branches after balance: clk_div2           429 registers 2.757 to 2.975 ns
 
+Global routing of run 2
+-----------------------
+
+Run 2's database went on through global routing (``do-5_1_grt`` and the
+one-corner hold passes of ``make grt``, 4 threads, in the branch's worktree;
+commit b9fd7e7 of the branch makes the thread count a setting). At the end
+of the global routing stage, three corners in one session with sign-off's
+capacitance scaling::
+
+    route-6  Timing slow setup WNS  -0.401 ns TNS    -0.834 ns, hold WNS   0.152 ns TNS    0.000 ns
+    run 2    Timing slow setup WNS  -0.152 ns TNS    -2.561 ns, hold WNS   0.353 ns TNS    0.000 ns
+    run 2    Timing typ  setup WNS   1.902 ns TNS     0.000 ns, hold WNS   0.173 ns TNS    0.000 ns
+    run 2    Timing fast setup WNS   2.780 ns TNS     0.000 ns, hold WNS  -0.014 ns TNS   -0.014 ns
+
+The hold passes in func at both corners and in scan_shift at slow ended;
+the last, scan_shift at fast, stopped in its incremental global route::
+
+    [ERROR GRT-0183] Net net42502: heap underflow during 3D maze routing.
+
+so run 2 has no global-routed database with all its hold passes. That
+error is the router's (GRT-0183), on a net that the pass had just changed;
+it was not looked into further.
+
+For scale: route-6's clock report fell by 0.29 to 0.39 ns at slow between
+the tree stage's estimate and sign-off's extraction of the routed block
+(clk_core 3.643 to 3.257 ns, clk_div2 3.585 to 3.062, clk_div4 3.616 to
+3.231). The same fall would bring run 2 to about 2.85 ns for clk_core and
+2.9 ns for the divided clocks: an estimate, not a measurement.
+
 Still open
 ----------
 
