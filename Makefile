@@ -49,7 +49,7 @@ gds:
 # again whenever the content of one of its inputs has changed.
 # The layout that sign-off judges, and views and the project's own checks
 # read: the routed block (base) until the ECO routes clean, then eco
-VARIANT ?= base
+VARIANT ?= eco
 export EPK_VARIANT := $(VARIANT)
 SIGNED_LAYOUT := $(if $(filter eco,$(VARIANT)),eco,gds)
 

@@ -95,7 +95,7 @@ picture-routed:
 # layout. A round that would run past ECO_MINUTES stops.
 ECO_VARIANT ?= eco
 ECO_THREADS ?= 8
-ECO_MINUTES ?= 60
+ECO_MINUTES ?= 120
 ECO_PARASITICS ?=
 ECO_DIR = $(WORK_HOME)/results/ihp-sg13g2/epk
 ECO_SPEF = $(PROJECT_DIR)/build/signoff/$(ECO_VARIANT)_input
