@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows area-breakdown em clean
 
 all: views
 
@@ -129,6 +129,10 @@ clock-report:
 
 port-windows:
 	scripts/port_windows
+
+# Cell area by kind at each stage, and the delay cells by the clocks they serve
+area-breakdown:
+	set -o pipefail; scripts/area_breakdown | tee build/area_breakdown.txt
 
 em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
