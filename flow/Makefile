@@ -12,16 +12,19 @@ WORK_HOME ?= $(PROJECT_DIR)/build/flow
 
 export FLOW_HOME PYTHON_EXE
 
+# Threads of every flow step, pinned, since a step repeats exactly only at
+# the same count (12 of the development machine's 15 cores)
+FLOW_THREADS ?= 12
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE)
 
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/epk/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/epk/$(FLOW_VARIANT)
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/epk/$(FLOW_VARIANT)
 
-OPENROAD = $(OPENROAD_EXE) -no_init -threads 8 -exit
+OPENROAD = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place cts grt route finish eco views units congestion timing check picture picture-routed clean
 
@@ -94,7 +97,7 @@ picture-routed:
 # round's input first, unless ECO_PARASITICS names its parasitics of the base
 # layout. A round that would run past ECO_MINUTES stops.
 ECO_VARIANT ?= eco
-ECO_THREADS ?= 8
+ECO_THREADS ?= $(FLOW_THREADS)
 ECO_MINUTES ?= 120
 ECO_PARASITICS ?=
 ECO_DIR = $(WORK_HOME)/results/ihp-sg13g2/epk
