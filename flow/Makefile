@@ -123,8 +123,8 @@ eco:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
 
 # Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the
-# Liberty model, SPEF and SDC, each corner in a session of its own
-# (FLOW_VARIANT=eco for the views of the ECO result). The SPEF is sign-off's
+# Liberty model, SPEF and SDC, each mode and corner in a session of its own,
+# the four side by side (FLOW_VARIANT=eco for the views of the ECO result). The SPEF is sign-off's
 # own extraction of the layout: VIEWS_PARASITICS names the parasitics folder
 # of a sign-off run on this same layout, or else one is run here (about six
 # minutes, since it also loads every mode and corner). HANDOFF names a folder
@@ -132,7 +132,7 @@ eco:
 # copies).
 VIEWS ?= $(PROJECT_DIR)/build/views
 VIEWS_SCRATCH = $(VIEWS)/scratch
-VIEWS_THREADS ?= 4
+VIEWS_THREADS ?= 3
 VIEWS_PARASITICS ?=
 HANDOFF ?=
 views:
@@ -147,13 +147,18 @@ views:
 	cp $(or $(VIEWS_PARASITICS),$(VIEWS_SCRATCH)/signoff/parasitics)/fast_*.spef $(VIEWS)/epk_top_fast.spef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/epk_top.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/epk_top.v
-	set -e; for corner in slow fast; do for mode in func scan_shift; do \
+	pids=; for corner in slow fast; do for mode in func scan_shift; do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${mode}_$${corner} \
 	    NUM_CORES=$(VIEWS_THREADS) LOG_DIR=$(VIEWS)/logs VIEWS_DIR=$(VIEWS) VIEWS_SCRATCH=$(VIEWS_SCRATCH) \
-	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR); \
-	  ! grep -E '^(\[ERROR|Error)' $(VIEWS)/logs/7_views_$${mode}_$${corner}.log; \
-	  test -s $(VIEWS)/epk_top_$${mode}_$${corner}.lib; \
-	done; done
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner PROJECT_DIR=$(PROJECT_DIR) > /dev/null & \
+	  pids="$$pids $$!"; \
+	done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do for mode in func scan_shift; do \
+	  if grep -E '^(\[ERROR|Error)' $(VIEWS)/logs/7_views_$${mode}_$${corner}.log; then status=1; fi; \
+	  test -s $(VIEWS)/epk_top_$${mode}_$${corner}.lib || { echo "views: no $${mode} $${corner} Liberty"; status=1; }; \
+	done; done; \
+	exit $$status
 	test -s $(VIEWS)/epk_top.lef
 	if [ -n "$(HANDOFF)" ]; then mkdir -p $(HANDOFF) && cp $(VIEWS)/epk_top.lef $(VIEWS)/epk_top_*.lib $(HANDOFF)/; fi
 	rm -rf $(VIEWS_SCRATCH)

@@ -45,7 +45,7 @@ set source [open $::env(PROJECT_DIR)/constraints/$mode.sdc]
 set lines [split [read $source] \n]
 close $source
 set driving [lsearch -all -inline -regexp $lines {^\s*set_driving_cell}]
-set undriven $scratch/${mode}_undriven.sdc
+set undriven $scratch/${mode}_${corner}_undriven.sdc
 set copy [open $undriven w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
 close $copy
@@ -55,14 +55,17 @@ set ::clock_tree_built 1
 read_sdc $undriven
 set_propagated_clock [all_clocks]
 
-write_sdc -no_timestamp $scratch/${mode}_written.sdc
-set written [open $scratch/${mode}_written.sdc]
+write_sdc -no_timestamp $scratch/${mode}_${corner}_written.sdc
+set written [open $scratch/${mode}_${corner}_written.sdc]
 set text [read $written]
 close $written
-set handoff [open $views/epk_top_$mode.sdc w]
-puts $handoff $text
-puts $handoff [join $driving \n]
-close $handoff
+# Written once a mode, by its slow session, since the corners run side by side
+if {$corner eq "slow"} {
+  set handoff [open $views/epk_top_$mode.sdc w]
+  puts $handoff $text
+  puts $handoff [join $driving \n]
+  close $handoff
+}
 
 # Clocks of the timing model
 # write_timing_model relates an arc only to a clock that is defined on a

@@ -79,6 +79,16 @@ size is the one that keeps the dividers' outputs nearest their old time,
 33 ps earlier at slow with a buf_4, so that the divided clocks keep their
 place against clk_core in func, which this round does not time.
 
-State at the time of writing: the func round is in its third antenna
-repair; the scan_shift round, the final report and GDS of the ECO variant
-and a sign-off run on it are still to come.
+How attempt 5 ended: the machine was stopped while its scan_shift round
+ran, and route-6's databases were lost with it (they were never committed;
+build/ lies outside the repository). The func round had finished (62 cells
+changed, detailed routing clean, no antenna violation, 73.8 minutes). The
+scan_shift round, the final report and GDS of the ECO variant and a sign-off
+run on it were not reached.
+
+The ECO was not tried again on route-6, whose layout no longer exists. Its
+next run is the one that ``make signoff`` (VARIANT eco) starts after a
+rebuild from an empty build folder; a rebuild of the same committed flow
+on this machine did not give route-6's layout back (its tree stage read
+-2.172 ns of setup at slow before repair, where route-6 read -1.019 ns), so
+that run is a new layout with records of its own (route-7, eco-5).
