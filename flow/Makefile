@@ -37,7 +37,8 @@ synth floorplan place:
 # arrivals mix them (on route-5, reg_rdata output hold in scan_shift read 0.08
 # to 0.15 ns better than sign-off's). A stage's database is repaired once: the
 # stamp holds its checksum afterwards. In func the passes take only the ports
-# (see flow/hold_pass.tcl).
+# (see flow/hold_pass.tcl). A GRT-0183 stop of the incremental route is caught
+# by the pass, which routes every net again; any other error stops the flow.
 HOLD_PASSES = \
 	if [ -f $(RESULTS)/$(1).hold ] && sha1sum < $(RESULTS)/$(1).odb | cmp -s - $(RESULTS)/$(1).hold; then \
 	  echo "$(1): hold already repaired one corner at a time"; \
@@ -46,7 +47,7 @@ HOLD_PASSES = \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_pass.tcl RUN_LOG_NAME_STEM=$(1)_hold_$${mode}_$$corner \
 	      CORNERS=$$corner HOLD_STAGE=$(1) HOLD_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc HOLD_PASS_MARGIN=$(2) \
 	      HOLD_PORTS_ONLY=$$([ $$mode = func ] && echo 1 || echo 0); \
-	    if grep -E '^(\[ERROR|Error|Signal)' $(LOGS)/$(1)_hold_$${mode}_$$corner.log; then exit 1; fi; \
+	    if grep -E '^(\[ERROR|Error|Signal)' $(LOGS)/$(1)_hold_$${mode}_$$corner.log | grep -v '^\[ERROR GRT-0183\]'; then exit 1; fi; \
 	  done; done; \
 	  sha1sum < $(RESULTS)/$(1).odb > $(RESULTS)/$(1).hold; \
 	fi

@@ -48,8 +48,20 @@ check_placement -verbose
 
 # Congestion left by the incremental route goes to the detailed router, as a
 # few hold buffers near crowded SRAM pins left 13 of them in route-6.
+# The incremental route can stop on a net with GRT-0183 (heap underflow in
+# the 3D maze routing; route-7, scan_shift at fast, after 280 hold buffers).
+# The repaired placement is then written, and every net is routed globally
+# again in a session of its own (flow/global_reroute.tcl), which writes the
+# stage's database.
 if {$routed} {
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_pass.rpt
+  if {[catch {global_route -end_incremental -allow_congestion \
+                -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_pass.rpt} message]} {
+    puts "hold_pass: the incremental global route stopped ($message); every net is routed again"
+    write_db $::env(RESULTS_DIR)/$stage.odb
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      [file dirname [info script]]/global_reroute.tcl >@ stdout 2>@ stderr
+    exit
+  }
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
