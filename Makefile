@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows area-breakdown em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows area-breakdown em clean
 
 all: views
 
@@ -64,6 +64,12 @@ eco: gds
 	else \
 	  rm -f $(ECO_STAMP) && $(FLOW) eco && sha1sum $(ECO_INPUTS) > $(ECO_STAMP); \
 	fi
+
+# The ECO again from its func round's result, for a change that only its
+# scan_shift round reads (the func round's own code and inputs unchanged);
+# its stamp is then that of the whole ECO.
+eco-scan-shift:
+	rm -f $(ECO_STAMP) && $(FLOW) eco-scan-shift && sha1sum $(ECO_INPUTS) > $(ECO_STAMP)
 
 check-floorplan: place
 	$(FLOW) check

@@ -26,7 +26,7 @@ LOGS = $(WORK_HOME)/logs/ihp-sg13g2/epk/$(FLOW_VARIANT)
 
 OPENROAD = $(OPENROAD_EXE) -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts grt route finish eco views units congestion timing check picture picture-routed clean
+.PHONY: synth floorplan place cts grt route finish eco eco-scan-shift views units congestion timing check picture picture-routed clean
 
 synth floorplan place:
 	$(ORFS) $@
@@ -116,12 +116,21 @@ ECO_ROUND = \
 	  run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_$(2); \
 	test -s $(ECO_DIR)/$(3)/$(4)
 
+ECO_SCAN_SHIFT = \
+	set -e; $(call ECO_ROUND,$(ECO_VARIANT)_func,scan_shift,$(ECO_VARIANT),6_1_fill.odb,); \
+	cp $(RESULTS)/6_final.sdc $(ECO_DIR)/$(ECO_VARIANT)/6_1_fill.sdc; \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+
 eco:
 	test -f $(RESULTS)/6_final.odb
 	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),func,$(ECO_VARIANT)_func,6_final.odb,$(ECO_PARASITICS))
-	set -e; $(call ECO_ROUND,$(ECO_VARIANT)_func,scan_shift,$(ECO_VARIANT),6_1_fill.odb,)
-	cp $(RESULTS)/6_final.sdc $(ECO_DIR)/$(ECO_VARIANT)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) do-6_report do-gds
+	$(ECO_SCAN_SHIFT)
+
+# The scan_shift round and the final stage alone, on the func round's result,
+# for a change that only the scan_shift round reads
+eco-scan-shift:
+	test -f $(ECO_DIR)/$(ECO_VARIANT)_func/6_final.odb
+	$(ECO_SCAN_SHIFT)
 
 # Hand-off views: GDS, LEF abstract, netlist, and per mode and corner the
 # Liberty model, SPEF and SDC, each mode and corner in a session of its own,

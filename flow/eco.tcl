@@ -243,6 +243,60 @@ proc scan_clock_taps {} {
   }
 }
 
+# Clock pin slew at the typical corner
+# Sign-off holds every register clock pin to 150 ps of slew at the typical
+# corner. On route-7 two register port flops (spi_addr[0] and [3], 178 and
+# 213 ps) sat far from their clk_spi leaf buffer. Each pin over 145 ps gets
+# a clock buffer of its own beside it, one for the pins of a net that lie
+# together; the round's hold repair follows.
+proc typ_slew {pin} {
+  set keys(-corner) typ
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc clock_pin_slew_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [typ_slew $pin]
+    if {$slew > 0.145} {
+      puts [format "ECO: clock pin %s at %.3f ns of slew at typ" [get_full_name $pin] $slew]
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $over {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set n [llength $pins]
+    set name clock_slew_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins $pins \
+      -location [list [expr {$x / $n / $dbu}] [expr {$y / $n / $dbu}]] -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  foreach pins [dict values $over] {
+    foreach pin $pins {
+      puts [format "ECO: clock pin %s at %.3f ns of slew at typ after its buffer" [get_full_name $pin] [typ_slew $pin]]
+    }
+  }
+  puts "ECO: $count clock buffers for clock pin slew"
+}
+
 # Repair
 # func inserts the missing port buffers and takes slew, load and fanout
 # first, since buffers on the SRAM data pins also add hold delay there, then
@@ -260,6 +314,7 @@ if {$mode eq "func"} {
   source $flow_dir/timing_summary.tcl
 } else {
   scan_clock_taps
+  clock_pin_slew_buffers
   repair_timing -hold -hold_margin 0.05 -verbose
   repair_hold_leftovers
   source $flow_dir/timing_summary.tcl
