@@ -73,3 +73,71 @@ overflow 0 (Metal2 53.0%, Metal3 42.8%), and scan_shift hold at fast read
 written by hand, as ``make`` writes it after the four passes, and ``make``
 went on to detailed routing. The func passes, which ran before that full
 route, were not run again on its wires.
+
+Detailed routing (flow of commit 2c96d82, 12 threads): 18,438 violations
+after the first iteration, 0 at the end; then antenna repair and routing
+rounds with 4, 1 and 0 nets in violation; 1 h 05 min for the whole step
+(route-6: 1 h 38 min at 8 threads). Final report: 499,071 instances with
+429,624 fill cells; cell area without fill and SRAMs 1,157,370 um2 (route-6:
+1,159,614), of which 14,008 repair buffers and delay cells (158,793 um2),
+2,040 clock buffers and 559 clock inverters (94,387 um2), 8,127 flops
+(515,447 um2) and 985 antenna diodes.
+
+Sign-off on the routed block before the ECO (``signoff run -D variant=base
+-j 3 --out build/signoff/route7`` at commit 2c96d82, not recorded in
+``signoff.csv``; the views were not built for it). Its verdict was SIGNOFF
+FAIL with 26 checks passed; failed: slack, rebuilt (no views), record;
+open: clocks, electrical. Worst slack in ns, one corner to a session:
+
+============  ======  ======  ======  ======  ======  ======
+mode          setup                   hold
+------------  ----------------------  ----------------------
+..            slow    typ     fast    slow    typ     fast
+============  ======  ======  ======  ======  ======  ======
+func          -0.669  pass    pass    -0.006  pass    -0.025
+scan_shift    pass    pass    pass    -0.006  pass    -0.025
+============  ======  ======  ======  ======  ======  ======
+
+The tool's own lines for the failing groups::
+
+    fail setup/func/slow_1p08V_125C: -0.66923 ns (at least 0), u_merge.prefetch_release[4]$_DFF_PN0_/Q
+      to g_bank[2].u_bank.u_sram.u_macro/A_DIN[30]; 7 of 16735 endpoints miss, by 2.359 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.024615 ns (at least 0), g_bank[7].u_bank.capture_word[34]$_DFFE_PN0P_/Q
+      to g_bank[7].u_bank.u_sram.u_macro/A_DIN[2]; 1 of 16731 endpoints miss, by 0.02462 ns in all
+    fail slew/func/slow_1p08V_125C: 40 pins over; worst _142834_/B1 4.891 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 17 pins over; worst _142833_/Y 519.1 fF (at most 300),
+      g_bank[3].u_bank.read_word[2]$_DFF_PN0_/Q 489.4 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 212.53 ps (at most 150), u_reg_port.spi_addr[3]$_DFFE_PP_/CLK; 4 of 8127 pins over
+    fail port_skew/scan_shift/slow_1p08V_125C/clk_scan: 1.3399 ns (at most 1.2),
+      u_reg_port.reg_rdata[17]$_DFFE_PN0P_/CLK at 1.267, mean 2.607; 80 of 679 port registers over
+
+The setup miss is the electrical one: the seven endpoints lie behind a gate
+whose output slew is 4.9 ns at slow (an overloaded net of the prefetch
+release into the SRAM data pins), which the ECO's func round repairs (its
+session read -0.669 ns before and -0.040 ns after repair_design). The hold
+misses are func and scan_shift hold into the SRAM A_DIN pins of banks 4
+and 7, which the ECO's scan_shift hold repair covers on the same paths.
+The clock pin slew at typ falls on two register port flops (spi_addr[0]
+and [3], 178 and 213 ps) far from their clk_spi leaf buffer, and on the
+divider flops (153 ps); route-6 had it on the divider flops alone. The
+scan_shift port skew is route-6's (the register port's scan clock enters
+at the distribution point). DRC, LVS, routing, antennas, the grid, IR drop,
+power (69.8 mW on the workload), equivalence, the gate-level bench,
+crossings, coverage and mutants passed.
+
+The clock report on the routed block with sign-off's extraction (whole
+report in ``route-7/clock_report_routed.txt``), against route-6:
+
+==========================  ==============  ==============
+figure at slow (ns)         route-7         route-6
+==========================  ==============  ==============
+clk_core registers          2.621 to 3.259  2.890 to 3.257
+clk_div2 registers          2.791 to 3.038  2.867 to 3.062
+clk_div4 registers          2.864 to 3.077  3.003 to 3.231
+skew within clk_core        0.638 (miss)    0.367
+clk_core/clk_div2, /div4    0.468, 0.456    0.390, 0.340
+seg_clk at its pin          2.828 to 3.137  2.945 to 3.271
+out_clk at its pin          2.649 to 2.944  2.698 to 3.005
+==========================  ==============  ==============
+
+At fast every figure passes (clk_core 1.150 to 1.440 ns, skew 0.290 ns).
