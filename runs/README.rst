@@ -23,6 +23,7 @@ eco-3     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a  
 route-6   a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
 tree-3    a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
 eco-4     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
+route-7   a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -42,4 +43,8 @@ stopped in detailed routing. tree-3 is the third attempt at the clock tree's
 insertion delay (on branch tree-3, not merged): the tree stage again from
 route-6's placement, then global routing, with the flow's figures at the
 end of that stage (hold at fast). eco-4 is the ECO on route-6's routed
-database (in progress).
+database (cut by a machine stop in its scan_shift round; route-6's
+databases were lost with it). route-7 is the committed flow from an empty
+build folder at 12 threads, a new layout; its row gives sign-off's figures
+on the routed block before the ECO (a whole run at -j 3, not recorded; hold
+at fast), and its record the flow's figures stage by stage.
