@@ -29,29 +29,19 @@ north-east corner is empty.*
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run is on route-6,
-the first routed run of the reworked flow (flow of commit dedff7e from
-synthesis to global routing, detailed routing and GDS at 1f1c006, RTL of
-commit a2e5416): `signoff run` with every check, at 3 cores, on 224aa78,
-not recorded in runs/signoff.csv. Its verdict was SIGNOFF FAIL with 25
-checks passed: **slack passed at every mode and corner** (setup +0.048 ns at
-slow, hold +0.043 ns at fast; route-5 had -0.706 and -0.169 ns), as did DRC,
-LVS, routing, antennas, the grid, IR drop, power, equivalence, the
-gate-level bench and crossings. Open: electrical (SRAM input slew, two
-read-word loads, the eight scan_out ports without a port buffer) and clocks
-(clock slew at typ on the two divider flops, and the register port's scan
-clock 1.3 to 1.5 ns early in scan_shift); `rebuilt` could not run, since
-the views were not built for that run, and `record` differs from
-signoff-3's recorded figures, as a new layout does. The figures in the table
-come from that run and from the project's own scripts on route-6, unless the
-table names another run. Records are in [runs/](runs/README.rst).
-
-The timing ECO (eco-4, in progress) takes route-6's remaining misses: port
-buffers and electrical repair in its func round, and in its scan_shift
-round a clock buffer for the dividers and delay cells on the register
-port's scan clock input. Its func round routed clean with three antenna
-repairs so far; a `make signoff VARIANT=eco` on its result has not run yet.
-The Makefile's VARIANT stays `base` until it has.
+The block is **not signed off**. Work in progress at the time of writing:
+route-7, the committed flow run from an empty build folder at 12 threads
+(commit 4c8b957, resumed at 2c96d82 after a router stop in a hold pass, see
+its record), was routed clean and judged by sign-off before the ECO:
+SIGNOFF FAIL with 26 checks passed, slack (-0.669 ns setup at slow behind
+an electrical miss, -0.025 ns hold at fast into two SRAM data pins),
+electrical and clocks open, `rebuilt` failed (no views built for that run)
+and `record` failed (a new layout's figures). The timing ECO on it (eco-5)
+ran both rounds clean, and `make signoff` (VARIANT eco) on its result,
+with the views rebuilt, is running (signoff-4). route-6, the previous
+layout, was lost with its machine; the figures in the table below are
+route-6's unless a row names another run. Records are in
+[runs/](runs/README.rst).
 
 RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
 RTL change needs a reason from a report, a review or a failing test.
