@@ -106,9 +106,31 @@ and out_clk 6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
-receiver can capture them on the next out_clk edge. The windows of each
-port at the pins, at both corners, come from ``scripts/port_windows`` on
-the layout that is signed off; they have not been run on route-6.
+receiver can capture them on the next out_clk edge. The windows at the
+pins, from ``scripts/port_windows`` on the ECO result of route-7 (run
+signoff-4, sign-off's extraction; the whole report is in
+``runs/signoff-4/port_windows.txt``), in ns:
+
+.. table:: Port windows at the pins, eco-5 (route-7 after the ECO)
+
+   ===========================================  ==============  ==============
+   figure                                       slow            fast
+   ===========================================  ==============  ==============
+   seg_clk at its pin, from the clk_core edge   2.978 to 3.302  1.325 to 1.468
+   out_clk at its pin, from the clk_core edge   2.786 to 3.094  1.248 to 1.384
+   seg_credit changes after the seg_clk edge    0.880 to 1.499  0.334 to 0.582
+   out_data, out_valid change after out_clk     0.451 to 1.205  0.172 to 0.494
+   seg_word, seg_valid: setup, hold at the pin  1.449, -0.891   0.593, -0.369
+   out_ready: setup, hold at the pin            3.436, -1.262   1.385, -0.528
+   ===========================================  ==============  ==============
+
+So every output changes after the forwarded clock's edge that launched it
+and is stable until at least 0.17 ns after that edge at fast, and for the
+rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk);
+the chip's receiver captures on the next rising edge, with its own setup
+and hold taken from the window. Inputs may change from 0.891 ns (slow)
+before the seg_clk edge on, and must be stable 1.449 ns before it. The
+report passes at both corners: the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on
 the routed database with sign-off's extraction and the SDC's derates, one
