@@ -73,36 +73,35 @@ takes its share from the chip's budget, because the two drops add.
 Figures for the chip
 --------------------
 
-The figures below come from run route-6 (``scripts/clock_report`` on its
-routed database with sign-off's extraction of it), the first routed run of
-the current clock tree: the dividers, their clock muxes and a matched
-clk_core delay stand at the centre of the clk_core registers, and out_clk
-comes from a clk_div2 leaf beside the output port. The timing ECO on
-route-6 (eco-4) gives the divider flops a clock buffer of their own, sized
-to keep the divided clocks' time (33 ps earlier at slow in its trial), so
-its figures will differ a little.
+The figures below come from ``scripts/clock_report`` on the layout of run
+signoff-4 (route-7 after its timing ECO, eco-5) with sign-off's extraction
+of it: the dividers, their clock muxes and a matched clk_core delay stand
+at the centre of the clk_core registers, and out_clk comes from a clk_div2
+leaf beside the output port. The ECO gave the divider flops a clock buffer
+of their own, and two register port flops a clock buffer each. The whole
+report is in ``runs/signoff-4/clock_report.txt``.
 
-.. table:: Clock figures of route-6, from the clk_core port edge
+.. table:: Clock figures of signoff-4, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.890 to 3.257  1.264 to 1.449
-   clk_div2 registers (ns)                      2.867 to 3.062  1.264 to 1.360
-   clk_div4 registers (ns)                      3.003 to 3.231  1.326 to 1.439
-   clk_core SRAM clock pins (ns)                3.070 to 3.213  1.328 to 1.437
-   skew within clk_core (ns)                    0.367           0.184
-   skew clk_core/clk_div2, clk_core/clk_div4    0.390, 0.340    0.185, 0.175
-   seg_clk at its pin (ns)                      2.945 to 3.271  1.320 to 1.467
-   out_clk at its pin (ns)                      2.698 to 3.005  1.198 to 1.332
+   clk_core registers (ns)                      2.651 to 3.276  1.171 to 1.453
+   clk_div2 registers (ns)                      2.939 to 3.188  1.291 to 1.406
+   clk_div4 registers (ns)                      3.030 to 3.241  1.342 to 1.443
+   clk_core SRAM clock pins (ns)                2.921 to 3.119  1.293 to 1.453
+   skew within clk_core (ns)                    0.624           0.282
+   skew clk_core/clk_div2, clk_core/clk_div4    0.537, 0.590    0.235, 0.272
+   seg_clk at its pin (ns)                      2.978 to 3.302  1.325 to 1.468
+   out_clk at its pin (ns)                      2.786 to 3.094  1.248 to 1.384
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.544 ns at slow, 0.266 ns at fast) and are not counted as clk_core
-registers here. Insertion misses the requirements' 2.7 ns (clk_core) and
-3.0 ns (divided) at slow; the skews pass at both corners. route-5, whose
-layout the committed views still describe, read clk_core 1.920 to 2.570 ns
-and out_clk 6.465 to 7.150 ns at slow.
+(0.759 ns at slow) and are not counted as clk_core registers here.
+Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
+at slow, and clk_core's own skew misses 0.6 ns there by 24 ps; the fast
+corner passes. route-5, an earlier layout with the previous tree, read
+clk_core 1.920 to 2.570 ns and out_clk 6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
@@ -166,7 +165,8 @@ SDC                    the constraints of each mode
 =====================  ============================================================
 
 The LEF and the Liberty files are also committed in views/, generated from
-route-5 (run views-2).
+the layout of signoff-4 (route-7 after its ECO; not signed off), and
+sign-off's rebuilt check held them equal to the views built in that run.
 
 Reading the views
 -----------------
@@ -178,8 +178,8 @@ to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
 arcs of the segment and output ports count from the clk_core edge that makes
 the divided edge, divider and tree included. seg_clk and out_clk each have a
 rising_edge arc from clk_core whose rise and fall are the forwarded clock's
-latency (func, slow: 2.844 and 2.950 ns for seg_clk, 6.753 and 7.261 ns for
-out_clk, route-5). The clk_spi tree latency is kept as a clock_tree_path on
+latency (func, slow, rise at the smallest load of the table: 3.075 ns for
+seg_clk and 2.876 ns for out_clk in the views of signoff-4's layout). The clk_spi tree latency is kept as a clock_tree_path on
 clk_spi, so the chip must propagate its clocks. Driving cells are not counted
 in the arcs.
 

@@ -24,6 +24,7 @@ route-6   a2e5416      GDS                 +0.048    0.0         +0.043    0    
 tree-3    a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
 eco-4     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
 route-7   a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
+eco-5     a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -48,3 +49,6 @@ databases were lost with it). route-7 is the committed flow from an empty
 build folder at 12 threads, a new layout; its row gives sign-off's figures
 on the routed block before the ECO (a whole run at -j 3, not recorded; hold
 at fast), and its record the flow's figures stage by stage.
+eco-5 is the ECO on route-7's routed database, and signoff-4 the whole
+``make signoff`` on its result (recorded in ``signoff.csv``); eco-5's row
+gives signoff-4's figures (hold at fast). The records end with signoff-4.

@@ -19,107 +19,128 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of run route-6 at global routing, with the wiring hidden,
-coloured by unit: front ends green, queue banks yellow, merge cyan, coder and
-packer magenta, output FIFO red, clock generation dark green, registers and
-register port blue. Clock tree and repair buffers are grey. Logic whose name
-carries no unit is shown in the unit of the named flops it connects to. The
-boxes are the nine SRAMs (banks 0 to 7 and the output FIFO); the notch in the
-north-east corner is empty.*
+*Placed cells of the signed-off layout variant (route-7 after its ECO,
+eco-5), with the wiring hidden, coloured by unit: front ends green, queue
+banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
+generation dark green, registers and register port blue. Clock tree and
+repair buffers are grey. Logic whose name carries no unit is shown in the
+unit of the named flops it connects to. The boxes are the nine SRAMs (banks
+0 to 7 and the output FIFO); the notch in the north-east corner is empty.*
 
 ## Status
 
-The block is **not signed off**. Work in progress at the time of writing:
-route-7, the committed flow run from an empty build folder at 12 threads
-(commit 4c8b957, resumed at 2c96d82 after a router stop in a hold pass, see
-its record), was routed clean and judged by sign-off before the ECO:
-SIGNOFF FAIL with 26 checks passed, slack (-0.669 ns setup at slow behind
-an electrical miss, -0.025 ns hold at fast into two SRAM data pins),
-electrical and clocks open, `rebuilt` failed (no views built for that run)
-and `record` failed (a new layout's figures). The timing ECO on it (eco-5)
-ran both rounds clean, and `make signoff` (VARIANT eco) on its result,
-with the views rebuilt, is running (signoff-4). route-6, the previous
-layout, was lost with its machine; the figures in the table below are
-route-6's unless a row names another run. Records are in
-[runs/](runs/README.rst).
+The block is **not signed off**. The last whole sign-off run is signoff-4:
+`make signoff` (VARIANT eco, `JOBS=12 HANDOFF=views`) at commit e9a9f6e on
+the ECO result of route-7, route-7 being the committed flow run from an
+empty build folder at 12 threads (RTL of commit a2e5416). The run was
+resumed by hand twice on the way (a router stop in a hold pass, now caught
+by the flow, and the ECO's scan_shift round run again alone after a fix),
+so it is not one uninterrupted run from an empty folder. Its verdict:
+
+    SIGNOFF FAIL epk (not signed off): 27 passed; failed: slack, clocks; open: electrical
+
+* slack: func setup at slow **-1.006 ns** on 534 endpoints in the merge,
+  through fanout buffers (sg13g2_buf_1) that the ECO's func round added and
+  timed without wires; hold passed at every mode and corner (+0.053 ns at
+  fast). route-7 before the ECO read -0.669 ns on 7 endpoints.
+* clocks: every item passed; the check failed only on its pending row,
+  which is now removed.
+* electrical: sign-off's own limits, tighter than the Liberty's that the
+  ECO repaired to: 300 fF on the read-word register outputs of banks 3 and
+  6 (up to 366 fF), and bank 3's SRAM input slew (B_REN, B_MEN, A_ADDR[1]).
+* The project's own checks: scan shift, the four-state check (RTL and
+  routed netlist) and EM pass; the clock report fails at slow (insertion,
+  and clk_core's skew 0.624 ns against 0.6) and passes at fast.
+
+The figures in the table come from signoff-4 and the project's own scripts
+on its layout unless the table names another run. route-6, the layout of
+the previous whole sign-off run (slack passed there: +0.048 ns setup,
++0.043 ns hold), was lost with its machine, and a rebuild did not give it
+back. Records are in [runs/](runs/README.rst); the runs table ends with
+signoff-4.
 
 RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
 RTL change needs a reason from a report, a review or a failing test.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS +0.048 ns (route-5: -0.706 ns) | route-6 (sign-off, -j 3) |
-| hold, func | 0.05 ns uncertainty | +0.095 ns slow, +0.061 ns typ, +0.043 ns fast (bank 0 capture word into SRAM A_DIN) | route-6 (sign-off, -j 3) |
-| hold, scan_shift | 0.05 ns uncertainty | +0.095 ns slow, +0.043 ns fast; setup +14.89 ns | route-6 (sign-off, -j 3) |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | route-6 (sign-off, -j 3) |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | route-6 (sign-off, -j 3) |
+| clk_core setup, slow | 8.51 ns period | WNS -1.006 ns, 534 endpoints (route-7 before the ECO: -0.669; route-6: +0.048) | signoff-4 |
+| hold, func | 0.05 ns uncertainty | +0.132 ns slow, +0.087 ns typ, +0.053 ns fast (bank 1 capture word into SRAM A_DIN) | signoff-4 |
+| hold, scan_shift | 0.05 ns uncertainty | +0.132 ns slow, +0.053 ns fast; output hold +0.061 ns fast | signoff-4 |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-4 |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-4 |
 | uncontended latency | at most 32 clk_core cycles | 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency) | signoff-3 |
-| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-3 |
-| size | about 31,000 cells | 50,507 cells without synthesis buffers (sign-off counts 98,495 with them) | place-1, signoff-3 |
+| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-4 (bench 16 of 16) |
+| size | about 31,000 cells | 50,507 cells without synthesis buffers (sign-off counts 98,495 with them) | place-1, signoff-4 |
 | outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | route-5 |
-| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | route-6 (sign-off, -j 3) |
+| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-4 |
 | L core area | from the floorplan | 4,302,109 um2 | route-5 |
 | utilization at floorplan | 52% | 52.3% (54.7% placed) | route-5 |
-| global route overflow | none | 0 | route-6 |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | route-6 (sign-off, -j 3) |
-| coverage | 90% lines and branches | 100% lines, 100% branches | route-6 (sign-off, -j 3) |
-| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | route-6 (sign-off, -j 3) |
-| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.890 to 3.257, clk_div2 2.867 to 3.062, clk_div4 3.003 to 3.231 ns (miss; three attempts, see Open) | route-6 |
-| skew within a domain, slow | 0.6 ns | clk_core 0.367, clk_div2 0.196, clk_div4 0.228 ns | route-6 |
-| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.390, clk_core/clk_div4 0.340 ns | route-6 |
-| insertion and skew, fast | as at slow | all pass: insertion 1.264 to 1.449 ns, skew within 0.184 ns, between 0.185 ns | route-6 |
-| seg_clk latency from clk_core | for the chip owner | 2.945 to 3.271 ns slow, 1.320 to 1.467 ns fast (out_clk 2.698 to 3.005 and 1.198 to 1.332 ns) | route-6 |
-| scan shift through every chain | 8 chains | 8,107 flops on 8 chains, all pass | route-6 |
-| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | route-6 |
-| power, workload | for the chip owner | 69.9 mW | route-6 (sign-off, -j 3) |
-| static IR drop | 3% per rail | 0.21% worst | route-6 (sign-off, -j 3) |
-| DC electromigration | LEF limits | pass, worst 0.278 of the limit (Metal1 followpins) | route-5 |
+| global route overflow | none | 0 | route-7 |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-4 |
+| coverage | 90% lines and branches | 100% lines (690), 100% branches (269) | signoff-4 |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-4 |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.651 to 3.276, clk_div2 2.939 to 3.188, clk_div4 3.030 to 3.241 ns (miss; three attempts, see Open) | signoff-4 |
+| skew within a domain, slow | 0.6 ns | clk_core 0.624 (miss), clk_div2 0.250, clk_div4 0.211 ns | signoff-4 |
+| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.537, clk_core/clk_div4 0.590 ns | signoff-4 |
+| insertion and skew, fast | as at slow | all pass: insertion 1.171 to 1.453 ns, skew within 0.282 ns, between 0.272 ns | signoff-4 |
+| seg_clk latency from clk_core | for the chip owner | 2.978 to 3.302 ns slow, 1.325 to 1.468 ns fast (out_clk 2.786 to 3.094 and 1.248 to 1.384 ns) | signoff-4 (port windows) |
+| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.17 to 1.50 ns after their clock's edge at the pin; inputs need 1.449 ns setup, -0.891 ns hold at seg_clk (slow); pass at both corners | signoff-4 (port windows) |
+| scan shift through every chain | 8 chains | 8,107 scan flops on 8 chains, all pass | signoff-4 |
+| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-4 |
+| power, workload | for the chip owner | 69.8 mW | signoff-4 |
+| static IR drop | 3% per rail | 0.09% VDD, 0.22% VSS worst | signoff-4 |
+| DC electromigration | LEF limits | pass | signoff-4 |
 
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
-from an empty build folder to a GDS with a clean DRC and LVS, slack at every
-mode and corner (route-6, whole sign-off run), scan, the four-state check on
-the routed netlist, a whole run of `make signoff` (signoff-3, route-5), the
-hand-off views of route-5 read back within 5 ps (views-2), and CI (`.ci/run`
-passed in a clean clone at commit 99cc130 in 26 minutes, with an empty HOME;
-the commits after it change the ECO script, records and documents, none of
-which CI runs).
+from an empty build folder to a GDS with a clean DRC and LVS (route-7, with
+the one stop its record names), hold at every mode and corner, the clock
+check of sign-off (every item of signoff-4), scan, the four-state check on
+the routed netlist, EM, the forwarded-clock windows at both corners, the
+hand-off views rebuilt from the judged layout and held equal to the
+committed ones by sign-off's rebuilt check, and CI (`.ci/run` passed in a
+clean clone at commit 224c965 in about 24 minutes, with an empty HOME; the
+commits after it change the flow's later stages, scripts outside CI,
+records and documents).
 
-Open (signoff/pending has a row for each failing check):
+Open (signoff/pending has a row for each):
 
-* Electrical (route-6): SRAM input slew (bank 3 A_DIN[15] 1.531 ns at slow,
-  limit 0.595), 365 fF on two read-word register outputs (limit 300), and
-  the eight scan_out gates driving their pins with no port buffer. The
-  ECO's func round (eco-4) buffers those ports and repairs the rest; its
-  result has not been judged by sign-off yet.
-* Clocks (route-6): clock pin slew of 183 ps at the typical corner on the two
-  divider flops (limit 150), whose clock net also carries the 800 um wire to
-  the clk_spi mux's scan input; and in scan_shift the register port's
-  registers, clocked through that input, arrive 1.3 to 1.5 ns before the
-  mean (81 of 678 port registers over sign-off's 1.2 ns). The ECO's
-  scan_shift round gives the dividers a clock buffer of their own, sized so
-  that the divided clocks keep their time, and delays that scan input with
-  delay cells at the mux; not yet judged by sign-off.
-* Clock insertion delay at slow, the project's clock report: route-6 routed
-  reads clk_core 3.257 ns (target 2.7) and the divided clocks 3.062 and
-  3.231 ns (target 3.0); every skew and the fast corner pass. Three attempts
-  have missed it: route-5's tree (2.570, 2.891, 3.149 ns routed, with skew
+* Setup at slow, signoff-4: -1.006 ns. The ECO's func round (flow/eco.tcl)
+  reads sign-off's SPEF and then repairs with repair_design and
+  repair_timing; the nets those commands make have no parasitics in that
+  session (its log: EST-0027, no estimated parasitics), so the sg13g2_buf_1
+  fanout buffers it chose looked free and cost up to 0.67 ns each once
+  routed. The fix (not yet made or run): estimate the parasitics of the
+  nets the ECO makes from their placement or global route beside the SPEF
+  of the rest, and keep the smallest buffers out of its fanout repair; then
+  the func round and sign-off again (about 2 hours). The same cause moved
+  the divided clocks about 0.15 ns later through the ECO's divider buffer.
+* Electrical, signoff-4: sign-off's limits of 300 fF on any output and the
+  SRAM's own input slew at each corner, which the ECO's repair does not
+  carry (it repairs to the Liberty's limits): the read-word registers of
+  banks 3 and 6 (361 to 366 fF) and bank 3's B_REN, B_MEN and A_ADDR[1].
+  The fix: give the ECO session those limits (set_max_capacitance 0.3 pF on
+  the design, the SRAM pins' limits per corner) before repair_design.
+* Clock insertion delay at slow, the project's clock report (signoff-4):
+  clk_core 3.276 ns (target 2.7), clk_div2 3.188 and clk_div4 3.241 ns
+  (target 3.0), and clk_core's own skew 0.624 ns (target 0.6); the skews
+  between domains and the fast corner pass. Three attempts have missed the
+  insertion: route-5's tree (2.570, 2.891, 3.149 ns routed, with skew
   misses), route-6's (the skews met, insertion up by the divider, mux and
-  hold-back) and tree-3 (branch tree-3, not merged: the spi tap buffered,
-  the tree builder's overshooting delay buffers trimmed, early registers
-  buffered; 0.3 to 0.4 ns less at the tree stage, 3.23 to 3.31 ns on the
-  placement estimate, about 2.85 to 2.9 ns expected routed). What limits it:
-  the divided clocks' own cells take 1.08 ns at slow (divider, mux, clock
-  gate) on top of 3.4 mm from the west-edge clk_core port to the far front
-  ends, and the 0.6 ns skew target between domains ties clk_core to them.
-  The next step is tree-3 routed, with clock wires on Metal4 and Metal5.
-* Hand-off views: views/ holds route-5's LEF and Liberty (views-2), read back
-  within 5 ps; they must be rebuilt from the layout that is signed off. The
-  models carry no OCV and one (late) clock-to-output figure per output
-  (views-2 lists the margins). The forwarded-clock windows
-  (`make port-windows`) have been run on route-5 only (in development).
-* Release 1.0 has not been made: it waits for a signed-off (or best routed)
-  database of the new flow.
+  hold-back; 3.257, 3.062, 3.231 ns) and tree-3 (branch tree-3, not merged:
+  0.3 to 0.4 ns less at the tree stage). What limits it: the divided clocks'
+  own cells take about 1.1 ns at slow (divider, mux, clock gate) on top of
+  3.4 mm from the west-edge clk_core port to the far front ends, and the
+  0.6 ns skew target between domains ties clk_core to them. route-7 rebuilt
+  the same tree structure and its clk_core spread came out wider (0.638 ns
+  routed, against route-6's 0.367).
+* Release 1.0 has not been made: it waits for a signed-off database, and
+  the release run from a clean clone (about five hours on this machine)
+  has not been started.
+* The hand-off views (LEF, Liberty) are those of signoff-4's layout, which
+  is not signed off. The models carry no OCV and one (late) clock-to-output
+  figure per output (views-2 lists the margins).
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
@@ -166,10 +187,18 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | the flow through clock tree, routing and GDS |
 | `make eco` | the timing ECO on the routed database (func, then scan_shift, on sign-off's extraction), again only when its inputs' content changed |
-| `make signoff` | every result from a clean checkout to the GDS of the layout that VARIANT names (`base`, or `eco` for the ECO's), then the views, `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM, views read-back) |
+| `make eco-scan-shift` | the ECO's scan_shift round alone on its func round's result, for a change that only that round reads |
+| `make area-breakdown` | cell area by kind at each stage, and the delay cells by the clocks they serve |
+| `make signoff` | every result from a clean checkout to the GDS of the layout that VARIANT names (`eco`, the default, for the ECO's result, or `base` for the routed block before it), then the views, `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM, views read-back) |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC of the layout that VARIANT names (`HANDOFF=views` also refreshes the committed LEF and Liberty) |
 | `make port-windows` | the data windows of seg_* and out_* at the pins against seg_clk and out_clk, per corner, on the routed block with sign-off's extraction |
 | `make views-check` | reads the committed LEF and Liberty into an empty top and holds pins and arcs to the routed block within 5 ps |
+
+Every flow step runs at 12 threads (FLOW_THREADS in flow/Makefile, pinned:
+a step repeats exactly only at the same count); a rebuild from an empty
+folder takes about five hours on the 15-core development machine (route-7:
+placement 17 minutes, tree and hold passes 35, global routing 35, detailed
+routing 65, the ECO 72, views 2, sign-off 50).
 
 build/ is a link to a folder under /var/cache on the development machine and is
 never committed; CI and a release run start with it empty.
