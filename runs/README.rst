@@ -51,4 +51,5 @@ on the routed block before the ECO (a whole run at -j 3, not recorded; hold
 at fast), and its record the flow's figures stage by stage.
 eco-5 is the ECO on route-7's routed database, and signoff-4 the whole
 ``make signoff`` on its result (recorded in ``signoff.csv``); eco-5's row
-gives signoff-4's figures (hold at fast). The records end with signoff-4.
+gives signoff-4's figures (hold at fast). views-3 reads back the views
+that signoff-4 built. The records end with signoff-4.

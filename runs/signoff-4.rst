@@ -88,7 +88,7 @@ scan shift             PASS: every chain of the routed netlist traced and shifte
 four-state check       PASS on the RTL and on the routed netlist
 clock report           FAIL at slow (6 figures), PASS at fast; see below
 EM                     PASS
-views read-back        see views-3
+views read-back        PASS at both corners and modes, within 3.4 ps (views-3)
 =====================  ==============================================================
 
 Clock report (``runs/signoff-4/clock_report.txt``), slow: clk_core registers

@@ -49,7 +49,7 @@ so it is not one uninterrupted run from an empty folder. Its verdict:
   ECO repaired to: 300 fF on the read-word register outputs of banks 3 and
   6 (up to 366 fF), and bank 3's SRAM input slew (B_REN, B_MEN, A_ADDR[1]).
 * The project's own checks: scan shift, the four-state check (RTL and
-  routed netlist) and EM pass; the clock report fails at slow (insertion,
+  routed netlist), EM and the views read-back (within 3.4 ps, views-3) pass; the clock report fails at slow (insertion,
   and clk_core's skew 0.624 ns against 0.6) and passes at fast.
 
 The figures in the table come from signoff-4 and the project's own scripts
@@ -98,8 +98,9 @@ from an empty build folder to a GDS with a clean DRC and LVS (route-7, with
 the one stop its record names), hold at every mode and corner, the clock
 check of sign-off (every item of signoff-4), scan, the four-state check on
 the routed netlist, EM, the forwarded-clock windows at both corners, the
-hand-off views rebuilt from the judged layout and held equal to the
-committed ones by sign-off's rebuilt check, and CI (`.ci/run` passed in a
+hand-off views rebuilt from the judged layout, held equal to the
+committed ones by sign-off's rebuilt check and read back within 3.4 ps
+(views-3), and CI (`.ci/run` passed in a
 clean clone at commit 224c965 in about 24 minutes, with an empty HOME; the
 commits after it change the flow's later stages, scripts outside CI,
 records and documents).
