@@ -55,16 +55,36 @@ and four of them lie on all 20 worst paths of the report. Before the ECO,
 route-7 read -0.669 ns on 7 endpoints behind one overloaded gate. The fix
 is in the ECO's timing of the nets it makes: estimate their parasitics
 from their placement (or their global route) beside sign-off's SPEF for
-the rest, and keep the smallest buffers out of its fanout repair. That
-change has not been made or run yet.
+the rest, and keep the smallest buffers out of its fanout repair.
+
+What was tried after the run, none of it committed to the flow:
+
+* A scratch session on route-7 (three corners, func constraints, sign-off's
+  extraction of route-7): ``estimate_parasitics -placement`` first, then
+  the SPEF of each corner. Its timing equalled the SPEF's alone (-0.669 ns
+  at slow), and after ``repair_design`` (sg13g2_buf_1 set dont_use) it read
+  -0.645 ns, where the ECO's round had read -0.040 ns: the session now sees
+  the wires of the nets it makes. With ``-cap_margin 30 -slew_margin 30``
+  no load over 300 fF was left (8 before, among them the read-word
+  registers); bank 3's A_ADDR[1] slew (0.82 ns, limit 0.60) and the scan_out
+  gates (which the port buffer step takes) were.
+* The same in flow/eco.tcl, run as a func round of its own (``make -f
+  flow/Makefile eco ECO_VARIANT=ecotest ECO_MINUTES=20``, on route-7): the
+  round stopped at its repair with ``[ERROR EST-0104] inconsistent
+  parasitics state``, both with the placement estimate before the SPEF and
+  with ``global_route -start_incremental`` and a global-route estimate
+  before it. The round's incremental global route and the estimate do not
+  go together as written; that is the next thing to solve, and the ECO and
+  sign-off then take about two hours.
 
 Electrical. The func round's repair_design found 12 slew, 39 fanout and 11
-capacitance violations against the Liberty limits, and repaired them; the
-misses left are against sign-off's own limits, which are tighter: 300 fF
-of load on any output (the read-word registers of banks 3 and 6 drive
-their SRAM-side loads with 361 to 366 fF), and the SRAM's own input slew
-limits at each corner (bank 3's B_REN, B_MEN and A_ADDR[1]). The session
-did not carry those limits, so its repair did not look for them.
+capacitance violations and repaired them. Sign-off holds the design to the
+Liberty's and the SDC's limits, the same that the repair uses; what is left
+(300 fF on the read-word register outputs of banks 3 and 6, and the SRAM's
+input slew limits on bank 3's B_REN, B_MEN and A_ADDR[1]) lies on nets that
+the repair judged by its own wire estimates, below the routed wires, or
+made itself and timed without any wire; B_REN and B_MEN were not over their
+limit before the ECO.
 
 Figures that the run wrote to ``runs/signoff.csv`` (``--record``; the
 record check then compares nothing in the same run)::

@@ -45,8 +45,8 @@ so it is not one uninterrupted run from an empty folder. Its verdict:
   fast). route-7 before the ECO read -0.669 ns on 7 endpoints.
 * clocks: every item passed; the check failed only on its pending row,
   which is now removed.
-* electrical: sign-off's own limits, tighter than the Liberty's that the
-  ECO repaired to: 300 fF on the read-word register outputs of banks 3 and
+* electrical: the Liberty's limits that the ECO's repair judged by its own
+  wire estimates: 300 fF on the read-word register outputs of banks 3 and
   6 (up to 366 fF), and bank 3's SRAM input slew (B_REN, B_MEN, A_ADDR[1]).
 * The project's own checks: scan shift, the four-state check (RTL and
   routed netlist), EM and the views read-back (within 3.4 ps, views-3) pass; the clock report fails at slow (insertion,
@@ -101,9 +101,8 @@ the routed netlist, EM, the forwarded-clock windows at both corners, the
 hand-off views rebuilt from the judged layout, held equal to the
 committed ones by sign-off's rebuilt check and read back within 3.4 ps
 (views-3), and CI (`.ci/run` passed in a
-clean clone at commit 224c965 in about 24 minutes, with an empty HOME; the
-commits after it change the flow's later stages, scripts outside CI,
-records and documents).
+clean clone at commit dbd6019 in 26 minutes, with an empty HOME; the
+commits after it change records and documents only).
 
 Open (signoff/pending has a row for each):
 
@@ -112,17 +111,22 @@ Open (signoff/pending has a row for each):
   repair_timing; the nets those commands make have no parasitics in that
   session (its log: EST-0027, no estimated parasitics), so the sg13g2_buf_1
   fanout buffers it chose looked free and cost up to 0.67 ns each once
-  routed. The fix (not yet made or run): estimate the parasitics of the
-  nets the ECO makes from their placement or global route beside the SPEF
-  of the rest, and keep the smallest buffers out of its fanout repair; then
-  the func round and sign-off again (about 2 hours). The same cause moved
+  routed. The fix: estimate the parasitics of the nets the ECO makes beside
+  the SPEF of the rest, and keep the smallest buffers out of its fanout
+  repair. In a scratch session that made the repair read -0.645 ns where
+  the round had read -0.040, and with 30% margins it left no load over
+  300 fF; in the ECO script as a round it stopped with EST-0104
+  (inconsistent parasitics state, against the round's incremental global
+  route), so the flow does not carry it yet (signoff-4 record). Then the
+  ECO and sign-off again (about 2 hours). The same cause moved
   the divided clocks about 0.15 ns later through the ECO's divider buffer.
-* Electrical, signoff-4: sign-off's limits of 300 fF on any output and the
-  SRAM's own input slew at each corner, which the ECO's repair does not
-  carry (it repairs to the Liberty's limits): the read-word registers of
-  banks 3 and 6 (361 to 366 fF) and bank 3's B_REN, B_MEN and A_ADDR[1].
-  The fix: give the ECO session those limits (set_max_capacitance 0.3 pF on
-  the design, the SRAM pins' limits per corner) before repair_design.
+* Electrical, signoff-4: 300 fF, the Liberty's load limit, exceeded on the
+  read-word registers of banks 3 and 6 (361 to 366 fF), and the SRAM's
+  input slew limits on bank 3's B_REN, B_MEN and A_ADDR[1] (1.299 ns at
+  slow, limit 0.595). The ECO's repair works to the same limits but judges
+  nets by its own wire estimates, or none for the nets it makes, which lie
+  below the routed wires; the scratch session above found the loads with
+  30% margins, and bank 3's A_ADDR[1] needs a buffer at the pin beyond that.
 * Clock insertion delay at slow, the project's clock report (signoff-4):
   clk_core 3.276 ns (target 2.7), clk_div2 3.188 and clk_div4 3.241 ns
   (target 3.0), and clk_core's own skew 0.624 ns (target 0.6); the skews
