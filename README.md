@@ -44,7 +44,9 @@ so it is not one uninterrupted run from an empty folder. Its verdict:
   timed without wires; hold passed at every mode and corner (+0.053 ns at
   fast). route-7 before the ECO read -0.669 ns on 7 endpoints.
 * clocks: every item passed; the check failed only on its pending row,
-  which is now removed.
+  which is now removed. signoff/pending now holds rows for slack and
+  electrical (with signoff-4's figures) and the clock report, so the next
+  run shows those as open rather than failed.
 * electrical: the Liberty's limits that the ECO's repair judged by its own
   wire estimates: 300 fF on the read-word register outputs of banks 3 and
   6 (up to 366 fF), and bank 3's SRAM input slew (B_REN, B_MEN, A_ADDR[1]).
