@@ -23,6 +23,111 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Placement and connections before the repair
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set connected [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set connected [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# Port buffers
+# Sign-off wants a buffer between the logic and every port. The scan stitch
+# gates each scan_out with test_mode after placement, and where placement had
+# given the tied port no buffer the gate drives the pin itself (route-6: eight
+# ports, up to 532 fF and 3.35 ns of slew at slow). Such a port gets a buffer
+# beside its driver, and repair_design below sizes the wire to the pin.
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    # A delay cell in front of a port (a hold repair's) is a buffer too
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      error "ECO: port [$bterm getName] shares its net with other loads; no port buffer inserted"
+    }
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set name port_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  puts "ECO: $count output ports get a buffer of their own"
+}
+
+# Slew at the SRAM inputs
+# An SRAM input at the end of a long wire can miss the SRAM's own slew limit
+# however strong its driver: on route-7, bank 3's A_ADDR[1] lay 450 um from
+# its sg13g2_buf_8 and read 0.82 ns at slow (limit 0.595), and repair_design,
+# which judges a net by its own wire estimate, left it. Each SRAM input that
+# sign-off's parasitics put over its limit at any corner gets a buffer beside
+# the pin, one for the pins of a net that lie together.
+proc macro_pin_slew_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set over [dict create]
+  foreach corner $::env(CORNERS) {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line match name limit slew slack]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+      }
+      puts "ECO: SRAM input $name at $slew ns of slew at $corner (at most $limit)"
+      dict set over $name [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  set nets [dict create]
+  dict for {name net} $over {
+    dict lappend nets $net $name
+  }
+  set count 0
+  dict for {net names} $nets {
+    set x 0
+    set y 0
+    foreach name $names {
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [$box yMin]
+    }
+    set n [llength $names]
+    set name macro_slew_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins $names] \
+      -location [list [expr {double($x) / $n / $dbu}] [expr {double($y) / $n / $dbu}]] -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  puts "ECO: $count buffers for SRAM input slew"
+}
+
 # Sign-off's parasitics
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
@@ -46,23 +151,28 @@ read_sdc $flow_dir/../constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/timing_summary.tcl
 
-# Placement and connections before the repair
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set connected [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set connected [$net getName] [net_pins $net]
+# Parasitics of the nets that the repair makes
+# The SPEF knows only the nets that existed. Read on its own, it leaves every
+# net that the repair makes without a wire (EST-0027): on signoff-4 the func
+# round timed its fanout buffers so and read +0.131 ns where sign-off read
+# -1.006 ns. In func, every net is estimated from its placement first and the
+# SPEF then annotates the nets that it knows, so that the nets made later get
+# the estimate. insert_buffer stops with EST-0104 once an estimate is set, so
+# the steps that insert buffers by hand come before it. scan_shift repairs
+# hold only, where a missing wire errs on the safe side, and keeps the SPEF
+# alone. The smallest buffer drives no net that func makes: routed, the
+# sg13g2_buf_1 fanout buffers of signoff-4 cost up to 0.67 ns each.
+if {$mode eq "func"} {
+  buffer_output_ports
+  macro_pin_slew_buffers
+  set_dont_use [get_lib_cells */sg13g2_buf_1]
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef]
   }
+  source $flow_dir/timing_summary.tcl
 }
 
-global_route -start_incremental
 check_time repair 10
 
 # Hold leftovers
@@ -99,42 +209,6 @@ proc repair_hold_leftovers {} {
     }
     puts "ECO: hold pass $pass, $count delay cells"
   }
-}
-
-# Port buffers
-# Sign-off wants a buffer between the logic and every port. The scan stitch
-# gates each scan_out with test_mode after placement, and where placement had
-# given the tied port no buffer the gate drives the pin itself (route-6: eight
-# ports, up to 532 fF and 3.35 ns of slew at slow). Such a port gets a buffer
-# beside its driver, and repair_design below sizes the wire to the pin.
-proc buffer_output_ports {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    # A delay cell in front of a port (a hold repair's) is a buffer too
-    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      continue
-    }
-    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
-      error "ECO: port [$bterm getName] shares its net with other loads; no port buffer inserted"
-    }
-    lassign [$inst getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set name port_buffer_$count
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
-    incr count
-  }
-  puts "ECO: $count output ports get a buffer of their own"
 }
 
 # Clock taps of the dividers and the register port
@@ -298,19 +372,21 @@ proc clock_pin_slew_buffers {} {
 }
 
 # Repair
-# func inserts the missing port buffers and takes slew, load and fanout
-# first, since buffers on the SRAM data pins also add hold delay there, then
-# setup. Its hold is not repaired here: with three corners in one session the
+# func takes slew, load and fanout first, since buffers on the SRAM data
+# pins also add hold delay there, then setup. The repair judges the nets that
+# it makes by their placement, below their routed wires: it keeps 30% of each
+# slew and load limit and 0.1 ns of setup in hand (signoff-4: read-word
+# register outputs at 366 fF against 300 after a repair without margins; in
+# a session on route-7, none over 300 fF with them). Its hold is not repaired here: with three corners in one session the
 # forwarded clocks' latency mixes them, and on route-6 this session read
 # seg_word input hold at -1.01 ns at slow where one corner a session (as
 # sign-off times) reads +0.45 ns; the flow repairs func hold one corner at a
 # time before detailed routing. scan_shift, whose clocks are all clk_core,
 # has setup to spare, so its round repairs hold alone.
 if {$mode eq "func"} {
-  buffer_output_ports
-  repair_design -verbose
+  repair_design -cap_margin 30 -slew_margin 30 -verbose
   source $flow_dir/timing_summary.tcl
-  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -setup -setup_margin 0.1 -verbose
   source $flow_dir/timing_summary.tcl
 } else {
   scan_clock_taps
