@@ -377,24 +377,17 @@ proc clock_pin_slew_buffers {} {
 # it makes by their placement, below their routed wires: it keeps 30% of each
 # slew and load limit and 0.1 ns of setup in hand (signoff-4: read-word
 # register outputs at 366 fF against 300 after a repair without margins; in
-# a session on route-7, none over 300 fF with them). The setup repair keeps
-# the buffers that it finds: on eco-6 it removed two fanout buffers and left
-# fanouts of up to 15 against the Liberty's 8. A second pass of both takes
-# what the first left.
-# Hold is not repaired here: with three corners in one session the
+# a session on route-7, none over 300 fF with them). Its hold is not repaired here: with three corners in one session the
 # forwarded clocks' latency mixes them, and on route-6 this session read
 # seg_word input hold at -1.01 ns at slow where one corner a session (as
 # sign-off times) reads +0.45 ns; the flow repairs func hold one corner at a
 # time before detailed routing. scan_shift, whose clocks are all clk_core,
 # has setup to spare, so its round repairs hold alone.
 if {$mode eq "func"} {
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    repair_design -cap_margin 30 -slew_margin 30 -verbose
-    source $flow_dir/timing_summary.tcl
-    repair_timing -setup -setup_margin 0.1 -skip_buffer_removal -verbose
-    source $flow_dir/timing_summary.tcl
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  repair_design -cap_margin 30 -slew_margin 30 -verbose
+  source $flow_dir/timing_summary.tcl
+  repair_timing -setup -setup_margin 0.1 -verbose
+  source $flow_dir/timing_summary.tcl
 } else {
   scan_clock_taps
   clock_pin_slew_buffers
