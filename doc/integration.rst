@@ -70,54 +70,64 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
+On signoff-5's layout, with 478 VDD and 477 VSS feed points so placed, the
+static drop was 0.093% on VDD (1.11 mV) and 0.221% on VSS (2.65 mV) at
+most, against the 3% a rail. The block drew 69.83 mW on the workload
+(the bench's test=workload, func mode, typical corner, clk_core at
+8.51 ns): 35.8 mW of it in the clock network, 2.7 mW in the SRAMs and
+0.02 mW leakage. DC current density stays within the technology's limits
+on every supply layer and via (``scripts/em_check.py``, worst Metal1 at
+0.29 of its limit on VSS).
+
 Figures for the chip
 --------------------
 
 The figures below come from ``scripts/clock_report`` on the layout of run
-signoff-4 (route-7 after its timing ECO, eco-5) with sign-off's extraction
+signoff-5 (route-7 after its timing ECO, eco-6) with sign-off's extraction
 of it: the dividers, their clock muxes and a matched clk_core delay stand
 at the centre of the clk_core registers, and out_clk comes from a clk_div2
 leaf beside the output port. The ECO gave the divider flops a clock buffer
 of their own, and two register port flops a clock buffer each. The whole
-report is in ``runs/signoff-4/clock_report.txt``.
+report is in ``runs/signoff-5/clock_report.txt``.
 
-.. table:: Clock figures of signoff-4, from the clk_core port edge
+.. table:: Clock figures of signoff-5, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.651 to 3.276  1.171 to 1.453
-   clk_div2 registers (ns)                      2.939 to 3.188  1.291 to 1.406
-   clk_div4 registers (ns)                      3.030 to 3.241  1.342 to 1.443
-   clk_core SRAM clock pins (ns)                2.921 to 3.119  1.293 to 1.453
-   skew within clk_core (ns)                    0.624           0.282
-   skew clk_core/clk_div2, clk_core/clk_div4    0.537, 0.590    0.235, 0.272
-   seg_clk at its pin (ns)                      2.978 to 3.302  1.325 to 1.468
-   out_clk at its pin (ns)                      2.786 to 3.094  1.248 to 1.384
+   clk_core registers (ns)                      2.639 to 3.270  1.158 to 1.448
+   clk_div2 registers (ns)                      2.928 to 3.177  1.287 to 1.402
+   clk_div4 registers (ns)                      3.028 to 3.239  1.342 to 1.442
+   clk_core SRAM clock pins (ns)                2.907 to 3.109  1.281 to 1.448
+   skew within clk_core (ns)                    0.630           0.291
+   skew clk_core/clk_div2, clk_core/clk_div4    0.538, 0.600    0.245, 0.285
+   seg_clk at its pin (ns)                      2.975 to 3.300  1.324 to 1.467
+   out_clk at its pin (ns)                      2.776 to 3.083  1.244 to 1.380
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.759 ns at slow) and are not counted as clk_core registers here.
+(0.760 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, and clk_core's own skew misses 0.6 ns there by 24 ps; the fast
-corner passes. route-5, an earlier layout with the previous tree, read
+at slow, and clk_core's own skew misses 0.6 ns there by 30 ps; the skew
+between clk_core and clk_div4 meets 0.6 ns at the bar; the fast corner
+passes. route-5, an earlier layout with the previous tree, read
 clk_core 1.920 to 2.570 ns and out_clk 6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
 receiver can capture them on the next out_clk edge. The windows at the
 pins, from ``scripts/port_windows`` on the ECO result of route-7 (run
-signoff-4, sign-off's extraction; the whole report is in
-``runs/signoff-4/port_windows.txt``), in ns:
+signoff-5, sign-off's extraction; the whole report is in
+``runs/signoff-5/port_windows.txt``), in ns:
 
-.. table:: Port windows at the pins, eco-5 (route-7 after the ECO)
+.. table:: Port windows at the pins, eco-6 (route-7 after the ECO)
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.978 to 3.302  1.325 to 1.468
-   out_clk at its pin, from the clk_core edge   2.786 to 3.094  1.248 to 1.384
-   seg_credit changes after the seg_clk edge    0.880 to 1.499  0.334 to 0.582
+   seg_clk at its pin, from the clk_core edge   2.975 to 3.300  1.324 to 1.467
+   out_clk at its pin, from the clk_core edge   2.776 to 3.083  1.244 to 1.380
+   seg_credit changes after the seg_clk edge    0.881 to 1.500  0.335 to 0.582
    out_data, out_valid change after out_clk     0.451 to 1.205  0.172 to 0.494
    seg_word, seg_valid: setup, hold at the pin  1.449, -0.891   0.593, -0.369
    out_ready: setup, hold at the pin            3.436, -1.262   1.385, -0.528
@@ -165,8 +175,10 @@ SDC                    the constraints of each mode
 =====================  ============================================================
 
 The LEF and the Liberty files are also committed in views/, generated from
-the layout of signoff-4 (route-7 after its ECO; not signed off), and
+the layout of signoff-5 (route-7 after its ECO, eco-6; SIGNOFF PASS), and
 sign-off's rebuilt check held them equal to the views built in that run.
+``make views-check`` read them back in that run within 3.4 ps of the
+routed block at slow and 2.9 ps at fast.
 
 Reading the views
 -----------------
@@ -178,8 +190,8 @@ to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
 arcs of the segment and output ports count from the clk_core edge that makes
 the divided edge, divider and tree included. seg_clk and out_clk each have a
 rising_edge arc from clk_core whose rise and fall are the forwarded clock's
-latency (func, slow, rise at the smallest load of the table: 3.075 ns for
-seg_clk and 2.876 ns for out_clk in the views of signoff-4's layout). The clk_spi tree latency is kept as a clock_tree_path on
+latency (func, slow, rise at the smallest load of the table: 3.072 ns for
+seg_clk and 2.865 ns for out_clk in the views of signoff-5's layout). The clk_spi tree latency is kept as a clock_tree_path on
 clk_spi, so the chip must propagate its clocks. Driving cells are not counted
 in the arcs.
 

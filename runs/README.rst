@@ -25,6 +25,7 @@ tree-3    a2e5416      global route        -0.152    -2.6        -0.014    0    
 eco-4     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
 route-7   a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
 eco-5     a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
+eco-6     a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
 ========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -52,4 +53,8 @@ at fast), and its record the flow's figures stage by stage.
 eco-5 is the ECO on route-7's routed database, and signoff-4 the whole
 ``make signoff`` on its result (recorded in ``signoff.csv``); eco-5's row
 gives signoff-4's figures (hold at fast). views-3 reads back the views
-that signoff-4 built. The records end with signoff-4.
+that signoff-4 built. eco-6 is the ECO on route-7 again, with the nets it
+makes estimated from their placement, and signoff-5 the whole ``make
+signoff`` on its result (SIGNOFF PASS, recorded in ``signoff.csv``, with
+the views' read-back); eco-6's row gives signoff-5's figures (hold at
+fast). The records end with signoff-5.
