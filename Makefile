@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff scan-sim xcheck clock-report port-windows area-breakdown em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em clean
 
 all: views
 
@@ -120,6 +120,15 @@ signoff: $(SIGNED_LAYOUT) power-sources views
 	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) --record --out build/signoff/epk; \
 	status=$$?; \
 	$(MAKE) -k scan-sim xcheck clock-report em views-check || status=1; \
+	exit $$status
+
+# Release: run in a clean clone with an empty build folder. Every result is
+# rebuilt and signed off as above (the committed views are not refreshed, so
+# sign-off's rebuilt check holds them to the rebuild), then the release bars.
+# Both verdicts are printed as they come; the target fails if either does.
+release:
+	status=0; $(MAKE) signoff VARIANT=eco JOBS=$(JOBS) || status=1; \
+	signoff run $(CONFIG) -D variant=eco --release -j $(JOBS) --out build/signoff/release || status=1; \
 	exit $$status
 
 # The project's own checks

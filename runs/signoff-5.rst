@@ -96,3 +96,13 @@ after three attempts (see the README).
 
 The read-back tables of func at both corners are in
 ``runs/signoff-5/read_views_func_slow.txt`` and ``read_views_func_fast.txt``.
+
+Release bars on the same build folder (``signoff run signoff/epk.toml -D
+variant=eco --release -j 8``, after signoff-5, at commit b8705c6; a trial,
+not the release run, which starts from a clean clone)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+
+The record check compared the run's figures with those that signoff-5
+wrote to ``runs/signoff.csv``; every other check gave what signoff-5 gave.

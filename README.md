@@ -109,8 +109,8 @@ scan, the four-state check on the routed netlist, EM, the forwarded-clock
 windows at both corners, the hand-off views rebuilt from the judged layout,
 held equal to the committed ones by sign-off's rebuilt check and read back
 within 3.4 ps (signoff-5), and CI (`.ci/run` passed in a clean clone at
-commit dbd6019, with an empty HOME; a run at commit d4c82c9, the first with
-the ECO change and signoff-5's views, is under way as this is written).
+commit d4c82c9 in 26 minutes, with an empty HOME; the commits after it
+change records, documents and the release target only).
 
 Open (signoff/pending has a row for the first):
 
@@ -129,9 +129,10 @@ Open (signoff/pending has a row for the first):
   clk_core spread came out wider (0.630 ns routed, against route-6's
   0.367).
 * Release 1.0 has not been made: the release run from a clean clone
-  (`make signoff`, about five hours on this machine, then `signoff run
-  --release`) has not been started; with the clock report's row pending,
-  the release bars may not pass.
+  (`make release`: `make signoff`, about five hours on this machine, then
+  `signoff run --release`) has not been started. A trial of the release
+  bars on signoff-5's build folder gave SIGNOFF PASS, 31 passed, the
+  record check comparing its figures with signoff-5's (runs/signoff-5.rst).
 * The hand-off views (LEF, Liberty) are those of signoff-5's layout. The
   models carry no OCV and one (late) clock-to-output figure per output
   (views-2 lists the margins).
@@ -184,6 +185,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | `make eco-scan-shift` | the ECO's scan_shift round alone on its func round's result, for a change that only that round reads |
 | `make area-breakdown` | cell area by kind at each stage, and the delay cells by the clocks they serve |
 | `make signoff` | every result from a clean checkout to the GDS of the layout that VARIANT names (`eco`, the default, for the ECO's result, or `base` for the routed block before it), then the views, `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM, views read-back) |
+| `make release` | in a clean clone: `make signoff` without refreshing the committed views, then `signoff run --release` (the release bars); both verdicts printed as they come |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC of the layout that VARIANT names (`HANDOFF=views` also refreshes the committed LEF and Liberty) |
 | `make port-windows` | the data windows of seg_* and out_* at the pins against seg_clk and out_clk, per corner, on the routed block with sign-off's extraction |
 | `make views-check` | reads the committed LEF and Liberty into an empty top and holds pins and arcs to the routed block within 5 ps |
