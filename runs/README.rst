@@ -57,4 +57,7 @@ that signoff-4 built. eco-6 is the ECO on route-7 again, with the nets it
 makes estimated from their placement, and signoff-5 the whole ``make
 signoff`` on its result (SIGNOFF PASS, recorded in ``signoff.csv``, with
 the views' read-back); eco-6's row gives signoff-5's figures (hold at
-fast). The records end with signoff-5.
+fast), and its record ends with a trial of the release bars on the same
+build. repro-1 runs route-7's global routing stage again by the committed
+flow alone (route-7 had been resumed by hand there) and compares the
+result with route-7's. The records end with repro-1.
