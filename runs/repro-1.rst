@@ -44,3 +44,19 @@ file size (bytes)           68,263,006  68,261,998
 
 The two databases hold the same placement, netlist and guides; the files
 differ in 1,008 bytes of something that the comparison does not read.
+
+Detailed routing then ran on the repro database (``make -f flow/Makefile
+route FLOW_VARIANT=repro``, 12 threads, 53 minutes with the flow's antenna
+repairs). Its violation counts, iteration by iteration, were route-7's
+(18,438, 3,686, 3,002, 42, 0 in the first route, and the same sequence in
+each of the three reroutes after antenna repair), and the routed database
+is byte for byte route-7's::
+
+    c85e670c34d5f3c5eac26795c4cd0897024fefc2  base/5_route.odb
+    c85e670c34d5f3c5eac26795c4cd0897024fefc2  repro/5_route.odb
+
+So the committed flow, without a hand, gives route-7's routed block from
+route-7's clock tree database. The stages before it (synthesis to the
+clock tree) ran in route-7 from an empty build folder without a stop. Not
+run here: those stages again, the finish stage, the ECO and sign-off; a
+clean-clone release run covers them.

@@ -133,6 +133,9 @@ Open (signoff/pending has a row for the first):
   `signoff run --release`) has not been started. A trial of the release
   bars on signoff-5's build folder gave SIGNOFF PASS, 31 passed, the
   record check comparing its figures with signoff-5's (runs/signoff-5.rst).
+  repro-1 ran route-7's global and detailed routing again by the committed
+  flow alone (route-7 had been resumed by hand once there): the routed
+  database came out byte for byte route-7's.
 * The hand-off views (LEF, Liberty) are those of signoff-5's layout. The
   models carry no OCV and one (late) clock-to-output figure per output
   (views-2 lists the margins).
