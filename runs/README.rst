@@ -58,6 +58,7 @@ makes estimated from their placement, and signoff-5 the whole ``make
 signoff`` on its result (SIGNOFF PASS, recorded in ``signoff.csv``, with
 the views' read-back); eco-6's row gives signoff-5's figures (hold at
 fast), and its record ends with a trial of the release bars on the same
-build. repro-1 runs route-7's global routing stage again by the committed
-flow alone (route-7 had been resumed by hand there) and compares the
-result with route-7's. The records end with repro-1.
+build. repro-1 runs route-7's global and detailed routing again by the
+committed flow alone (route-7 had been resumed by hand there) and compares
+the results with route-7's (the routed database is byte for byte the
+same). The records end with repro-1.

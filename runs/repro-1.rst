@@ -1,5 +1,5 @@
-repro-1: route-7's global routing again, without a hand
-=========================================================
+repro-1: route-7's routing again, without a hand
+=================================================
 
 route-7 was resumed by hand once: its scan_shift hold pass at fast after
 global routing stopped on a router error (GRT-0183), the pass was changed to
