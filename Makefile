@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em clean
+.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
 
 all: views
 
@@ -144,6 +144,10 @@ clock-report:
 
 port-windows:
 	scripts/port_windows
+
+# Antenna figures of the ports for the chip's top (the LEF carries none)
+pin-antenna:
+	set -o pipefail; scripts/pin_antenna | tee build/pin_antenna.txt
 
 # Cell area by kind at each stage, and the delay cells by the clocks they serve
 area-breakdown:

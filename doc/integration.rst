@@ -180,6 +180,47 @@ sign-off's rebuilt check held them equal to the views built in that run.
 ``make views-check`` read them back in that run within 3.4 ps of the
 routed block at slow and 2.9 ps at fast.
 
+Antennas at the pins
+--------------------
+
+The LEF abstract carries no antenna figures: OpenROAD's abstract writer
+writes no ANTENNAGATEAREA or ANTENNADIFFAREA on a block's pins, so the
+chip's router and antenna check see the block's inputs as pins without
+gates. The block's own antenna repair covers its own wires only; the
+chip's wire that reaches a block input charges the gates inside.
+``make pin-antenna`` (``scripts/pin_antenna``) lists, for each port of the
+routed block, the gate area that its net reaches inside the block and the
+diffusion area of the drivers and diodes on it, from the routed database
+and the kit's LEF. On the layout of signoff-5 (eco-6):
+
+==================  ======  ====================  ==========================
+ports               count   gate area inside,     diode inside
+                            um2
+==================  ======  ====================  ==========================
+seg_word            512     0.1092 each           none
+seg_valid           16      0.1092 each           none
+scan_in             8       0.1092 each           on 7 of 8
+reg_addr            8       0.1092 to 0.1807      on reg_addr[0]
+reg_wdata           32      0.1092 to 0.1807      none
+reg_write           1       0.1092                none
+reg_req, out_ready  2       0.1092 each           one each
+rst_n               1       0.1092                one
+scan_en, spi_rst_n  2       0.1807 each           none
+test_mode           1       0.7254                none
+clk_spi             1       0.2262                one
+clk_core            1       1.4508                none
+==================  ======  ====================  ==========================
+
+Of the 585 inputs, 12 have a diode inside. Outputs are driven by cells with
+0.68 to 2.83 um2 of drain diffusion (hold delay cells on 31 reg_rdata bits and
+reg_ack, sg13g2_buf_1, _4 and _8 elsewhere), which
+protects the chip's wire once the block's driver is joined to it.
+
+The chip should put an sg13g2_antennanp beside each block input before its
+global routing (or add the figures above to its copy of the abstract), and
+run the kit's antenna deck on the chip's GDS, where the block's cells are
+seen. The per-port table is in ``build/pin_antenna.txt`` after the run.
+
 Reading the views
 -----------------
 
