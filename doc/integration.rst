@@ -70,75 +70,75 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
-On signoff-5's layout, with 478 VDD and 477 VSS feed points so placed, the
-static drop was 0.093% on VDD (1.11 mV) and 0.221% on VSS (2.65 mV) at
-most, against the 3% a rail. The block drew 69.83 mW on the workload
-(the bench's test=workload, func mode, typical corner, clk_core at
-8.51 ns): 35.8 mW of it in the clock network, 2.7 mW in the SRAMs and
-0.02 mW leakage. DC current density stays within the technology's limits
-on every supply layer and via (``scripts/em_check.py``, worst Metal1 at
-0.29 of its limit on VSS).
+On release-1's layout, with 478 VDD and 477 VSS feed points so placed,
+the static drop was 0.147% on VDD (1.76 mV) and 0.177% on VSS (2.13 mV) at
+most, against the 3% a rail. The block drew 70.73 mW on the workload (the
+bench's test=workload, func mode, typical corner, clk_core at 8.51 ns):
+36.7 mW of it in the clock network, 2.7 mW in the SRAMs and 0.02 mW
+leakage. DC current density stays within the technology's limits on every
+supply layer and via (``scripts/em_check.py`` in release-1, worst Metal1
+at 0.30 of its limit on VSS).
 
 Figures for the chip
 --------------------
 
 The figures below come from ``scripts/clock_report`` on the layout of run
-signoff-5 (route-7 after its timing ECO, eco-6) with sign-off's extraction
-of it: the dividers, their clock muxes and a matched clk_core delay stand
+release-1 (the release's routed block after its timing ECO) with
+sign-off's extraction of it: the dividers, their clock muxes and a matched clk_core delay stand
 at the centre of the clk_core registers, and out_clk comes from a clk_div2
 leaf beside the output port. The ECO gave the divider flops a clock buffer
 of their own, and two register port flops a clock buffer each. The whole
-report is in ``runs/signoff-5/clock_report.txt``.
+report is in ``runs/release-1/clock_report.txt``.
 
-.. table:: Clock figures of signoff-5, from the clk_core port edge
+.. table:: Clock figures of release-1, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.639 to 3.270  1.158 to 1.448
-   clk_div2 registers (ns)                      2.928 to 3.177  1.287 to 1.402
-   clk_div4 registers (ns)                      3.028 to 3.239  1.342 to 1.442
-   clk_core SRAM clock pins (ns)                2.907 to 3.109  1.281 to 1.448
-   skew within clk_core (ns)                    0.630           0.291
-   skew clk_core/clk_div2, clk_core/clk_div4    0.538, 0.600    0.245, 0.285
-   seg_clk at its pin (ns)                      2.975 to 3.300  1.324 to 1.467
-   out_clk at its pin (ns)                      2.776 to 3.083  1.244 to 1.380
+   clk_core registers (ns)                      2.659 to 3.036  1.183 to 1.387
+   clk_div2 registers (ns)                      2.812 to 3.077  1.244 to 1.360
+   clk_div4 registers (ns)                      2.927 to 3.133  1.308 to 1.409
+   clk_core SRAM clock pins (ns)                2.887 to 3.036  1.284 to 1.387
+   skew within clk_core (ns)                    0.377           0.204
+   skew clk_core/clk_div2, clk_core/clk_div4    0.418, 0.474    0.177, 0.226
+   seg_clk at its pin (ns)                      2.936 to 3.259  1.327 to 1.471
+   out_clk at its pin (ns)                      2.673 to 2.972  1.211 to 1.344
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.760 ns at slow) and are not counted as clk_core registers here.
+(0.677 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, and clk_core's own skew misses 0.6 ns there by 30 ps; the skew
-between clk_core and clk_div4 meets 0.6 ns at the bar; the fast corner
-passes. route-5, an earlier layout with the previous tree, read
+at slow, by 0.34 and 0.13 ns; every skew meets 0.6 ns, and the fast corner
+passes. signoff-5, the previous layout of the same flow, read clk_core
+2.639 to 3.270 ns with 0.630 ns of skew. route-5, an earlier layout with the previous tree, read
 clk_core 1.920 to 2.570 ns and out_clk 6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
 receiver can capture them on the next out_clk edge. The windows at the
-pins, from ``scripts/port_windows`` on the ECO result of route-7 (run
-signoff-5, sign-off's extraction; the whole report is in
-``runs/signoff-5/port_windows.txt``), in ns:
+pins, from ``scripts/port_windows`` on release-1's layout (sign-off's
+extraction; the whole report is in ``runs/release-1/port_windows.txt``),
+in ns:
 
-.. table:: Port windows at the pins, eco-6 (route-7 after the ECO)
+.. table:: Port windows at the pins, release-1
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.975 to 3.300  1.324 to 1.467
-   out_clk at its pin, from the clk_core edge   2.776 to 3.083  1.244 to 1.380
-   seg_credit changes after the seg_clk edge    0.881 to 1.500  0.335 to 0.582
-   out_data, out_valid change after out_clk     0.451 to 1.205  0.172 to 0.494
-   seg_word, seg_valid: setup, hold at the pin  1.449, -0.891   0.593, -0.369
-   out_ready: setup, hold at the pin            3.436, -1.262   1.385, -0.528
+   seg_clk at its pin, from the clk_core edge   2.936 to 3.259  1.327 to 1.471
+   out_clk at its pin, from the clk_core edge   2.673 to 2.972  1.211 to 1.344
+   seg_credit changes after the seg_clk edge    0.806 to 1.415  0.300 to 0.539
+   out_data, out_valid change after out_clk     0.539 to 1.430  0.199 to 0.570
+   seg_word, seg_valid: setup, hold at the pin  2.122, -0.972   0.854, -0.419
+   out_ready: setup, hold at the pin            2.907, -0.696   1.157, -0.299
    ===========================================  ==============  ==============
 
 So every output changes after the forwarded clock's edge that launched it
-and is stable until at least 0.17 ns after that edge at fast, and for the
+and is stable until at least 0.20 ns after that edge at fast, and for the
 rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk);
 the chip's receiver captures on the next rising edge, with its own setup
-and hold taken from the window. Inputs may change from 0.891 ns (slow)
-before the seg_clk edge on, and must be stable 1.449 ns before it. The
+and hold taken from the window. Inputs may change from 0.972 ns (slow)
+before the seg_clk edge on, and must be stable 2.122 ns before it. The
 report passes at both corners: the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on
@@ -175,10 +175,13 @@ SDC                    the constraints of each mode
 =====================  ============================================================
 
 The LEF and the Liberty files are also committed in views/, generated from
-the layout of signoff-5 (route-7 after its ECO, eco-6; SIGNOFF PASS), and
-sign-off's rebuilt check held them equal to the views built in that run.
-``make views-check`` read them back in that run within 3.4 ps of the
-routed block at slow and 2.9 ps at fast.
+the layout of release-1 (release 1.0), and sign-off's rebuilt check held
+them equal to the views built from that layout in the release bars'
+run (SIGNOFF PASS). ``make views-check`` read them back within 3.5 ps of
+the routed block at slow and 3.1 ps at fast. GDS, netlist, SPEF and SDC
+are not committed: they are release-1's ``build/views`` (see
+``runs/release-1.rst`` for their checksums) and ``make views`` rebuilds
+them from a layout.
 
 Antennas at the pins
 --------------------
@@ -191,7 +194,7 @@ chip's wire that reaches a block input charges the gates inside.
 ``make pin-antenna`` (``scripts/pin_antenna``) lists, for each port of the
 routed block, the gate area that its net reaches inside the block and the
 diffusion area of the drivers and diodes on it, from the routed database
-and the kit's LEF. On the layout of signoff-5 (eco-6):
+and the kit's LEF. On the layout of release-1:
 
 ==================  ======  ====================  ==========================
 ports               count   gate area inside,     diode inside
@@ -199,22 +202,23 @@ ports               count   gate area inside,     diode inside
 ==================  ======  ====================  ==========================
 seg_word            512     0.1092 each           none
 seg_valid           16      0.1092 each           none
-scan_in             8       0.1092 each           on 7 of 8
-reg_addr            8       0.1092 to 0.1807      on reg_addr[0]
+scan_in             8       0.1092 each           on 6 of 8
+reg_addr            8       0.1092 to 0.1807      on reg_addr[0] and [1]
 reg_wdata           32      0.1092 to 0.1807      none
-reg_write           1       0.1092                none
-reg_req, out_ready  2       0.1092 each           one each
-rst_n               1       0.1092                one
+reg_write, reg_req  2       0.1092 to 0.1807      none
+out_ready, rst_n    2       0.1092 to 0.1807      none
 scan_en, spi_rst_n  2       0.1807 each           none
 test_mode           1       0.7254                none
 clk_spi             1       0.2262                one
 clk_core            1       1.4508                none
 ==================  ======  ====================  ==========================
 
-Of the 585 inputs, 12 have a diode inside. Outputs are driven by cells with
-0.68 to 2.83 um2 of drain diffusion (hold delay cells on 31 reg_rdata bits and
-reg_ack, sg13g2_buf_1, _4 and _8 elsewhere), which
-protects the chip's wire once the block's driver is joined to it.
+Of the 585 inputs, 9 have a diode inside; which ones have one follows the
+block's own antenna repair and changes from layout to layout (12 on
+signoff-5's). Outputs are driven by cells with 0.68 to 2.83 um2 of drain
+diffusion (hold delay cells on reg_rdata and reg_ack, sg13g2_buf_1, _4 and
+_8 elsewhere), which protects the chip's wire once the block's driver is
+joined to it.
 
 The chip should put an sg13g2_antennanp beside each block input before its
 global routing (or add the figures above to its copy of the abstract), and
@@ -231,8 +235,8 @@ to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
 arcs of the segment and output ports count from the clk_core edge that makes
 the divided edge, divider and tree included. seg_clk and out_clk each have a
 rising_edge arc from clk_core whose rise and fall are the forwarded clock's
-latency (func, slow, rise at the smallest load of the table: 3.072 ns for
-seg_clk and 2.865 ns for out_clk in the views of signoff-5's layout). The clk_spi tree latency is kept as a clock_tree_path on
+latency (func, slow, rise at the smallest load of the table: 3.034 ns for
+seg_clk and 2.760 ns for out_clk in the views of release-1's layout). The clk_spi tree latency is kept as a clock_tree_path on
 clk_spi, so the chip must propagate its clocks. Driving cells are not counted
 in the arcs.
 

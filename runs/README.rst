@@ -4,29 +4,30 @@ Runs
 Each run that decided something has a record in this folder. Figures are at
 the slow corner unless stated.
 
-========  ===========  ==================  ========  ==========  ========  ========  =========  ============
-run       RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
-========  ===========  ==================  ========  ==========  ========  ========  =========  ============
-place-0   36d8e6a      global route        -1.977    -341.1      n/a       0         not run    not kept
-place-1   7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
-route-0   a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
-route-pdn a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
-route-1   a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
-route-2   a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
-route-3   a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
-route-4   a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
-eco-1     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
-route-5   a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
-eco-2     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
-place-2   a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
-eco-3     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
-route-6   a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
-tree-3    a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
-eco-4     a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
-route-7   a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
-eco-5     a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
-eco-6     a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
-========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+run        RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
+=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+place-0    36d8e6a      global route        -1.977    -341.1      n/a       0         not run    not kept
+place-1    7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
+route-0    a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
+route-pdn  a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
+route-1    a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
+route-2    a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
+route-3    a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
+route-4    a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
+eco-1      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+route-5    a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
+eco-2      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+place-2    a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
+eco-3      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
+route-6    a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
+tree-3     a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
+eco-4      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
+route-7    a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
+eco-5      a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
+eco-6      a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
+release-1  a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
+=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
 signoff-3), with its extraction; the rows above them give the flow's.
@@ -61,4 +62,9 @@ fast), and its record ends with a trial of the release bars on the same
 build. repro-1 runs route-7's global and detailed routing again by the
 committed flow alone (route-7 had been resumed by hand there) and compares
 the results with route-7's (the routed database is byte for byte the
-same). The records end with repro-1.
+same). release-1 is release 1.0: ``make release`` in a clean clone, the
+whole flow, ECO, views and sign-off from an empty build folder, then the
+release bars; its row gives sign-off's figures (hold at fast), and its
+record the verdicts, the views and the project's own checks. Its layout
+is a new one: the flow's macro step did not repeat (see release-1). The
+records end with release-1.

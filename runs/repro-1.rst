@@ -60,3 +60,9 @@ route-7's clock tree database. The stages before it (synthesis to the
 clock tree) ran in route-7 from an empty build folder without a stop. Not
 run here: those stages again, the finish stage, the ECO and sign-off; a
 clean-clone release run covers them.
+
+Later: release-1 found that the stages before the clock tree do not
+repeat. Synthesis and the first floorplan step gave route-7's files byte
+for byte, but the macro step did not (it removed tie cells in the order of
+their handles' addresses), and the placement differed from there on. What
+repro-1 shows holds from a given clock tree database only.

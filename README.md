@@ -19,126 +19,145 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of the layout variant that signoff-5 judged (route-7 after
-its ECO, eco-6), with the wiring hidden, coloured by unit: front ends green, queue
+*Placed cells of release-1's layout (the routed block after its timing
+ECO), with the wiring hidden, coloured by unit: front ends green, queue
 banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
 generation dark green, registers and register port blue. Clock tree and
 repair buffers are grey. Logic whose name carries no unit is shown in the
 unit of the named flops it connects to. The boxes are the nine SRAMs (banks
 0 to 7 and the output FIFO); the notch in the north-east corner is empty.*
 
+## Targets and results
+
+Figures come from release-1 (`make release JOBS=12` in a clean clone of
+commit f4b964e, with an empty build folder: the whole flow, the timing ECO,
+the views, `signoff run --record` and the project's own scripts, then
+`signoff run --release`) and the project's own scripts on its layout,
+unless the row names another run. The record is
+[runs/release-1.rst](runs/release-1.rst).
+
+| target | required | measured | run |
+|---|---|---|---|
+| clk_core setup, slow | 8.51 ns period | WNS +0.206 ns (merge head_offset into prefetch); typ +2.323, fast +2.947 ns | release-1 |
+| hold, func | 0.05 ns uncertainty | +0.172 ns slow, +0.101 ns typ, +0.055 ns fast (bank 3 read pointer into SRAM B_ADDR) | release-1 |
+| hold, scan_shift | 0.05 ns uncertainty | +0.171 ns slow, +0.055 ns fast; output hold +0.062 ns fast | release-1 |
+| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.428 ns (0.595), load 279.4 fF (300), fanout 5 (8) | release-1 |
+| clock slew, typ | 150 ps | 75.0 ps | release-1 |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | release-1 |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | release-1 |
+| uncontended latency | at most 32 clk_core cycles | 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency) | signoff-3 |
+| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | release-1 (bench 16 of 16) |
+| size | about 31,000 cells | 50,946 logic cells, buffers and ties aside (98,495 in synthesis with its buffers) | release-1 |
+| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | release-1 (floorplan of route-5) |
+| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | release-1 |
+| L core area | from the floorplan | 4,302,109 um2 | route-5 (floorplan unchanged) |
+| utilization at floorplan | 52% | 52.3% | route-5 (floorplan unchanged) |
+| global route overflow | none | 0 | release-1 |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | release-1 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | release-1 |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | release-1 |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.659 to 3.036, clk_div2 2.812 to 3.077, clk_div4 2.927 to 3.133 ns (miss; three attempts, see Open) | release-1 |
+| skew within a domain, slow | 0.6 ns | clk_core 0.377, clk_div2 0.265, clk_div4 0.206 ns | release-1 |
+| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.418, clk_core/clk_div4 0.474 ns | release-1 |
+| insertion and skew, fast | as at slow | all pass: insertion 1.183 to 1.409 ns, skew within 0.204 ns, between 0.226 ns | release-1 |
+| seg_clk latency from clk_core | for the chip owner | 2.936 to 3.259 ns slow, 1.327 to 1.471 ns fast (out_clk 2.673 to 2.972 and 1.211 to 1.344 ns) | release-1 (clock report, port windows) |
+| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.43 ns after their clock's edge at the pin; inputs need 2.122 ns setup, -0.972 ns hold at seg_clk (slow); pass at both corners | release-1 (port windows) |
+| scan shift through every chain | 8 chains | 8,107 scan flops on 8 chains, all pass | release-1 |
+| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | release-1 |
+| power, workload | for the chip owner | 70.7 mW | release-1 |
+| static IR drop | 3% per rail | 0.147% VDD, 0.177% VSS worst | release-1 |
+| DC electromigration | LEF limits | pass | release-1 |
+
 ## Status
 
-The sign-off command passes: the last whole sign-off run, signoff-5, is
-`make signoff` (VARIANT eco, `JOBS=12 HANDOFF=views`) on eco-6, the timing
-ECO's result on route-7, route-7 being the committed flow run from an empty
-build folder at 12 threads (RTL of commit a2e5416). make started at commit
-e2b62fb, and the command read the tree of commit 132a3d1, which adds only a
-record. Its verdict:
+**Release 1.0** (tag v1.0) is release-1's layout. Its verdicts, as the
+command printed them:
 
-    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
+* `make release` in a clean clone of commit f4b964e, first the whole
+  `make signoff` from an empty build folder (flow, ECO, views, `signoff
+  run --record`), then the release bars on the same build:
 
-The block is **not yet released**, and three things stand between this run
-and a signed-off hand-off:
+      SIGNOFF FAIL epk (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
+      SIGNOFF FAIL epk (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults
 
-* The requirements' clock targets at the slow corner, which the command
-  does not measure and the project's clock report does, are missed:
-  insertion 3.270 ns for clk_core (2.7) and up to 3.239 ns for the divided
-  clocks (3.0), and clk_core's own skew 0.630 ns (0.6). Three attempts have
-  missed them; the row stays in signoff/pending (see Open).
-* signoff-5 is not one uninterrupted `make signoff` from an empty build
-  folder: route-7 was resumed by hand once after a router stop in a hold
-  pass (the flow now catches that stop), and the ECO's input stamp was
-  written again by the Makefile's own command after a second ECO run with
-  a since-reverted change was stopped before it touched the ECO's result
-  (runs/eco-6.rst).
-* Release 1.0 (a clean clone, `make signoff`, then `signoff run --release`)
-  has not been run.
+  The only failing check is rebuilt: the committed Liberty files were those
+  of signoff-5's layout, and the clean rebuild made a layout of its own
+  (see Open: the flow does not repeat a layout). The lock check was not
+  applicable in the clone, which had no copy of the specification's limits
+  beside it.
+* The views that release-1 built were then committed (commit 4825620, with
+  the figures its `--record` wrote), and `signoff run signoff/epk.toml -D
+  variant=eco --release -j 8` ran at that commit on release-1's build folder,
+  unchanged:
 
-The project's own checks on signoff-5's layout: scan shift through all 8
-chains, the four-state check on the RTL and the routed netlist, EM and the
-views read-back (within 3.4 ps) pass; the clock report fails at slow (the
-figures above) and passes at fast.
+      SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-The figures in the table come from signoff-5 and the project's own scripts
-on its layout unless the table names another run. Records are in
-[runs/](runs/README.rst); the runs table ends with signoff-5.
+  with the lock compared (2 of 2), the rebuilt views equal (5 of 5) and
+  the record check holding every figure to release-1's (18 of 18).
+
+The tagged commit adds to 4825620 only records, documents, the new
+`make pin-antenna` report's figures and the reason text of the pending
+clock row; no input of a sign-off check other than that text changed.
+
+The block passes the sign-off command, and the hand-off views are built
+from that layout and read back within 3.5 ps. It is **not signed off in
+full**: the requirements' clock insertion targets at the slow corner, which
+the command does not measure and the project's clock report does, are
+missed after three attempts, and the row stays in signoff/pending.
+
+The project's own checks on release-1's layout: scan shift through all 8
+chains, the four-state check on the RTL and the routed netlist, EM, the
+port windows at both corners and the views read-back (against the views
+of 4825620) pass; the clock report fails at slow on four insertion figures
+and passes at fast.
 
 RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
 RTL change needs a reason from a report, a review or a failing test.
 
-| target | required | measured | run |
-|---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS +0.185 ns (merge head_word into prefetch); typ +2.586, fast +3.109 ns | signoff-5 |
-| hold, func | 0.05 ns uncertainty | +0.137 ns slow, +0.090 ns typ, +0.058 ns fast (bank capture words into SRAM A_DIN) | signoff-5 |
-| hold, scan_shift | 0.05 ns uncertainty | +0.137 ns slow, +0.058 ns fast; output hold +0.064 ns fast | signoff-5 |
-| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.503 ns (0.595), load 258.8 fF (300), fanout 8 (8) | signoff-5 |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-5 |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-5 |
-| uncontended latency | at most 32 clk_core cycles | 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency) | signoff-3 |
-| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-5 (bench 16 of 16) |
-| size | about 31,000 cells | 50,946 logic cells, buffers and ties aside (98,495 in synthesis with its buffers) | signoff-5 |
-| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | route-5 |
-| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-5 |
-| L core area | from the floorplan | 4,302,109 um2 | route-5 |
-| utilization at floorplan | 52% | 52.3% (54.7% placed) | route-5 |
-| global route overflow | none | 0 | route-7 |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-5 |
-| coverage | 90% lines and branches | 100% lines (690), 100% branches (269) | signoff-5 |
-| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-5 |
-| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.639 to 3.270, clk_div2 2.928 to 3.177, clk_div4 3.028 to 3.239 ns (miss; three attempts, see Open) | signoff-5 |
-| skew within a domain, slow | 0.6 ns | clk_core 0.630 (miss), clk_div2 0.249, clk_div4 0.211 ns | signoff-5 |
-| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.538, clk_core/clk_div4 0.600 ns | signoff-5 |
-| insertion and skew, fast | as at slow | all pass: insertion 1.158 to 1.448 ns, skew within 0.291 ns, between 0.285 ns | signoff-5 |
-| seg_clk latency from clk_core | for the chip owner | 2.975 to 3.300 ns slow, 1.324 to 1.467 ns fast (out_clk 2.776 to 3.083 and 1.244 to 1.380 ns) | signoff-5 (port windows) |
-| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.17 to 1.50 ns after their clock's edge at the pin; inputs need 1.449 ns setup, -0.891 ns hold at seg_clk (slow); pass at both corners | signoff-5 (port windows) |
-| scan shift through every chain | 8 chains | 8,107 scan flops on 8 chains, all pass | signoff-5 |
-| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-5 |
-| power, workload | for the chip owner | 69.8 mW | signoff-5 |
-| static IR drop | 3% per rail | 0.09% VDD, 0.22% VSS worst | signoff-5 |
-| DC electromigration | LEF limits | pass | signoff-5 |
-
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
-from an empty build folder to a GDS with a clean DRC and LVS (route-7, with
-the one stop its record names), the timing ECO on the routed database
-(eco-6: the nets that it makes are estimated from their placement under
-sign-off's SPEF), every check of the sign-off command (signoff-5: setup and
-hold at every mode and corner, slew, load and fanout, the clock checks),
-scan, the four-state check on the routed netlist, EM, the forwarded-clock
-windows at both corners, the hand-off views rebuilt from the judged layout,
-held equal to the committed ones by sign-off's rebuilt check and read back
-within 3.4 ps (signoff-5), and CI (`.ci/run` passed in a clean clone at
-commit d4c82c9 in 26 minutes, with an empty HOME; the commits after it
-change records, documents and the release target only).
+from an empty build folder to a GDS with a clean DRC and LVS without a stop
+or a hand (release-1), the timing ECO on the routed database (release-1:
+func 30 minutes, scan_shift 26), every check of the sign-off command
+(release-1's bars at 4825620: setup and hold at every mode and corner,
+slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan, the
+four-state check on the routed netlist, EM, the forwarded-clock windows at
+both corners, the hand-off views built from the released layout, held
+equal to the committed ones by sign-off's rebuilt check and read back
+within 3.5 ps, and CI (`.ci/run` passed in a clean clone at commit d4c82c9
+in 26 minutes, with an empty HOME; the commits after it change records, documents, the hand-off views, the release target and a report script).
 
 Open (signoff/pending has a row for the first):
 
-* Clock insertion delay at slow, the project's clock report (signoff-5):
-  clk_core 3.270 ns (target 2.7), clk_div2 3.177 and clk_div4 3.239 ns
-  (target 3.0), and clk_core's own skew 0.630 ns (target 0.6); the skews
-  between domains (0.538, and 0.600 at the bar) and the fast corner pass.
-  Three attempts have missed the insertion: route-5's tree (2.570, 2.891,
-  3.149 ns routed, with skew misses), route-6's (the skews met, insertion
-  up by the divider, mux and hold-back; 3.257, 3.062, 3.231 ns) and tree-3
-  (branch tree-3, not merged: 0.3 to 0.4 ns less at the tree stage). What
-  limits it: the divided clocks' own cells take about 1.1 ns at slow
-  (divider, mux, clock gate) on top of 3.4 mm from the west-edge clk_core
-  port to the far front ends, and the 0.6 ns skew target between domains
-  ties clk_core to them. route-7 rebuilt the same tree structure and its
-  clk_core spread came out wider (0.630 ns routed, against route-6's
-  0.367).
-* Release 1.0 has not been made: the release run from a clean clone
-  (`make release`: `make signoff`, about five hours on this machine, then
-  `signoff run --release`) has not been started. A trial of the release
-  bars on signoff-5's build folder gave SIGNOFF PASS, 31 passed, the
-  record check comparing its figures with signoff-5's (runs/signoff-5.rst).
-  repro-1 ran route-7's global and detailed routing again by the committed
-  flow alone (route-7 had been resumed by hand once there): the routed
-  database came out byte for byte route-7's.
-* The hand-off views (LEF, Liberty) are those of signoff-5's layout. The
-  models carry no OCV and one (late) clock-to-output figure per output
-  (views-2 lists the margins).
+* Clock insertion delay at slow, the project's clock report (release-1):
+  clk_core registers and SRAM clock pins up to 3.036 ns (target 2.7),
+  clk_div2 up to 3.077 and clk_div4 up to 3.133 ns (target 3.0). Every
+  skew within and between domains (0.377 ns at most within, 0.474 ns
+  between) and the fast corner pass. Three attempts have missed the
+  insertion: route-5's tree (2.570, 2.891, 3.149 ns routed, with skew
+  misses), route-6's (the skews met, insertion up by the divider, mux and
+  hold-back; 3.257, 3.062, 3.231 ns) and tree-3 (branch tree-3, not
+  merged: 0.3 to 0.4 ns less at the tree stage). The same structure
+  rebuilt gave 3.270 ns with 0.630 ns of clk_core skew on route-7
+  (signoff-5) and 3.036 ns on release-1. What limits it: the divided
+  clocks' own cells take about 1.1 ns at slow (divider, mux, clock gate)
+  on top of 3.4 mm from the west-edge clk_core port to the far front ends,
+  and the 0.6 ns skew target between domains ties clk_core to them.
+* The flow does not repeat a layout: the macro step removed the tie cells
+  that it replaces in the order of their handles, whose text is an address
+  that changes from run to run, so two runs from one floorplan gave
+  databases built in another order, and placement differed from there on
+  (release-1 against route-7). So `make release` from the v1.0 tag builds
+  a layout of its own, whose views will not equal the committed ones. The
+  fix (removal in the order of names; the ECO's hold leftovers and rerouted
+  nets by name too) comes after v1.0, with two runs of the floorplan steps
+  then giving one database byte for byte; the stages from placement on have
+  not yet been run twice with it. repro-1 showed global and detailed
+  routing repeating byte for byte from one clock tree database.
+* The hand-off models carry no OCV and one (late) clock-to-output figure
+  per output (views-2 lists the margins), and the LEF abstract carries no
+  antenna figures (`make pin-antenna` lists them; doc/integration.rst says
+  what the chip must do).
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
@@ -191,14 +210,16 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | `make release` | in a clean clone: `make signoff` without refreshing the committed views, then `signoff run --release` (the release bars); both verdicts printed as they come |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC of the layout that VARIANT names (`HANDOFF=views` also refreshes the committed LEF and Liberty) |
 | `make port-windows` | the data windows of seg_* and out_* at the pins against seg_clk and out_clk, per corner, on the routed block with sign-off's extraction |
+| `make pin-antenna` | gate and diffusion area on each port's net inside the routed block, for the chip's antenna check (a report; the LEF carries none) |
 | `make views-check` | reads the committed LEF and Liberty into an empty top and holds pins and arcs to the routed block within 5 ps |
 
 Every flow step runs at 12 threads (FLOW_THREADS in flow/Makefile, pinned:
 a step repeats exactly only at the same count); a rebuild from an empty
-folder takes about five hours on the 15-core development machine (route-7:
-placement 17 minutes, tree and hold passes 35, global routing 35, detailed
-routing 65, the ECO 75 in eco-6, views 2, sign-off 30 and the
-project's own checks 25 in signoff-5).
+folder takes about four hours on the 15-core development machine
+(release-1: synthesis and floorplan 3 minutes, placement 12, tree and hold
+passes 16, global routing and hold passes 34, detailed routing 47, the ECO
+56, views 7, sign-off 25 and the project's own checks 17), and `make
+release` half an hour more for the release bars.
 
 build/ is a link to a folder under /var/cache on the development machine and is
 never committed; CI and a release run start with it empty.
