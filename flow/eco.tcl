@@ -187,8 +187,15 @@ proc repair_hold_leftovers {} {
     set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
       get_property $path endpoint
     }]
+    # In the order of their names: a handle's text is its address, which
+    # changes from run to run
+    set by_name [dict create]
+    foreach pin $endpoints {
+      dict set by_name [get_full_name $pin] $pin
+    }
     set groups [dict create]
-    foreach pin [lsort -unique $endpoints] {
+    foreach name [lsort [dict keys $by_name]] {
+      set pin [dict get $by_name $name]
       if {[$pin is_top_level_port]} {
         set driver [[[$block findBTerm [get_full_name $pin]] getNet] getFirstOutput]
         set pin [get_pins [[$driver getInst] getName]/A]
@@ -203,7 +210,7 @@ proc repair_hold_leftovers {} {
     set count 0
     dict for {net pins} $groups {
       set name hold_$::env(ECO_MODE)_${pass}_$count
-      insert_buffer -net [get_nets $net] -load_pins [lsort -unique $pins] -buffer_cell sg13g2_dlygate4sd3_1 \
+      insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell sg13g2_dlygate4sd3_1 \
         -buffer_name $name -net_name ${name}_net
       incr count
     }
@@ -604,8 +611,10 @@ for {set attempt 1} {1} {incr attempt} {
     give_up "detailed route attempt $attempt $what"
   }
   set count 0
-  foreach net [lsort -unique $nets] {
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set names [lsort -unique [lmap net $nets {expr {$net eq "NULL" ? "" : [$net getName]}}]]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$name ne "" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }

@@ -171,7 +171,12 @@ foreach inst [concat [dict values $queue_macros] $fifo_macro] {
     }
   }
 }
-foreach old [lsort -unique $old_ties] {
+# Removed in the order of their names: a handle's text is its address, so
+# sorting handles would order the removals, and with them the database's
+# free slots and every later placement, differently from run to run.
+set old_names [lsort -unique [lmap old $old_ties {$old getName}]]
+foreach name $old_names {
+  set old [$block findInst $name]
   foreach iterm [$old getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && [llength [$net getITerms]] == 1} {
@@ -180,4 +185,4 @@ foreach old [lsort -unique $old_ties] {
   }
   odb::dbInst_destroy $old
 }
-puts "SRAM tie-offs: [llength [lsort -unique $old_ties]] tie cells replaced by $tie_count"
+puts "SRAM tie-offs: [llength $old_names] tie cells replaced by $tie_count"
