@@ -27,6 +27,7 @@ route-7    a2e5416      GDS                 -0.669    -2.4        -0.025    0   
 eco-5      a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
 eco-6      a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
 release-1  a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
+repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -66,5 +67,7 @@ same). release-1 is release 1.0: ``make release`` in a clean clone, the
 whole flow, ECO, views and sign-off from an empty build folder, then the
 release bars; its row gives sign-off's figures (hold at fast), and its
 record the verdicts, the views and the project's own checks. Its layout
-is a new one: the flow's macro step did not repeat (see release-1). The
-records end with release-1.
+is a new one: the flow's macro step did not repeat (see release-1).
+repeat-1 runs the flow twice from synthesis to placement after the fix
+and compares the stages' databases (all equal). The records end with
+repeat-1.

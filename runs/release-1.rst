@@ -162,3 +162,15 @@ shown, ``make release`` from a clean clone will build a layout whose
 Liberty differs from the committed one, and its first verdict will fail
 on rebuilt as here; the release then takes the views of the layout that
 it built, as done above.
+
+After the tag, at v1.0's tree (commit c5fb196) and on release-1's build,
+unchanged, the release bars ran once more (``signoff run signoff/epk.toml
+-D variant=eco --release -j 6``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 2 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+
+and CI (``bash .ci/run`` in a clean clone of v1.0, ``env -i`` with PATH,
+PDK_ROOT and an empty HOME) passed in 20 minutes.

@@ -97,7 +97,8 @@ command printed them:
 
 The tagged commit adds to 4825620 only records, documents, the new
 `make pin-antenna` report's figures and the reason text of the pending
-clock row; no input of a sign-off check other than that text changed.
+clock row. The release bars ran once more at the tag's tree, on the same
+build: SIGNOFF PASS epk, 31 passed (runs/release-1.rst).
 
 The block passes the sign-off command, and the hand-off views are built
 from that layout and read back within 3.5 ps. It is **not signed off in
@@ -124,8 +125,8 @@ slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan, the
 four-state check on the routed netlist, EM, the forwarded-clock windows at
 both corners, the hand-off views built from the released layout, held
 equal to the committed ones by sign-off's rebuilt check and read back
-within 3.5 ps, and CI (`.ci/run` passed in a clean clone at commit d4c82c9
-in 26 minutes, with an empty HOME; the commits after it change records, documents, the hand-off views, the release target and a report script).
+within 3.5 ps, and CI (`.ci/run` passed in a clean clone of v1.0 in 20
+minutes, with an empty HOME).
 
 Open (signoff/pending has a row for the first):
 
@@ -150,10 +151,15 @@ Open (signoff/pending has a row for the first):
   (release-1 against route-7). So `make release` from the v1.0 tag builds
   a layout of its own, whose views will not equal the committed ones. The
   fix (removal in the order of names; the ECO's hold leftovers and rerouted
-  nets by name too) comes after v1.0, with two runs of the floorplan steps
-  then giving one database byte for byte; the stages from placement on have
-  not yet been run twice with it. repro-1 showed global and detailed
-  routing repeating byte for byte from one clock tree database.
+  nets by name too) is on main after v1.0 (commit 9f4863d, merged in
+  c945b5a): two runs of the floorplan steps then gave one database byte for
+  byte, and two whole runs from synthesis to placement gave every stage's
+  database byte for byte (repeat-1). Not yet run twice: the clock tree
+  stage and the ECO. repro-1 showed global and detailed routing
+  repeating byte for byte from one clock tree database. The ECO's part of
+  the fix has not run yet. The fix changes the order itself, so a rebuild
+  from main gives neither route-7's nor release-1's layout: the next
+  sign-off run refreshes the committed views (`HANDOFF=views`) first.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
