@@ -22,6 +22,19 @@ set_false_path -hold -from [get_ports {seg_word[*] seg_valid[*] out_ready}]
 # Setup and hold at every corner
 repair_timing_helper -setup_margin 0.05 -hold_margin 0.1
 detailed_placement
+estimate_parasitics -placement
+source $flow_dir/timing_summary.tcl
+
+# Chains of repair buffers (flow/rebuffer_chains.tcl); hold is repaired again
+# one mode and corner at a time after this stage
+source $flow_dir/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 5] > 0} {
+  estimate_parasitics -placement
+  source $flow_dir/timing_summary.tcl
+  repair_setup_without_buffering 0.05
+  detailed_placement
+  rebuffer_chain_names 5
+}
 check_placement -verbose
 estimate_parasitics -placement
 source $flow_dir/timing_summary.tcl

@@ -28,6 +28,7 @@ eco-5      a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a 
 eco-6      a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
 release-1  a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
 repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
+signoff-6  a2e5416      ECO (stopped)       -1.699    -301.2      n/a       n/a       0          n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -69,5 +70,8 @@ release bars; its row gives sign-off's figures (hold at fast), and its
 record the verdicts, the views and the project's own checks. Its layout
 is a new one: the flow's macro step did not repeat (see release-1).
 repeat-1 runs the flow twice from synthesis to placement after the fix
-and compares the stages' databases (all equal). The records end with
-repeat-1.
+and compares the stages' databases (all equal). signoff-6 is the first
+``make signoff`` from an empty build folder after that fix; its first
+attempt stopped in the ECO, and its row gives sign-off's extraction of the
+routed block as the ECO's session read it (slow; hold not comparable, with
+three corners in one session). The records end with signoff-6.

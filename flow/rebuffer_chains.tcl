@@ -1,0 +1,81 @@
+# Chains of repair buffers
+# repair_timing can string its rebuffer cells one behind another, each
+# driving only the next, and then fail on the path that runs through them.
+# The first from-empty build after the placement order was made deterministic
+# (signoff-6, commit b602433) came out of the tree stage with a chain of 42
+# such buffers, about 4.9 ns at slow, on the merge's grant loop
+# (u_merge.prefetch_count into u_merge.head_current), and global routing
+# added chains of 8 and 30; sign-off's extraction then read -1.70 ns.
+# A chain is found by its netlist shape: rebuffer cells whose output drives
+# exactly one pin, the next rebuffer cell's input. Chains of at least
+# min_length cells are removed, and the caller repairs setup again without
+# buffer moves.
+
+proc rebuffer_chain_names {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]
+        || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set load [lindex $loads 0]
+    if {[string match rebuffer* [$load getName]]
+        && [string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      dict set next [$inst getName] [$load getName]
+      dict set has_previous [$load getName] 1
+    }
+  }
+  set names {}
+  foreach start [lsort [dict keys $next]] {
+    if {[dict exists $has_previous $start]} {
+      continue
+    }
+    set chain [list $start]
+    set current $start
+    while {[dict exists $next $current]} {
+      set current [dict get $next $current]
+      lappend chain $current
+    }
+    if {[llength $chain] >= $min_length} {
+      puts "Rebuffer chain of [llength $chain] cells from $start to $current"
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+
+# Removes the chains and returns the number of cells removed. remove_buffers
+# with no argument would remove every buffer, the clock tree's too, so it is
+# called only with names.
+proc remove_rebuffer_chains {min_length} {
+  set names [rebuffer_chain_names $min_length]
+  if {[llength $names] == 0} {
+    puts "Rebuffer chains: none of $min_length cells or more"
+    return 0
+  }
+  remove_buffers {*}$names
+  puts "Rebuffer chains: [llength $names] cells removed"
+  return [llength $names]
+}
+
+# Setup repair after a removal: the same margins, without the buffer move that
+# builds the chains
+proc repair_setup_without_buffering {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint \
+    -sequence "unbuffer,sizeup,swap,clone" -verbose
+}
