@@ -1,4 +1,4 @@
-# Chains of repair buffers
+# Chains of repair buffers, after the tree stage's repair (flow/repair_cts.tcl)
 # repair_timing can string its rebuffer cells one behind another, each
 # driving only the next, and then fail on the path that runs through them.
 # The first from-empty build after the placement order was made deterministic
@@ -6,6 +6,11 @@
 # such buffers, about 4.9 ns at slow, on the merge's grant loop
 # (u_merge.prefetch_count into u_merge.head_current), and global routing
 # added chains of 8 and 30; sign-off's extraction then read -1.70 ns.
+# Removing the tree stage's chain and repairing again took that stage from
+# -1.828 to -0.894 ns (signoff-6b). The same removal after global routing's
+# repair made it worse there (a chain of 26: -0.93 to -1.70 ns, and the
+# repair without buffering only back to -1.60), so only the tree stage
+# calls it.
 # A chain is found by its netlist shape: rebuffer cells whose output drives
 # exactly one pin, the next rebuffer cell's input. Chains of at least
 # min_length cells are removed, and the caller repairs setup again without

@@ -28,7 +28,8 @@ eco-5      a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a 
 eco-6      a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
 release-1  a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
 repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
-signoff-6  a2e5416      ECO (stopped)       -1.699    -301.2      n/a       n/a       0          n/a
+signoff-6  a2e5416      ECO, 6a stopped     -1.699    -301.2      n/a       n/a       0          n/a
+signoff-6  a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a       not run    n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -74,4 +75,6 @@ and compares the stages' databases (all equal). signoff-6 is the first
 ``make signoff`` from an empty build folder after that fix; its first
 attempt stopped in the ECO, and its row gives sign-off's extraction of the
 routed block as the ECO's session read it (slow; hold not comparable, with
-three corners in one session). The records end with signoff-6.
+three corners in one session); its second attempt, signoff-6b, was stopped
+in global routing's repair, and its row gives the flow's figure there.
+The records end with signoff-6.

@@ -85,8 +85,48 @@ where a removal would leave a net without parasitics.
 Second attempt (signoff-6b)
 ---------------------------
 
-From signoff-6a's placement (unchanged flow up to there), the tree stage
-onward again, with the fix: ``make signoff VARIANT=eco JOBS=12
-HANDOFF=views`` from 15:42, the stage results from the tree on removed
-first. Its figures are added here when it has run; until then this record
-has no sign-off verdict for the post-fix layout.
+From signoff-6a's placement (the flow unchanged up to there), the tree
+stage onward again with the fix (commit 2097744): ``make signoff
+VARIANT=eco JOBS=12 HANDOFF=views`` from 15:42, the results from the tree
+stage on removed first. Flow's own figures, slow:
+
+==============================================  =====================================
+step                                            WNS, TNS
+==============================================  =====================================
+tree stage, stock repair (as in 6a)             -1.828 ns, -472.6 ns
+the chain of 42 removed                         -0.948 ns, -465.7 ns
+setup repaired again without buffer moves       -0.894 ns, -45.2 ns (stage: 55 minutes)
+one-corner hold passes                          -0.893 ns, -43.1 ns
+global routing, stock repair (at its end)       about -0.93 ns; it built a chain of 26
+that chain removed                              -1.700 ns, -224.6 ns
+setup repaired again without buffer moves       -1.595 ns after 1,381 iterations
+==============================================  =====================================
+
+The run was stopped there at 17:40, in global routing's repair, since it
+could not reach a sign-off verdict before the session's end and its
+result was already far from closure. Nothing after global routing ran.
+
+What it shows:
+
+* At the tree stage, removing the chain and repairing again gained 0.93 ns
+  of WNS and cut TNS tenfold. The 42 cells zigzag 1,349 um inside a
+  220 x 80 um box (a delay line, not repeaters).
+* After global routing the same removal lost 0.77 ns, and the repair
+  without buffer moves could not win it back. That chain (26 cells; in
+  signoff-6a's database, the similar chain of 30 lay inside 27 x 23 um)
+  was not on a long wire either, so the shape alone does not tell a
+  harmful chain from one that the path needs; the cause of the loss was not
+  found. The global routing part of the fix is taken out again
+  (flow/global_route.tcl as at b602433); the tree stage keeps it.
+* Even without the chain, the tree stage read -0.894 ns where release-1's
+  read -0.004 ns. The worst path after it (placement estimate, nominal RC:
+  u_merge.enable[0] to u_merge.prefetch[1018], -0.474 ns) spends about
+  2.1 ns on one net: a sg13g2_nand2_2 driving 319 fF (slew 1.475 ns), then
+  a 0.59 ns wire to a buffer, the same grant loop crossing to a prefetch
+  register far from it. The placement after the determinism fix is longer
+  than release-1's (legalized HPWL 4,248,437 um against 4,102,122), and
+  that, not the tree, is where the flow now starts behind.
+
+Where this leaves main: no from-empty build after v1.0 has a sign-off
+verdict. Release 1.0 (release-1) keeps its figures, views and
+``runs/signoff.csv``.

@@ -160,20 +160,24 @@ Open (signoff/pending has a row for the first):
   the fix has not run yet. The fix changes the order itself, so a rebuild
   from main gives neither route-7's nor release-1's layout: the next
   sign-off run refreshes the committed views (`HANDOFF=views`) first.
-* No from-empty build of main after v1.0 has a sign-off verdict yet
+* No from-empty build of main after v1.0 has a sign-off verdict
   (runs/signoff-6.rst). The first (signoff-6a, commit b602433, on a new
   machine) repeated repeat-1's placement byte for byte, then left a chain
   of 42 repair buffers (about 4.9 ns at slow) on the merge's grant loop at
   the tree stage and two more (8 and 30) at global routing: sign-off's
   extraction of the routed block read setup -1.699 ns at slow, and the
   ECO's repair stopped with GRT-0703 after 5 minutes, so no views, verdict
-  or own checks ran. The flow now removes such chains after the tree
-  stage's and global routing's repair and repairs setup again without
-  buffer moves (flow/rebuffer_chains.tcl); the second attempt (signoff-6b)
-  runs from the tree stage on that placement. Release 1.0's figures,
-  views and `runs/signoff.csv` stay those of release-1. The flow's result
-  still depends on the repair's luck: release-1 had no such chain, and
-  nothing but the fix guards the ECO's own repair against one.
+  or own checks ran. The tree stage now removes chains of five or more
+  repair buffers and repairs setup again without buffer moves
+  (flow/rebuffer_chains.tcl): in signoff-6b that took the stage from
+  -1.828 to -0.894 ns. The same removal after global routing lost 0.77 ns
+  there, so it is not applied at that stage; signoff-6b was stopped in
+  global routing at about -1.6 ns. The placement after the determinism fix
+  is 3.6% longer than release-1's, and the tree stage starts 0.9 ns behind
+  release-1's even without the chain: the next step is that placement
+  (the merge's grant loop reaching prefetch registers over a 319 fF net),
+  judged at the tree stage. Release 1.0's figures, views and
+  `runs/signoff.csv` stay those of release-1.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
