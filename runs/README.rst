@@ -30,6 +30,7 @@ release-1  a2e5416      release             +0.206    0.0         +0.055    0   
 repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
 signoff-6  a2e5416      ECO, 6a stopped     -1.699    -301.2      n/a       n/a       0          n/a
 signoff-6  a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a       not run    n/a
+signoff-6  a2e5416      GRT, 6c             -0.973    -38.4       +0.148    0         not run    n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -76,5 +77,7 @@ and compares the stages' databases (all equal). signoff-6 is the first
 attempt stopped in the ECO, and its row gives sign-off's extraction of the
 routed block as the ECO's session read it (slow; hold not comparable, with
 three corners in one session); its second attempt, signoff-6b, was stopped
-in global routing's repair, and its row gives the flow's figure there.
+in global routing's repair, and its row gives the flow's figure there;
+signoff-6c is the committed flow's global routing stage on 6b's tree (flow's
+figures after the hold passes, hold at slow).
 The records end with signoff-6.

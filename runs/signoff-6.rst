@@ -127,6 +127,20 @@ What it shows:
   than release-1's (legalized HPWL 4,248,437 um against 4,102,122), and
   that, not the tree, is where the flow now starts behind.
 
+The committed flow at global routing (signoff-6c)
+-------------------------------------------------
+
+With the global routing part taken out (commit 3d11a31), ``make -f
+flow/Makefile grt`` ran from signoff-6b's tree stage database (18:00 to
+18:35, 12 threads). Flow's own figures at slow: -0.973 ns, TNS -130.6 ns
+after the stage's stock repair (37 minutes; its global route had no
+overflow), -0.973 ns and TNS -38.4 ns after the one-corner hold passes,
+hold +0.148 ns or better at every pass. The last pass (scan_shift, fast)
+ended its incremental route with ``[WARNING GRT-0115] Global routing
+finished with congestion``, which was not read further. Detailed routing,
+the ECO and sign-off did not run: release-1 entered its ECO from -0.368 ns
+at this point, and this layout is 0.6 ns further off.
+
 Where this leaves main: no from-empty build after v1.0 has a sign-off
 verdict. Release 1.0 (release-1) keeps its figures, views and
 ``runs/signoff.csv``.

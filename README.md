@@ -172,7 +172,8 @@ Open (signoff/pending has a row for the first):
   (flow/rebuffer_chains.tcl): in signoff-6b that took the stage from
   -1.828 to -0.894 ns. The same removal after global routing lost 0.77 ns
   there, so it is not applied at that stage; signoff-6b was stopped in
-  global routing at about -1.6 ns. The placement after the determinism fix
+  global routing at about -1.6 ns, and the committed flow's global routing
+  on its tree (signoff-6c) reads -0.973 ns, where release-1 read -0.368. The placement after the determinism fix
   is 3.6% longer than release-1's, and the tree stage starts 0.9 ns behind
   release-1's even without the chain: the next step is that placement
   (the merge's grant loop reaching prefetch registers over a 319 fF net),
