@@ -41,6 +41,8 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/keep_clock_cells.tcl
+# The queue banks' enable registers are kept apart from the merge's
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/local_registers.tcl
 
 # Floorplan
 # The outline is an L: bounding box 1.2:1, north-east corner cut out by 35% of
