@@ -1,4 +1,3 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/sram_registers.tcl
-source $flow_dir/merge_registers.tcl
 source $flow_dir/scan_stitch.tcl
