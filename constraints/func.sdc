@@ -1,8 +1,8 @@
 # epk functional mode
 
 # Flow and sign-off
-# The flow's placement leaves scan_en free (SCAN_EN_FREE=1); from the clock tree on the flow holds
-# it at 0, as sign-off always does. After clock tree synthesis the flow sets ::clock_tree_built to
+# The flow holds scan_en at 0 at every stage, as sign-off always does; SCAN_EN_FREE=1 leaves it
+# free for a placement study. After clock tree synthesis the flow sets ::clock_tree_built to
 # 1 and reads this file again, which moves the port delays onto the built tree.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) eq "1" && ![info exists ::env(SIGNOFF_MODE)]}]
 

@@ -27,11 +27,17 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # sign-off's extraction scales it (flow/layer_rc.tcl). From the clock tree on,
 # scan_en is held at 0 in the functional constraints, as at sign-off; the
 # scan_shift mode is repaired for hold in passes of its own.
-# Placement leaves scan_en free. With it held, the timing-driven placer took
-# the merge's paths as the worst and spread the merge: -4.65 ns and 2,315 ns
-# of TNS at placement on route-6's floorplan, against -0.40 ns and 61 ns with
-# scan_en free, when the worst paths it weights are the scan enable's.
-export SCAN_EN_FREE = 1
+# Placement holds scan_en at 0 too. Up to signoff-6 it was left free: with
+# it held, the timing-driven placer took the merge's paths as the worst and
+# spread the merge (-4.65 ns and 2,315 ns of TNS at placement on route-6's
+# floorplan, against -0.40 ns and 61 ns with scan_en free). That was while
+# synthesis joined the merge's and the banks' enable registers into flops
+# that served both. With them apart (flow/local_registers.tcl), global
+# placement from the same floorplan read -2.17 ns and 75 ns of TNS with
+# scan_en held, against -2.54 ns and 2,711 ns free (signoff-7; slow corner,
+# ideal clocks, before repair, judged with scan_en held in both), and its
+# wire length was 10% shorter.
+export SCAN_EN_FREE = 0
 export CORNERS = slow typ fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
