@@ -1,0 +1,147 @@
+signoff-7: the merge's enable registers, and scan_en at placement
+=================================================================
+
+Machine: a new 15-core machine of the same kind, 2026-12-22 from 18:51,
+12 threads for every flow step unless stated. The build folder started
+empty.
+
+Placement repeats
+-----------------
+
+``make place`` at commit d9daa51 from an empty build folder gave
+``3_5_place_dp.odb`` d918ea9147da, as in repeat-1 and signoff-6a: the
+placement repeats on a third machine.
+
+The cause read from that placement
+----------------------------------
+
+A script (outside the repository) read the placement with the functional
+constraints and scan_en held at 0, the three corners, the flow's wire
+values and the placement estimate, ideal clocks, before any repair, and
+listed for the worst paths the cell and wire delay and the spread of
+their cells. At the slow corner clk_core read WNS -4.071 ns, TNS -994.6 ns
+(2,081 endpoints). The worst paths start at ``u_merge.enable[1]``, placed at
+(478, 1108) um, and ``u_merge.enable[3]``, at (612, 268) um, and the walk
+of the synthesized netlist showed why: the flop named
+``u_merge.enable[1]`` drives the net ``g_bank[0].u_bank.enable[1]``. The
+merge and each queue bank register the segment enables locally (the
+specification's Segment states section), and the two registers of a
+segment have the same input, clock and reset, so Yosys's ``opt_merge``
+joined each pair into one flop serving both units. Of the sixteen, ten
+lay in the front-end band (y 155 to 306 um), 800 to 1,000 um across the
+SRAM row from the merge's heads (y 1,100 to 1,250 um), and the grant loop
+started at them. signoff-6b's tree stage had its worst path start at one
+(``u_merge.enable[0]``, at (361, 265) um).
+
+A test in a scratch folder showed that neither a ``keep`` attribute on the
+register's wire nor one on the flop cell stops ``opt_merge`` from joining
+two such flops, while a flop that is already a kit cell is left alone.
+
+Fix 1: local enable registers (commit 466b5dc)
+----------------------------------------------
+
+``flow/local_registers.tcl`` runs in synthesis after the design is read
+(``SYNTH_CANONICALIZE_TCL``): the queue banks' ``enable`` registers are
+mapped to kit flops (``flow/local_register_map.v``, one
+``sg13g2_dfrbpq_1`` a bit, named ``enable[k]_local``), and the script
+asserts that there are sixteen. Its first version selected nothing (a
+selection given as one Tcl word) and synthesis stopped on that assertion
+("selection contains 0 elements instead of the asserted 16"), so the check
+was seen to fail. After the fix the netlist has 16 more flops (8,123 scan
+flops on the 8 chains) and all sixteen merge enables lie in the merge
+(y 1,077 to 1,247 um).
+
+signoff-7a: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at 466b5dc,
+after ``make place`` from an empty build folder. Placement (same script):
+
+=====================================  ========  ==========  =========  =============
+placement                              WNS ns    TNS ns      endpoints  HPWL um
+=====================================  ========  ==========  =========  =============
+d9daa51 (merged enables)               -4.071    -994.6      2,081      4,248,437
+466b5dc (local enables), signoff-7a    -2.535    -2,711.0    2,478      4,345,704
+=====================================  ========  ==========  =========  =============
+
+The tree stage (flow's figures, slow): before repair -2.983 ns (signoff-6a:
+-4.467); the stock repair stopped at -1.659 ns; after the stage's hold
+repair -2.347 ns; chains of 25, 40, 10 and 33 rebuffer cells (108) removed,
+-1.681 ns; setup repaired again without buffer moves, -1.608 ns, TNS
+-847.3 ns (signoff-6b: -0.894 ns, -45.2 ns). The run was stopped in global
+routing. The worst path after the stage (placement estimate):
+``u_merge.head_word[133]`` to ``u_merge.prefetch[1157]``, -1.334 ns, with
+7.9 ns in cells and 1.3 ns in wires over a box from y 295 to 1,822 um: the
+granted segment 9's load signal, a ``sg13g2_nand2_2`` on 311 fF (1.0 ns),
+reaching segment 9's prefetch entries on both sides of the SRAM row.
+Segment 8's four entries, segment 9's first two and its entry count lay
+in the front-end band below banks 3 and 4; the same count register
+(``u_merge.prefetch_count[27]``) started route-6's first worst path in
+place-2.
+
+signoff-7b: move those registers above the row (not kept)
+---------------------------------------------------------
+
+A post-global-placement step moved every merge head, prefetch and count
+register lying below the SRAM row to just above it, at its own x, with the
+gates in front of its D pin that drive nothing else (three levels): 177
+registers and 679 gates on signoff-7a's global placement. The placement
+then read -6.232 ns and TNS -3,512.7 ns (2,617 endpoints), wire length
+4,755,589 um (+9%): the unnamed logic of segment 9's state stayed below the
+row, and its paths crossed the row twice. The run was stopped at
+placement and the step reverted (commit e5f9e2c).
+
+Placement studies from signoff-7a's floorplan
+---------------------------------------------
+
+Each ran global and detailed placement again from signoff-7a's
+``3_2_place_iop.odb`` in a variant folder of its own, 12 threads, and was
+judged by the same script. A placement from the same inputs in another
+variant folder gave the same ``3_3_place_gp.odb`` byte for byte
+(70b754b1f78e), so the differences below are the settings'.
+
+=================================================  ========  ==========  =========  =============
+variant                                            WNS ns    TNS ns      endpoints  HPWL um
+=================================================  ========  ==========  =========  =============
+signoff-7a as built (scan_en free)                 -2.535    -2,711.0    2,478      4,345,704
+scan_en held from global placement on             -2.169    -75.2       124        3,927,228
+PLACE_DENSITY 0.70 instead of 0.62 (scan_en free)  -3.290    -591.1      970        4,040,666
+=================================================  ========  ==========  =========  =============
+
+With scan_en held the worst clk_core paths are reset recovery paths from
+the core reset synchronizer (-2.169 ns, which the tree stage buffers), and
+the worst merge path is -1.570 ns (``g_bank[5].u_bank.queue_later[0]`` to
+``u_merge.prefetch[722]``). place-2 had found the opposite on route-6's
+floorplan (-4.65 ns held, -0.40 ns free), while the enable registers were
+joined; that study was not repeated with them joined on this floorplan, so
+which of the two changes made the difference is not shown.
+
+Fix 2: placement holds scan_en (commit 271c9dc)
+-----------------------------------------------
+
+``SCAN_EN_FREE = 0`` in flow/config.mk: every stage of the flow now reads
+the functional constraints with scan_en held at 0, as sign-off does.
+
+signoff-7c: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at commit
+271c9dc from an empty build folder, from 20:58 (flow/eco.tcl's comment was
+brought up to date in 3d90515 while the run was in global routing, before
+the ECO read it; no other file changed during the run). Flow's own
+figures, slow:
+
+==============================================  ========================================
+step                                            figures
+==============================================  ========================================
+placement (same script)                         -2.169 ns, TNS -75.2 ns, 124 endpoints;
+                                                HPWL 3,927,230 um (release-1: 4,102,122)
+tree stage, before repair                       -3.481 ns, TNS -1,653.6 ns
+stock repair                                    -0.837 ns (45 endpoints under the margin)
+after the stage's hold repair                   -0.893 ns, TNS -296.0 ns
+rebuffer chains of 20, 5 and 15 removed         -0.963 ns, TNS -289.7 ns
+setup repaired again without buffer moves       -0.847 ns, TNS -1.4 ns (stage: 18 minutes)
+one-corner hold passes                          -0.847 ns, TNS -1.2 ns; hold +0.100 ns
+                                                or better at every pass
+global routing, stock repair                    -0.258 ns, one endpoint
+                                                (release-1: -0.368 ns)
+==============================================  ========================================
+
+The endpoint left after the tree stage is ``u_merge.prefetch[722]``
+(segment 6's first prefetch entry, at (1482, 1818) um): its path ends in a
+``sg13g2_nand3_1`` on 100 fF (1.09 ns) and a 0.57 ns wire buffer, the
+entry's D logic lying 1,500 um below it near bank 3's capture registers.

@@ -160,25 +160,23 @@ Open (signoff/pending has a row for the first):
   the fix has not run yet. The fix changes the order itself, so a rebuild
   from main gives neither route-7's nor release-1's layout: the next
   sign-off run refreshes the committed views (`HANDOFF=views`) first.
-* No from-empty build of main after v1.0 has a sign-off verdict
-  (runs/signoff-6.rst). The first (signoff-6a, commit b602433, on a new
-  machine) repeated repeat-1's placement byte for byte, then left a chain
-  of 42 repair buffers (about 4.9 ns at slow) on the merge's grant loop at
-  the tree stage and two more (8 and 30) at global routing: sign-off's
-  extraction of the routed block read setup -1.699 ns at slow, and the
-  ECO's repair stopped with GRT-0703 after 5 minutes, so no views, verdict
-  or own checks ran. The tree stage now removes chains of five or more
-  repair buffers and repairs setup again without buffer moves
-  (flow/rebuffer_chains.tcl): in signoff-6b that took the stage from
-  -1.828 to -0.894 ns. The same removal after global routing lost 0.77 ns
-  there, so it is not applied at that stage; signoff-6b was stopped in
-  global routing at about -1.6 ns, and the committed flow's global routing
-  on its tree (signoff-6c) reads -0.973 ns, where release-1 read -0.368. The placement after the determinism fix
-  is 3.6% longer than release-1's, and the tree stage starts 0.9 ns behind
-  release-1's even without the chain: the next step is that placement
-  (the merge's grant loop reaching prefetch registers over a 319 fF net),
-  judged at the tree stage. Release 1.0's figures, views and
-  `runs/signoff.csv` stay those of release-1.
+* No from-empty build of main after v1.0 has a sign-off verdict yet
+  (runs/signoff-6.rst, runs/signoff-7.rst). signoff-6 (commit b602433)
+  left chains of repair buffers on the merge's grant loop and stopped in
+  the ECO at -1.699 ns; the tree stage now removes such chains
+  (flow/rebuffer_chains.tcl). signoff-7 found the placement's cause:
+  synthesis had joined the merge's and each queue bank's enable registers
+  into one flop serving both units, and ten of the sixteen lay 800 to
+  1,000 um from the grant loop they start. Synthesis now keeps the banks'
+  registers apart (flow/local_registers.tcl), and placement holds scan_en
+  at 0 like every later stage (flow/config.mk). From an empty build folder
+  (signoff-7c, commit 271c9dc) the placement's wire length is 3,927,230 um
+  (release-1: 4,102,122), the tree stage ends at -0.847 ns with TNS
+  -1.2 ns, and global routing's repair at -0.258 ns on one endpoint
+  (release-1: -0.368 ns at the same point). Moving the merge's registers
+  that placement left below the SRAM row above it made the placement
+  worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's figures,
+  views and `runs/signoff.csv` stay those of release-1.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
