@@ -101,7 +101,7 @@ variant folder gave the same ``3_3_place_gp.odb`` byte for byte
 variant                                            WNS ns    TNS ns      endpoints  HPWL um
 =================================================  ========  ==========  =========  =============
 signoff-7a as built (scan_en free)                 -2.535    -2,711.0    2,478      4,345,704
-scan_en held from global placement on             -2.169    -75.2       124        3,927,228
+scan_en held from global placement on              -2.169    -75.2       124        3,927,228
 PLACE_DENSITY 0.70 instead of 0.62 (scan_en free)  -3.290    -591.1      970        4,040,666
 =================================================  ========  ==========  =========  =============
 
@@ -145,3 +145,7 @@ The endpoint left after the tree stage is ``u_merge.prefetch[722]``
 (segment 6's first prefetch entry, at (1482, 1818) um): its path ends in a
 ``sg13g2_nand3_1`` on 100 fF (1.09 ns) and a 0.57 ns wire buffer, the
 entry's D logic lying 1,500 um below it near bank 3's capture registers.
+
+At 22:24 global routing had repaired antennas (99 jumpers on 83 nets, 553
+diodes) after 70 minutes of the stage, and the run went on; this record
+is completed when it ends.
