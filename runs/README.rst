@@ -31,6 +31,8 @@ repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a 
 signoff-6  a2e5416      ECO, 6a stopped     -1.699    -301.2      n/a       n/a       0          n/a
 signoff-6  a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a       not run    n/a
 signoff-6  a2e5416      GRT, 6c             -0.973    -38.4       +0.148    0         not run    n/a
+signoff-7  a2e5416      tree, 7a stopped    -1.608    -847.3      n/a       n/a       not run    n/a
+signoff-7  a2e5416      placement, 7b       -6.232    -3512.7     n/a       n/a       not run    n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -80,4 +82,9 @@ three corners in one session); its second attempt, signoff-6b, was stopped
 in global routing's repair, and its row gives the flow's figure there;
 signoff-6c is the committed flow's global routing stage on 6b's tree (flow's
 figures after the hold passes, hold at slow).
-The records end with signoff-6.
+signoff-7 keeps the merge's and the queue banks' enable registers apart
+in synthesis and holds scan_en at placement; its row 7a is the tree stage
+with the first change alone (flow's figures), 7b a register move judged at
+placement (before repair, ideal clocks) and reverted, and 7c the
+from-empty ``make signoff`` with both changes.
+The records end with signoff-7.
