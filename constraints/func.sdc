@@ -1,8 +1,9 @@
 # epk functional mode
 
 # Flow and sign-off
-# The flow holds scan_en at 0 at every stage, as sign-off always does; SCAN_EN_FREE=1 leaves it
-# free for a placement study. After clock tree synthesis the flow sets ::clock_tree_built to
+# The flow leaves scan_en free up to the resizing after global placement (SCAN_EN_FREE=1), so that
+# the scan enable net is buffered, and holds it at 0 in global placement and from the clock tree
+# on, as sign-off always does. After clock tree synthesis the flow sets ::clock_tree_built to
 # 1 and reads this file again, which moves the port delays onto the built tree.
 set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE) eq "1" && ![info exists ::env(SIGNOFF_MODE)]}]
 

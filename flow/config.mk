@@ -27,17 +27,17 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # sign-off's extraction scales it (flow/layer_rc.tcl). From the clock tree on,
 # scan_en is held at 0 in the functional constraints, as at sign-off; the
 # scan_shift mode is repaired for hold in passes of its own.
-# Placement holds scan_en at 0 too. Up to signoff-6 it was left free: with
-# it held, the timing-driven placer took the merge's paths as the worst and
-# spread the merge (-4.65 ns and 2,315 ns of TNS at placement on route-6's
-# floorplan, against -0.40 ns and 61 ns with scan_en free). That was while
-# synthesis joined the merge's and the banks' enable registers into flops
-# that served both. With them apart (flow/local_registers.tcl), global
-# placement from the same floorplan read -2.17 ns and 75 ns of TNS with
-# scan_en held, against -2.54 ns and 2,711 ns free (signoff-7; slow corner,
-# ideal clocks, before repair, judged with scan_en held in both), and its
-# wire length was 10% shorter.
-export SCAN_EN_FREE = 0
+# Up to the resizing after global placement, scan_en is left free, so that
+# repair_design buffers the scan enable net (on a net held constant it sees
+# no slew). Global placement itself holds it (flow/pre_global_place.tcl).
+# Up to signoff-6 placement left it free too: with it held, the placer took
+# the merge's paths as the worst and spread the merge (-4.65 ns and 2,315 ns
+# of TNS at placement on route-6's floorplan, against -0.40 ns and 61 ns
+# free). That was while synthesis joined the merge's and the banks' enable
+# registers into flops that served both; with them apart
+# (flow/local_registers.tcl) holding it gave the better placement
+# (signoff-7).
+export SCAN_EN_FREE = 1
 export CORNERS = slow typ fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1
@@ -83,6 +83,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # improve_placement misplaces cells into the rows under the SRAMs here

@@ -143,8 +143,8 @@ foreach corner $::env(CORNERS) {
 # In func this shows hold misses on clk_div2 and clk_div4 paths at those
 # corners that sign-off, one corner a session, does not see, and the hold
 # repair below pads them as well. Setup stays exact at the slow corner.
-# scan_en is held at 0 in func, as at sign-off and at every stage of the
-# flow (SCAN_EN_FREE=1 would leave it free, for a placement study).
+# scan_en is held at 0 in func, as at sign-off: the flow's configuration
+# leaves it free only up to the resizing after global placement.
 set ::env(SCAN_EN_FREE) 0
 set ::clock_tree_built 1
 read_sdc $flow_dir/../constraints/$mode.sdc
