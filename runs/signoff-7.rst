@@ -113,11 +113,11 @@ floorplan (-4.65 ns held, -0.40 ns free), while the enable registers were
 joined; that study was not repeated with them joined on this floorplan, so
 which of the two changes made the difference is not shown.
 
-Fix 2: placement holds scan_en (commit 271c9dc)
------------------------------------------------
+Fix 2: placement holds scan_en (commit 271c9dc, replaced by fix 3)
+-------------------------------------------------------------------
 
-``SCAN_EN_FREE = 0`` in flow/config.mk: every stage of the flow now reads
-the functional constraints with scan_en held at 0, as sign-off does.
+``SCAN_EN_FREE = 0`` in flow/config.mk: every stage of the flow read the
+functional constraints with scan_en held at 0, as sign-off does.
 
 signoff-7c: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at commit
 271c9dc from an empty build folder, from 20:58 (flow/eco.tcl's comment was
@@ -146,6 +146,21 @@ The endpoint left after the tree stage is ``u_merge.prefetch[722]``
 ``sg13g2_nand3_1`` on 100 fF (1.09 ns) and a 0.57 ns wire buffer, the
 entry's D logic lying 1,500 um below it near bank 3's capture registers.
 
-At 22:24 global routing had repaired antennas (99 jumpers on 83 nets, 553
-diodes) after 70 minutes of the stage, and the run went on; this record
-is completed when it ends.
+At 22:24 global routing had repaired antennas once (99 jumpers on 83
+nets, 553 diodes) and was still in the antenna check after 85 minutes of
+the stage (release-1's whole stage: 16 to 37 minutes); a backtrace showed
+one thread in the checker's per-net polygon work. A look at the tree
+stage's database then showed the cause of a worse fault: the port scan_en
+drove all 8,140 scan enable pins on one net. With scan_en held from the
+floorplan on, repair_design, which buffers where the timing graph carries
+a slew, saw none on the constant net and left it unbuffered; in
+scan_shift that net could not meet sign-off's slew limit. Whether that net
+was also the one that slowed the antenna check was not shown. The run was
+stopped at 22:39.
+
+Fix 3 (commit 2c61343): scan_en is free again up to the resizing after
+global placement (``SCAN_EN_FREE = 1``), and global placement alone holds
+it (``flow/pre_global_place.tcl``), as in the placement study above.
+
+signoff-7d: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at 2c61343
+from an empty build folder, from 22:40.

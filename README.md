@@ -168,14 +168,19 @@ Open (signoff/pending has a row for the first):
   synthesis had joined the merge's and each queue bank's enable registers
   into one flop serving both units, and ten of the sixteen lay 800 to
   1,000 um from the grant loop they start. Synthesis now keeps the banks'
-  registers apart (flow/local_registers.tcl), and placement holds scan_en
-  at 0 like every later stage (flow/config.mk). From an empty build folder
-  (signoff-7c, commit 271c9dc) the placement's wire length is 3,927,230 um
-  (release-1: 4,102,122), the tree stage ends at -0.847 ns with TNS
+  registers apart (flow/local_registers.tcl), and global placement holds
+  scan_en at 0 like every later stage (flow/pre_global_place.tcl). With
+  scan_en held from the floorplan on (signoff-7c, commit 271c9dc, stopped
+  in global routing) the placement's wire length was 3,927,230 um
+  (release-1: 4,102,122), the tree stage ended at -0.847 ns with TNS
   -1.2 ns, and global routing's repair at -0.258 ns on one endpoint
-  (release-1: -0.368 ns at the same point). Moving the merge's registers
-  that placement left below the SRAM row above it made the placement
-  worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's figures,
+  (release-1: -0.368 ns at the same point); but that run left the scan
+  enable net unbuffered (8,140 pins on the port), so scan_en is now free
+  again up to the resizing after global placement, and signoff-7d runs
+  the whole `make signoff` again with that fix. Moving the merge's
+  registers that placement left below the SRAM row above it made the
+  placement worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's
+  figures,
   views and `runs/signoff.csv` stay those of release-1.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
