@@ -164,3 +164,34 @@ it (``flow/pre_global_place.tcl``), as in the placement study above.
 
 signoff-7d: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at 2c61343
 from an empty build folder, from 22:40.
+
+Flow's own figures, slow:
+
+==============================================  ========================================
+step                                            figures
+==============================================  ========================================
+placement (same script)                         -2.194 ns, TNS -76.3 ns, 130 endpoints;
+                                                HPWL 4,069,379 um (the scan enable tree
+                                                included); global placement byte for
+                                                byte 7c's (03e682d1f27c)
+tree stage                                      before repair -3.421 ns; stock repair
+                                                -1.016 ns; after its hold repair
+                                                -1.068 ns; chains of 19 and 5 removed,
+                                                -1.153 ns; repaired again, -1.038 ns,
+                                                TNS -2.3 ns
+global routing, stock repair                    -0.820 ns, one endpoint
+                                                (``u_merge.prefetch[722]``)
+after the antenna repair (584, 17 and 4         -3.171 ns, TNS -35.9 ns; after the hold
+diodes, one jumper)                             passes TNS -25.2 ns; hold +0.150 ns or
+                                                better at every pass; stage 7 minutes
+==============================================  ========================================
+
+The worst path after global routing (global-route parasitics, slow,
+propagated clocks) runs from ``g_bank[2].u_bank.enable[0]_local`` to
+``u_merge.prefetch[1322]`` at -3.156 ns: bank 2's bypass multiplexer
+``_167014_`` (``sg13g2_a221oi_1`` at (817, 302) um, beside the capture
+registers it selects) drives 325 fF up the channel to a buffer at (876,
+677) um, with a slew of 6.3 ns and 4.7 ns of delay. The stage's repair had
+ended at -0.820 ns; what the antenna repair changed on that net (it also
+carries a diode) was not read. The last hold pass (scan_shift, fast)
+again ended with ``GRT-0115`` (global routing finished with congestion).
