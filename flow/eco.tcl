@@ -393,7 +393,11 @@ proc clock_pin_slew_buffers {} {
 if {$mode eq "func"} {
   repair_design -cap_margin 30 -slew_margin 30 -verbose
   source $flow_dir/timing_summary.tcl
-  repair_timing -setup -setup_margin 0.1 -verbose
+  # No unbuffer move: on signoff-7d's routed block the repair had removed
+  # one buffer when it stopped with GRT-0703 (no routed segment at a pin
+  # position), as signoff-6a's had; a removal joins two routed nets whose
+  # wires meet at a pin that is gone.
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
   source $flow_dir/timing_summary.tcl
 } else {
   scan_clock_taps
