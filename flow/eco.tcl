@@ -395,8 +395,9 @@ if {$mode eq "func"} {
   source $flow_dir/timing_summary.tcl
   # No unbuffer move: on signoff-7d's routed block the repair had removed
   # one buffer when it stopped with GRT-0703 (no routed segment at a pin
-  # position), as signoff-6a's had; a removal joins two routed nets whose
-  # wires meet at a pin that is gone.
+  # position; signoff-6a's ECO stopped with the same error). The cause
+  # assumed: a removal joins two routed nets whose wires meet at a pin
+  # that is gone.
   repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
   source $flow_dir/timing_summary.tcl
 } else {
