@@ -195,3 +195,23 @@ registers it selects) drives 325 fF up the channel to a buffer at (876,
 ended at -0.820 ns; what the antenna repair changed on that net (it also
 carries a diode) was not read. The last hold pass (scan_shift, fast)
 again ended with ``GRT-0115`` (global routing finished with congestion).
+
+Detailed routing took 14 minutes. The ECO's func round then read sign-off's
+extraction of the routed block at -4.200 ns (slow); its electrical repair
+(44 slew, 35 fanout and 56 capacitance violations; 127 buffers, 13 cells
+resized) took that to -0.565 ns, TNS -51.6 ns, and its setup repair to
+-0.153 ns on 302 endpoints under the 0.1 ns margin, when it stopped after
+63 iterations with ``[ERROR GRT-0703] No segment was found in the routing
+that connects to the pin position`` (23:24), as signoff-6a's ECO had
+stopped. The repair's table shows one buffer removed by then.
+
+Fix 4 (commits abc2642, 877cf28): the ECO's setup repair runs without the
+unbuffer move (``-sequence "sizeup,swap,buffer,clone,split"``). That the
+removal caused the stop is assumed, not shown: a removal joins two routed
+nets whose wires meet at the removed buffer's pins.
+
+signoff-7e: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at abc2642
+on signoff-7d's build folder from 23:33, so that the ECO (whose inputs had
+changed) and everything after it run again; flow/eco.tcl's comment was
+corrected (877cf28) while sign-off's extraction ran, before the ECO read
+the file.
