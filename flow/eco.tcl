@@ -639,7 +639,11 @@ for {set pass 1} {[check_antennas] > 0} {incr pass} {
     give_up "antenna violations remain after four repairs"
   }
   check_time "antenna repair $pass" 25
-  repair_antennas
+  # To 30% below the limit, as at global routing: on signoff-7e the repair
+  # without a margin put one diode on the same reset net four times, and
+  # each detailed route left its Metal2 ratio at a bank 1 read register's
+  # reset pin over the limit (279 against 200).
+  repair_antennas -ratio_margin 30
   set errors [route]
   if {$errors > 0} {
     give_up "detailed routing after antenna repair $pass left $errors violations"
