@@ -640,9 +640,10 @@ for {set pass 1} {[check_antennas] > 0} {incr pass} {
   }
   check_time "antenna repair $pass" 25
   # To 30% below the limit, as at global routing: on signoff-7e the repair
-  # without a margin put one diode on the same reset net four times, and
-  # each detailed route left its Metal2 ratio at a bank 1 read register's
-  # reset pin over the limit (279 against 200).
+  # without a margin found one violating net and put one diode on it in
+  # each of repairs 2 to 4, and after the fourth detailed route a reset
+  # net's Metal2 ratio at a bank 1 read register's reset pin was still over
+  # the limit (279 against 200).
   repair_antennas -ratio_margin 30
   set errors [route]
   if {$errors > 0} {
