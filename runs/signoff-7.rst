@@ -215,3 +215,24 @@ on signoff-7d's build folder from 23:33, so that the ECO (whose inputs had
 changed) and everything after it run again; flow/eco.tcl's comment was
 corrected (877cf28) while sign-off's extraction ran, before the ECO read
 the file.
+
+signoff-7e's ECO func round read sign-off's extraction at -4.200 ns again
+(same layout), its electrical repair gave -0.565 ns as before, and its
+setup repair without the unbuffer move reached **+0.106 ns at slow, TNS
+0** after 24 resizes and 2 pin swaps, with no stop (flow's figures in the
+ECO session, on sign-off's extraction with the new nets estimated from
+their placement). Its routing then had 17 nets over the antenna limit;
+the first repair (25 diodes) left one, and repairs 2 to 4 each put one
+diode on one net and routed again, after which the report still named a
+reset net (bank 1's read and write registers), Metal2 ratio 279 against
+200 at ``g_bank[1].u_bank.read_word[11]``'s reset pin, and the round
+stopped by its own rule (four repairs), at 23:52, without a result.
+
+Fix 5 (commits 37b21b9, 2806194): the ECO's antenna repair works to 30%
+below the limit, as global routing's does, so that a detailed route's
+longer wire stays under it.
+
+signoff-7f: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at 37b21b9
+on the same build folder from 23:53 (the ECO and everything after it);
+flow/eco.tcl's comment was corrected (2806194) while sign-off's
+extraction ran, before the ECO read the file.

@@ -176,8 +176,15 @@ Open (signoff/pending has a row for the first):
   -1.2 ns, and global routing's repair at -0.258 ns on one endpoint
   (release-1: -0.368 ns at the same point); but that run left the scan
   enable net unbuffered (8,140 pins on the port), so scan_en is now free
-  again up to the resizing after global placement, and signoff-7d runs
-  the whole `make signoff` again with that fix. Moving the merge's
+  again up to the resizing after global placement. With that fix
+  (signoff-7d, from an empty build folder) global routing ended at
+  -3.171 ns after its antenna repair (one bypass multiplexer driving
+  325 fF), sign-off's extraction of the routed block read -4.200 ns, and
+  the ECO's setup repair stopped with GRT-0703 after removing a buffer.
+  Without the unbuffer move (signoff-7e) the ECO reached setup +0.106 ns
+  at slow, TNS 0, and then stopped on one reset net over the antenna
+  limit after four repairs; with the ECO's antenna repair to 30% below
+  the limit, signoff-7f runs the ECO, views and sign-off again. Moving the merge's
   registers that placement left below the SRAM row above it made the
   placement worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's
   figures,
