@@ -633,17 +633,24 @@ for {set attempt 1} {1} {incr attempt} {
 # each with a detailed route of about 18 minutes: on route-6 the flow's own
 # routing needed three (33, 2 and 1 nets), and the ECO's func round two or
 # more (7, then 2).
-for {set pass 1} {[check_antennas] > 0} {incr pass} {
-  if {$pass > 4} {
+# A net that a repair leaves as it was is not repaired again: on
+# signoff-7e and signoff-7f one reset net (bank 1's read and write
+# registers) kept a Metal2 ratio of 279 against 200 at a read register's
+# reset pin through repairs 2 to 4, with and without the margin below, one
+# diode each time. Such nets are listed and the round goes on to its
+# result, so that sign-off's antenna check judges them (and fails) and the
+# other checks still run.
+set previous -1
+for {set pass 1} {[set violations [check_antennas]] > 0} {incr pass} {
+  if {$pass > 4 || $violations == $previous} {
     check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas.log
-    give_up "antenna violations remain after four repairs"
+    puts "ECO: ANTENNA VIOLATIONS REMAIN after [expr {$pass - 1}] repairs (6_0_eco_${mode}_antennas.log); sign-off's antenna check will fail"
+    break
   }
+  set previous $violations
   check_time "antenna repair $pass" 25
-  # To 30% below the limit, as at global routing: on signoff-7e the repair
-  # without a margin found one violating net and put one diode on it in
-  # each of repairs 2 to 4, and after the fourth detailed route a reset
-  # net's Metal2 ratio at a bank 1 read register's reset pin was still over
-  # the limit (279 against 200).
+  # To 30% below the limit, as at global routing, so that a detailed
+  # route's longer wire stays under it.
   repair_antennas -ratio_margin 30
   set errors [route]
   if {$errors > 0} {
