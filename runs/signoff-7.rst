@@ -236,3 +236,20 @@ signoff-7f: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views`` at 37b21b9
 on the same build folder from 23:53 (the ECO and everything after it);
 flow/eco.tcl's comment was corrected (2806194) while sign-off's
 extraction ran, before the ECO read the file.
+
+signoff-7f's func round ran as signoff-7e's up to its antennas (setup
++0.106 ns again; 17 nets over the limit, 25 diodes in the first repair,
+the same count as without the margin), and repairs 2 to 4 again put one
+diode each on the same reset net, whose ratio stayed 279.01 against 200;
+the round stopped at 00:21 by the same rule.
+
+Fix 6 (commit 3e75f51): a net that an antenna repair leaves as it was is
+listed (``ECO: ANTENNA VIOLATIONS REMAIN``, with its report) and the round
+goes on to its result, so that sign-off's antenna check judges it and
+fails, and the other checks run. Why the diodes do not reach that pin was
+not found.
+
+signoff-7g: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views
+ECO_PARASITICS=...`` at 3e75f51 on the same build folder from 00:22, the
+func round reading the extraction of the unchanged routed block that
+signoff-7e's sign-off run had made.
