@@ -252,4 +252,4 @@ not found.
 signoff-7g: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views
 ECO_PARASITICS=...`` at 3e75f51 on the same build folder from 00:22, the
 func round reading the extraction of the unchanged routed block that
-signoff-7e's sign-off run had made.
+sign-off's parasitics step had made for signoff-7f's ECO.

@@ -183,8 +183,10 @@ Open (signoff/pending has a row for the first):
   the ECO's setup repair stopped with GRT-0703 after removing a buffer.
   Without the unbuffer move (signoff-7e) the ECO reached setup +0.106 ns
   at slow, TNS 0, and then stopped on one reset net over the antenna
-  limit after four repairs; with the ECO's antenna repair to 30% below
-  the limit, signoff-7f runs the ECO, views and sign-off again. Moving the merge's
+  limit after four repairs (signoff-7f again, with the repair working
+  to 30% below the limit). The ECO now lists such a net and goes on, so
+  that sign-off judges it; signoff-7g runs the ECO, views and sign-off
+  with that change. Moving the merge's
   registers that placement left below the SRAM row above it made the
   placement worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's
   figures,
