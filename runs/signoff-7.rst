@@ -253,3 +253,59 @@ signoff-7g: ``make signoff VARIANT=eco JOBS=12 HANDOFF=views
 ECO_PARASITICS=...`` at 3e75f51 on the same build folder from 00:22, the
 func round reading the extraction of the unchanged routed block that
 sign-off's parasitics step had made for signoff-7f's ECO.
+
+Result (signoff-7g)
+-------------------
+
+The func round (15 minutes) reached setup +0.106 ns at slow again; its
+antenna repairs stopped after two with the one reset net listed
+(``ECO: ANTENNA VIOLATIONS REMAIN after 2 repairs``). The scan_shift round
+(15 minutes) repaired hold (+0.079 ns slow, +0.051 ns fast in its session),
+routed again, found two nets over the antenna limit, and after two repairs
+(2 diodes, then 1) none: its database, the one signed off, has no antenna
+violation by the router's check. Views, sign-off and the project's own
+checks followed. Sign-off's verdict, as printed::
+
+    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
+
+with the lock compared and the rebuilt views equal (5 of 5; the views had
+been built from this layout first, ``HANDOFF=views``); the record check was
+not applicable, since ``--record`` wrote the figures to
+``runs/signoff.csv``. Excerpts: ``runs/signoff-7/verdict.txt``,
+``runs/signoff-7/slack_electrical.txt``, ``runs/signoff-7/clock_report.txt``.
+
+========================================  ======================================
+figure (sign-off)                         signoff-7g
+========================================  ======================================
+setup, func, slow                         +0.083 ns (``u_merge.head_word[332]``
+                                          to ``u_merge.prefetch[570]``); typ
+                                          +2.298, fast +2.887 ns
+hold, func                                +0.078 slow, +0.062 typ, +0.046 ns fast
+hold, scan_shift                          +0.078 slow, +0.062 typ, +0.046 ns fast
+worst SRAM input slew, slow               0.466 ns (limit 0.595)
+worst load, slow                          252.1 fF (limit 300)
+clock slew, typ                           133.5 ps (limit 150)
+power, workload                           71.4 mW
+cell area                                 1,180,180 um2
+wire length                               4,582,620 um
+synthesis cells                           98,969 (release-1: 98,495)
+========================================  ======================================
+
+The project's own checks on this layout (``make signoff``'s own part):
+scan shift through all 8 chains passes, the four-state check passes (RTL
+and routed netlist), EM passes, the views read back (pass). The clock
+report fails at slow: insertion clk_core 2.552 to 3.285 ns (target 2.7),
+clk_div2 2.956 to 3.148 and clk_div4 2.925 to 3.147 ns (target 3.0), SRAM
+clock pins 2.839 to 3.108 ns, and clk_core's skew within the domain
+0.733 ns (target 0.6; release-1 0.377); the skews between domains (0.596
+and 0.595 ns) and every figure at fast pass. The port windows were not run
+on this layout.
+
+How the build was made: the build folder was empty at signoff-7d (commit
+2c61343), whose flow made every stage up to the routed block; the ECO,
+views and sign-off ran at 3e75f51 in signoff-7g, after the ECO had stopped
+twice (7d, 7e/7f). Between those commits only flow/eco.tcl and documents
+changed, so a from-empty ``make signoff`` at 3e75f51 reads the same inputs
+at every stage before the ECO; that it gives this layout again (the flow
+repeats byte for byte at 12 threads up to placement, repeat-1 and here)
+has not been run.

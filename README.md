@@ -100,6 +100,10 @@ The tagged commit adds to 4825620 only records, documents, the new
 clock row. The release bars ran once more at the tag's tree, on the same
 build: SIGNOFF PASS epk, 31 passed (runs/release-1.rst).
 
+On main after v1.0, signoff-7g's layout also passes the sign-off command
+(`SIGNOFF PASS epk: 30 passed`, see Open for how it was built), and the
+committed views and `runs/signoff.csv` are that layout's.
+
 The block passes the sign-off command, and the hand-off views are built
 from that layout and read back within 3.5 ps. It is **not signed off in
 full**: the requirements' clock insertion targets at the slow corner, which
@@ -140,7 +144,8 @@ Open (signoff/pending has a row for the first):
   hold-back; 3.257, 3.062, 3.231 ns) and tree-3 (branch tree-3, not
   merged: 0.3 to 0.4 ns less at the tree stage). The same structure
   rebuilt gave 3.270 ns with 0.630 ns of clk_core skew on route-7
-  (signoff-5) and 3.036 ns on release-1. What limits it: the divided
+  (signoff-5), 3.036 ns on release-1, and 3.285 ns with 0.733 ns of
+  clk_core skew on main's signoff-7g layout. What limits it: the divided
   clocks' own cells take about 1.1 ns at slow (divider, mux, clock gate)
   on top of 3.4 mm from the west-edge clk_core port to the far front ends,
   and the 0.6 ns skew target between domains ties clk_core to them.
@@ -160,37 +165,28 @@ Open (signoff/pending has a row for the first):
   the fix has not run yet. The fix changes the order itself, so a rebuild
   from main gives neither route-7's nor release-1's layout: the next
   sign-off run refreshes the committed views (`HANDOFF=views`) first.
-* No from-empty build of main after v1.0 has a sign-off verdict yet
-  (runs/signoff-6.rst, runs/signoff-7.rst). signoff-6 (commit b602433)
-  left chains of repair buffers on the merge's grant loop and stopped in
-  the ECO at -1.699 ns; the tree stage now removes such chains
-  (flow/rebuffer_chains.tcl). signoff-7 found the placement's cause:
-  synthesis had joined the merge's and each queue bank's enable registers
-  into one flop serving both units, and ten of the sixteen lay 800 to
-  1,000 um from the grant loop they start. Synthesis now keeps the banks'
-  registers apart (flow/local_registers.tcl), and global placement holds
-  scan_en at 0 like every later stage (flow/pre_global_place.tcl). With
-  scan_en held from the floorplan on (signoff-7c, commit 271c9dc, stopped
-  in global routing) the placement's wire length was 3,927,230 um
-  (release-1: 4,102,122), the tree stage ended at -0.847 ns with TNS
-  -1.2 ns, and global routing's repair at -0.258 ns on one endpoint
-  (release-1: -0.368 ns at the same point); but that run left the scan
-  enable net unbuffered (8,140 pins on the port), so scan_en is now free
-  again up to the resizing after global placement. With that fix
-  (signoff-7d, from an empty build folder) global routing ended at
-  -3.171 ns after its antenna repair (one bypass multiplexer driving
-  325 fF), sign-off's extraction of the routed block read -4.200 ns, and
-  the ECO's setup repair stopped with GRT-0703 after removing a buffer.
-  Without the unbuffer move (signoff-7e) the ECO reached setup +0.106 ns
-  at slow, TNS 0, and then stopped on one reset net over the antenna
-  limit after four repairs (signoff-7f again, with the repair working
-  to 30% below the limit). The ECO now lists such a net and goes on, so
-  that sign-off judges it; signoff-7g runs the ECO, views and sign-off
-  with that change. Moving the merge's
-  registers that placement left below the SRAM row above it made the
-  placement worse (-6.23 ns) and was reverted (signoff-7b). Release 1.0's
-  figures,
-  views and `runs/signoff.csv` stay those of release-1.
+* Main after v1.0 (runs/signoff-7.rst): the layout of signoff-7g passes
+  sign-off (`SIGNOFF PASS epk: 30 passed`; setup +0.083 ns at slow, hold
+  +0.046 ns at fast, clock slew 133.5 ps at typ), and the committed views
+  and `runs/signoff.csv` are now that layout's (release 1.0's stay in the
+  tag v1.0). It was not made by one uninterrupted `make signoff`: the
+  build folder was empty at signoff-7d (commit 2c61343), which made every
+  stage up to the routed block, and the ECO stopped twice before
+  signoff-7g ran the ECO, views and sign-off at 3e75f51; between the two
+  commits only flow/eco.tcl changed. A single from-empty run at the
+  current commit has not been made. What changed on the way: synthesis
+  keeps the merge's and the queue banks' enable registers apart
+  (flow/local_registers.tcl; synthesis had joined each pair into one flop
+  serving both units, 800 to 1,000 um from the grant loop), global
+  placement holds scan_en at 0 (flow/pre_global_place.tcl), and the ECO
+  repairs setup without the unbuffer move (it had stopped with GRT-0703
+  after removing a buffer, in signoff-6a and 7d) and lists a net that its
+  antenna repair leaves unchanged instead of stopping (one reset net in
+  7e and 7f; the scan_shift round's routing then cleared it, and sign-off's
+  antenna check passes). On this layout the project's clock report also
+  misses clk_core's skew within the domain at slow (0.733 ns against 0.6;
+  release-1 0.377), besides the insertion figures; the port windows were
+  not run on it.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
