@@ -33,6 +33,9 @@ signoff-6  a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a 
 signoff-6  a2e5416      GRT, 6c             -0.973    -38.4       +0.148    0         not run    n/a
 signoff-7  a2e5416      tree, 7a stopped    -1.608    -847.3      n/a       n/a       not run    n/a
 signoff-7  a2e5416      placement, 7b       -6.232    -3512.7     n/a       n/a       not run    n/a
+signoff-7  a2e5416      GRT, 7c stopped     -0.258    n/a         n/a       n/a       not run    n/a
+signoff-7  a2e5416      GRT, 7d             -3.171    -25.2       +0.150    n/a       not run    n/a
+signoff-7  a2e5416      sign-off, 7g        +0.083    0.0         +0.046    n/a       0          1,180,180
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -83,8 +86,11 @@ in global routing's repair, and its row gives the flow's figure there;
 signoff-6c is the committed flow's global routing stage on 6b's tree (flow's
 figures after the hold passes, hold at slow).
 signoff-7 keeps the merge's and the queue banks' enable registers apart
-in synthesis and holds scan_en at placement; its row 7a is the tree stage
-with the first change alone (flow's figures), 7b a register move judged at
-placement (before repair, ideal clocks) and reverted, and 7c the
-from-empty ``make signoff`` with both changes.
+in synthesis and holds scan_en in global placement; its row 7a is the
+tree stage with the first change alone (flow's figures), 7b a register
+move judged at placement (before repair, ideal clocks) and reverted, 7c
+the flow's global routing repair with scan_en held from the floorplan on
+(stopped: scan enable unbuffered), 7d global routing from an empty build
+folder with the fix (flow's figures after the hold passes), and 7g
+sign-off of the layout after the ECO (SIGNOFF PASS; hold at fast).
 The records end with signoff-7.

@@ -272,7 +272,9 @@ with the lock compared and the rebuilt views equal (5 of 5; the views had
 been built from this layout first, ``HANDOFF=views``); the record check was
 not applicable, since ``--record`` wrote the figures to
 ``runs/signoff.csv``. Excerpts: ``runs/signoff-7/verdict.txt``,
-``runs/signoff-7/slack_electrical.txt``, ``runs/signoff-7/clock_report.txt``.
+``runs/signoff-7/slack_electrical.txt``, ``runs/signoff-7/clock_report.txt``;
+the signed-off layout's cells by unit (``flow/picture.tcl`` on its
+database): ``runs/signoff-7/epk_placed.png``.
 
 ========================================  ======================================
 figure (sign-off)                         signoff-7g
