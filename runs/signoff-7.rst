@@ -300,8 +300,9 @@ report fails at slow: insertion clk_core 2.552 to 3.285 ns (target 2.7),
 clk_div2 2.956 to 3.148 and clk_div4 2.925 to 3.147 ns (target 3.0), SRAM
 clock pins 2.839 to 3.108 ns, and clk_core's skew within the domain
 0.733 ns (target 0.6; release-1 0.377); the skews between domains (0.596
-and 0.595 ns) and every figure at fast pass. The port windows were not run
-on this layout.
+and 0.595 ns) and every figure at fast pass. ``make port-windows
+VARIANT=eco`` on this layout afterwards (01:34): pass at both corners
+(``PORT WINDOWS PASS`` twice, ``port_windows: PASS``).
 
 How the build was made: the build folder was empty at signoff-7d (commit
 2c61343), whose flow made every stage up to the routed block; the ECO,

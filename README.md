@@ -185,8 +185,8 @@ Open (signoff/pending has a row for the first):
   7e and 7f; the scan_shift round's routing then cleared it, and sign-off's
   antenna check passes). On this layout the project's clock report also
   misses clk_core's skew within the domain at slow (0.733 ns against 0.6;
-  release-1 0.377), besides the insertion figures; the port windows were
-  not run on it.
+  release-1 0.377), besides the insertion figures. The port windows pass at both corners
+  on it.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
