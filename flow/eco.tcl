@@ -77,6 +77,56 @@ proc buffer_output_ports {} {
   puts "ECO: $count output ports get a buffer of their own"
 }
 
+# An input port gets a buffer too where its net reaches logic that is not a
+# buffer. Scan inputs come from the scan stitch after placement, and no step
+# buffers them: on signoff-8b's layout scan_in[4] drove a scan flop's SCD
+# pin alone, and sign-off's port check failed; on signoff-8a's a hold
+# repair's delay cell happened to sit there. The buffer takes every load but
+# the port's antenna diode, and stands beside the pin.
+proc buffer_input_ports {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  # Clock ports keep their trees: clk_core and clk_spi feed their own roots
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_antenna* [$master getName]]} {
+        continue
+      }
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] || [$master isBlock]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set name input_port_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts "ECO: input port [$bterm getName] gets a buffer of its own ([llength $loads] loads)"
+    incr count
+  }
+  puts "ECO: $count input ports get a buffer of their own"
+}
+
 # Slew at the SRAM inputs
 # An SRAM input at the end of a long wire can miss the SRAM's own slew limit
 # however strong its driver: on route-7, bank 3's A_ADDR[1] lay 450 um from
@@ -164,6 +214,7 @@ source $flow_dir/timing_summary.tcl
 # sg13g2_buf_1 fanout buffers of signoff-4 cost up to 0.67 ns each.
 if {$mode eq "func"} {
   buffer_output_ports
+  buffer_input_ports
   macro_pin_slew_buffers
   set_dont_use [get_lib_cells */sg13g2_buf_1]
   estimate_parasitics -placement
@@ -399,6 +450,23 @@ if {$mode eq "func"} {
   # assumed: a removal joins two routed nets whose wires meet at a pin
   # that is gone.
   repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
+  source $flow_dir/timing_summary.tcl
+  # A call ends after one walk over the violating endpoints. On signoff-8b's
+  # routed block the first left -0.203 ns on one endpoint, and further calls
+  # took it to -0.123, -0.094, -0.088, -0.078 and -0.072 ns (a test session
+  # on the same input). Calls go on while one gains 5 ps or more, six at most.
+  for {set call 2} {$call <= 6} {incr call} {
+    set before [sta::worst_slack -max]
+    if {$before >= 0.0} {
+      break
+    }
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
+    set after [sta::worst_slack -max]
+    puts [format "ECO: setup repair call %d, %.3f to %.3f ns" $call $before $after]
+    if {$after < $before + 0.005} {
+      break
+    }
+  }
   source $flow_dir/timing_summary.tcl
 } else {
   scan_clock_taps
