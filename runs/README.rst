@@ -36,6 +36,10 @@ signoff-7  a2e5416      placement, 7b       -6.232    -3512.7     n/a       n/a 
 signoff-7  a2e5416      GRT, 7c stopped     -0.258    n/a         n/a       n/a       not run    n/a
 signoff-7  a2e5416      GRT, 7d             -3.171    -25.2       +0.150    n/a       not run    n/a
 signoff-7  a2e5416      sign-off, 7g        +0.083    0.0         +0.046    n/a       0          1,180,180
+signoff-8  a2e5416      release, 8a         +0.083    0.0         +0.046    0         0          1,180,180
+signoff-8  a2e5416      GRT, 8t             -0.199    -0.2        +0.151    0         not run    n/a
+signoff-8  a2e5416      sign-off, 8b        -0.020    -0.02       +0.077    0         0          1,175,034
+signoff-8  a2e5416      release, 8c         running   n/a         n/a       n/a       n/a        n/a
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -93,4 +97,12 @@ the flow's global routing repair with scan_en held from the floorplan on
 (stopped: scan enable unbuffered), 7d global routing from an empty build
 folder with the fix (flow's figures after the hold passes), and 7g
 sign-off of the layout after the ECO (SIGNOFF PASS; hold at fast).
-The records end with signoff-7.
+signoff-8 gives the from-empty release runs: 8a ``make release`` at
+e174805 (signoff-7's layout again, SIGNOFF PASS and the release bars
+pass), 8t a test of a new clock branch balance on signoff-7d's placement
+(tree and global routing, flow's figures after the hold passes, hold at
+fast), 8b ``make release`` with that balance (sign-off fails setup by
+0.020 ns and a port check; reverted), and 8c ``make release`` at c713c20
+with the ECO's input port buffers and repeated setup repair. Rows 8a, 8b
+and 8c give sign-off's figures (hold at fast).
+The records end with signoff-8.
