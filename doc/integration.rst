@@ -70,75 +70,80 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
-On release-1's layout, with 478 VDD and 477 VSS feed points so placed,
-the static drop was 0.147% on VDD (1.76 mV) and 0.177% on VSS (2.13 mV) at
-most, against the 3% a rail. The block drew 70.73 mW on the workload (the
-bench's test=workload, func mode, typical corner, clk_core at 8.51 ns):
-36.7 mW of it in the clock network, 2.7 mW in the SRAMs and 0.02 mW
-leakage. DC current density stays within the technology's limits on every
-supply layer and via (``scripts/em_check.py`` in release-1, worst Metal1
-at 0.30 of its limit on VSS).
+On the layout handed off from main (run signoff-8c, the same layout as
+signoff-8a), with 478 VDD and 477 VSS feed points so placed, the static
+drop was 0.129% on VDD (1.55 mV) and 0.183% on VSS (2.20 mV) at most,
+against the 3% a rail. The block drew 71.40 mW on the workload (the bench's
+test=workload, func mode, typical corner, clk_core at 8.51 ns): 36.9 mW of
+it in the clock network, 2.7 mW in the SRAMs and 0.02 mW leakage. DC
+current density stays within the technology's limits on every supply layer
+and via (``scripts/em_check.py``, worst Metal1 at 0.205 of its limit on
+VDD). Release 1.0's layout (run release-1) read 0.147% and 0.177% and
+drew 70.73 mW.
 
 Figures for the chip
 --------------------
 
-The figures below come from ``scripts/clock_report`` on the layout of run
-release-1 (the release's routed block after its timing ECO) with
-sign-off's extraction of it: the dividers, their clock muxes and a matched clk_core delay stand
-at the centre of the clk_core registers, and out_clk comes from a clk_div2
-leaf beside the output port. The ECO gave the divider flops a clock buffer
-of their own, and two register port flops a clock buffer each. The whole
-report is in ``runs/release-1/clock_report.txt``.
+The figures below come from ``scripts/clock_report`` on the layout handed
+off from main (run signoff-8c, the routed block after its timing ECO) with
+sign-off's extraction of it: the dividers, their clock muxes and a matched
+clk_core delay stand at the centre of the clk_core registers, and out_clk
+comes from a clk_div2 leaf beside the output port. The ECO gave the divider
+flops a clock buffer of their own, and two register port flops a clock
+buffer each. The whole report is in ``runs/signoff-8/clock_report.txt``.
 
-.. table:: Clock figures of release-1, from the clk_core port edge
+.. table:: Clock figures of signoff-8c, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.659 to 3.036  1.183 to 1.387
-   clk_div2 registers (ns)                      2.812 to 3.077  1.244 to 1.360
-   clk_div4 registers (ns)                      2.927 to 3.133  1.308 to 1.409
-   clk_core SRAM clock pins (ns)                2.887 to 3.036  1.284 to 1.387
-   skew within clk_core (ns)                    0.377           0.204
-   skew clk_core/clk_div2, clk_core/clk_div4    0.418, 0.474    0.177, 0.226
-   seg_clk at its pin (ns)                      2.936 to 3.259  1.327 to 1.471
-   out_clk at its pin (ns)                      2.673 to 2.972  1.211 to 1.344
+   clk_core registers (ns)                      2.552 to 3.285  1.133 to 1.456
+   clk_div2 registers (ns)                      2.956 to 3.148  1.313 to 1.396
+   clk_div4 registers (ns)                      2.925 to 3.147  1.289 to 1.395
+   clk_core SRAM clock pins (ns)                2.839 to 2.913  1.269 to 1.314
+   skew within clk_core (ns)                    0.733           0.323
+   skew clk_core/clk_div2, clk_core/clk_div4    0.596, 0.595    0.263, 0.263
+   seg_clk at its pin (ns)                      2.840 to 3.158  1.281 to 1.424
+   out_clk at its pin (ns)                      2.780 to 3.100  1.239 to 1.378
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.677 ns at slow) and are not counted as clk_core registers here.
+(0.673 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, by 0.34 and 0.13 ns; every skew meets 0.6 ns, and the fast corner
-passes. signoff-5, the previous layout of the same flow, read clk_core
-2.639 to 3.270 ns with 0.630 ns of skew. route-5, an earlier layout with the previous tree, read
+at slow, by 0.59 and 0.15 ns, and the skew within clk_core misses 0.6 ns
+at slow by 0.13 ns: the south branch of the clk_core tree (the queue banks'
+registers and the prefetch registers below the SRAM row, 3.035 to
+3.285 ns) is held back further than the main branch (2.552 to 2.820 ns).
+The skews between domains meet 0.6 ns, and the fast corner passes.
+Release 1.0's layout (release-1) read clk_core 2.659 to 3.036 ns with
+0.377 ns of skew. route-5, an earlier layout with the previous tree, read
 clk_core 1.920 to 2.570 ns and out_clk 6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
 receiver can capture them on the next out_clk edge. The windows at the
-pins, from ``scripts/port_windows`` on release-1's layout (sign-off's
-extraction; the whole report is in ``runs/release-1/port_windows.txt``),
-in ns:
+pins, from ``scripts/port_windows`` on that layout (sign-off's extraction;
+the whole report is in ``runs/signoff-8/port_windows.txt``), in ns:
 
-.. table:: Port windows at the pins, release-1
+.. table:: Port windows at the pins, signoff-8c
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.936 to 3.259  1.327 to 1.471
-   out_clk at its pin, from the clk_core edge   2.673 to 2.972  1.211 to 1.344
-   seg_credit changes after the seg_clk edge    0.806 to 1.415  0.300 to 0.539
-   out_data, out_valid change after out_clk     0.539 to 1.430  0.199 to 0.570
-   seg_word, seg_valid: setup, hold at the pin  2.122, -0.972   0.854, -0.419
-   out_ready: setup, hold at the pin            2.907, -0.696   1.157, -0.299
+   seg_clk at its pin, from the clk_core edge   2.840 to 3.158  1.281 to 1.424
+   out_clk at its pin, from the clk_core edge   2.780 to 3.100  1.239 to 1.378
+   seg_credit changes after the seg_clk edge    0.914 to 1.574  0.327 to 0.601
+   out_data, out_valid change after out_clk     0.493 to 1.416  0.196 to 0.560
+   seg_word, seg_valid: setup, hold at the pin  2.058, -1.462   0.845, -0.628
+   out_ready: setup, hold at the pin            3.951, -1.374   1.558, -0.540
    ===========================================  ==============  ==============
 
 So every output changes after the forwarded clock's edge that launched it
-and is stable until at least 0.20 ns after that edge at fast, and for the
+and is stable until at least 0.19 ns after that edge at fast, and for the
 rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk);
 the chip's receiver captures on the next rising edge, with its own setup
-and hold taken from the window. Inputs may change from 0.972 ns (slow)
-before the seg_clk edge on, and must be stable 2.122 ns before it. The
+and hold taken from the window. Inputs may change from 1.462 ns (slow)
+before the seg_clk edge on, and must be stable 2.058 ns before it. The
 report passes at both corners: the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on

@@ -37,9 +37,10 @@ signoff-7  a2e5416      GRT, 7c stopped     -0.258    n/a         n/a       n/a 
 signoff-7  a2e5416      GRT, 7d             -3.171    -25.2       +0.150    n/a       not run    n/a
 signoff-7  a2e5416      sign-off, 7g        +0.083    0.0         +0.046    n/a       0          1,180,180
 signoff-8  a2e5416      release, 8a         +0.083    0.0         +0.046    0         0          1,180,180
-signoff-8  a2e5416      GRT, 8t             -0.199    -0.2        +0.151    0         not run    n/a
+signoff-8  a2e5416      GRT, 8t             -0.199    -0.2        +0.149    0         not run    n/a
 signoff-8  a2e5416      sign-off, 8b        -0.020    -0.02       +0.077    0         0          1,175,034
-signoff-8  a2e5416      release, 8c         running   n/a         n/a       n/a       n/a        n/a
+signoff-8  a2e5416      GRT, 8u             -0.320    -0.3        +0.145    0         not run    n/a
+signoff-8  a2e5416      release, 8c         +0.083    0.0         +0.046    0         0          1,180,180
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -102,7 +103,8 @@ e174805 (signoff-7's layout again, SIGNOFF PASS and the release bars
 pass), 8t a test of a new clock branch balance on signoff-7d's placement
 (tree and global routing, flow's figures after the hold passes, hold at
 fast), 8b ``make release`` with that balance (sign-off fails setup by
-0.020 ns and a port check; reverted), and 8c ``make release`` at c713c20
+0.020 ns and a port check; reverted), 8u the same test with the branches
+judged by their registers (branch balance-registers), and 8c ``make release`` at c713c20
 with the ECO's input port buffers and repeated setup repair. Rows 8a, 8b
 and 8c give sign-off's figures (hold at fast).
 The records end with signoff-8.

@@ -209,6 +209,52 @@ The balance change was reverted (commit ec7ec76), since the flow must
 build a layout that passes sign-off from an empty folder and signoff-8b's
 does not.
 
+signoff-8u: the branches judged by their registers (branch balance-registers)
+------------------------------------------------------------------------------
+
+The third attempt at clk_core's skew on main's layout: the balance of
+d8eb9fe, with each branch's window taken over its registers alone, as the
+clock report's skew targets count them, so that the main branch's SRAM
+clock pins (read 0.2 to 0.3 ns late by the estimate) no longer make it
+seem as late as the target. A test build as signoff-8t (signoff-7d's
+placement, tree and global routing stages and their hold passes, at 3
+threads). The tree stage's log:
+
+.. code-block:: text
+
+    Branches after balance: clk_core_south    1294 registers 2.967 to 3.213 ns
+    Branches after balance: clk_core_main     3962 registers 2.822 to 3.206 ns
+    Branches after balance: clk_div4          2352 registers 3.061 to 3.247 ns
+    Branches after balance: clk_div2           428 registers 3.029 to 3.254 ns
+    clk_core_south held back by 4 buffers
+    clk_core_main held back by 2 buffers
+
+The same script on the tree database, against signoff-7d's and signoff-8t's
+(placement estimate, Metal4 clock wires; ns at slow):
+
+==============  ==============  ==============  ==============
+branch          signoff-7d      signoff-8t      signoff-8u
+==============  ==============  ==============  ==============
+main registers  2.707 to 3.077  2.707 to 3.077  2.811 to 3.181
+south           3.203 to 3.448  2.985 to 3.231  2.973 to 3.219
+clk_div4        3.007 to 3.193  3.007 to 3.193  3.007 to 3.193
+clk_div2        3.008 to 3.233  2.998 to 3.223  2.983 to 3.208
+SRAM pins       3.008 to 3.216  3.008 to 3.216  3.112 to 3.320
+==============  ==============  ==============  ==============
+
+Taking the estimate's error per branch as signoff-7g read it after routing
+(main registers 0.155 ns early, south 0.168, clk_div4 0.05 to 0.08,
+clk_div2 0.05 to 0.09), the routed windows would be about 2.66 to 2.92 ns
+(main), 2.81 to 3.05 (south), 2.93 to 3.15 (clk_div4) and 2.93 to 3.12 ns
+(clk_div2): about 0.40 ns within clk_core and 0.46 to 0.49 ns between
+domains. That is an extrapolation, not a measurement. The flow's figures
+at slow: -0.713 ns (TNS -1.4) after the tree stage, -0.320 ns (TNS -3.8)
+after global routing's antenna repair and -0.320 ns (TNS -0.3) after the
+hold passes, the worst endpoint again ``u_merge.prefetch[722]``. The
+variant is committed on the branch balance-registers (2cf78d6, on
+c713c20) and was not taken to detailed routing or sign-off in this
+session, which had no time left for another run from an empty folder.
+
 ECO: input port buffers and repeated setup repair (commit c713c20)
 -------------------------------------------------------------------
 
@@ -243,5 +289,37 @@ expected to build signoff-8a's layout again.
 signoff-8c: ``make release`` at c713c20
 ---------------------------------------
 
-``make release JOBS=12`` in a clean clone of commit c713c20, with an empty build
-folder, started at 04:52; running when this record was committed.
+``make release JOBS=12`` in a clean clone of commit c713c20, with an empty
+build folder, from 04:52 to 06:55. The ECO's new steps did nothing on
+this routed block, as expected::
+
+    ECO: 0 input ports get a buffer of their own
+    ECO: round func done in 15.9 minutes
+
+(no further setup repair call: the first ended at +0.106 ns, as in
+signoff-8a). Every stage gave signoff-8a's figures, and sign-off's figures
+equal signoff-8a's and signoff-7g's to the last digit (setup +0.082862 ns,
+hold +0.045671 ns, cell area 1.1802e+06 um2, wire 4.5826e+06 um, power
+71.396 mW). The ``--record`` run wrote ``runs/signoff.csv`` equal to the
+committed one, and the views equal the committed ones (the clone's checkout
+had no change after the run). Verdicts, as printed::
+
+    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+
+The first is ``make signoff``'s, the second the release bars' on the same
+build, with the lock compared (2 of 2), the rebuilt views equal (5 of 5)
+and the record check holding every figure to ``runs/signoff.csv`` (18 of
+18). Timing: make signoff ended at 06:47 (1 hour 55 minutes, with two test
+sessions sharing the machine for the first 45), the bars took 8 minutes. The project's own checks in ``make signoff``: scan shift through
+all 8 chains (8,123 scan flops) pass, the four-state check passes on the
+RTL and the routed netlist, EM passes, the views read back (pass at both
+modes and corners); the clock report prints ``CLOCK REPORT MISS: 6
+figures over target`` at slow and passes at fast, with signoff-8a's
+figures. ``make port-windows VARIANT=eco`` afterwards: pass at both
+corners, with signoff-8a's figures. Excerpts: ``runs/signoff-8/verdict.txt``,
+``runs/signoff-8/slack_electrical.txt``, ``runs/signoff-8/clock_report.txt``,
+``runs/signoff-8/port_windows.txt``.
+
+This is the layout handed off from main: its views and ``runs/signoff.csv``
+are the committed ones.

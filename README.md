@@ -19,7 +19,8 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of release-1's layout (the routed block after its timing
+*Placed cells of the signed-off layout of main (signoff-8c, the same
+layout as signoff-8a and signoff-7g; the routed block after its timing
 ECO), with the wiring hidden, coloured by unit: front ends green, queue
 banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
 generation dark green, registers and register port blue. Clock tree and
@@ -29,92 +30,83 @@ unit of the named flops it connects to. The boxes are the nine SRAMs (banks
 
 ## Targets and results
 
-Figures come from release-1 (`make release JOBS=12` in a clean clone of
-commit f4b964e, with an empty build folder: the whole flow, the timing ECO,
+Figures come from signoff-8c (`make release JOBS=12` in a clean clone of
+commit c713c20, with an empty build folder: the whole flow, the timing ECO,
 the views, `signoff run --record` and the project's own scripts, then
 `signoff run --release`) and the project's own scripts on its layout,
 unless the row names another run. The record is
-[runs/release-1.rst](runs/release-1.rst).
+[runs/signoff-8.rst](runs/signoff-8.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS +0.206 ns (merge head_offset into prefetch); typ +2.323, fast +2.947 ns | release-1 |
-| hold, func | 0.05 ns uncertainty | +0.172 ns slow, +0.101 ns typ, +0.055 ns fast (bank 3 read pointer into SRAM B_ADDR) | release-1 |
-| hold, scan_shift | 0.05 ns uncertainty | +0.171 ns slow, +0.055 ns fast; output hold +0.062 ns fast | release-1 |
-| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.428 ns (0.595), load 279.4 fF (300), fanout 5 (8) | release-1 |
-| clock slew, typ | 150 ps | 75.0 ps | release-1 |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | release-1 |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | release-1 |
+| clk_core setup, slow | 8.51 ns period | WNS +0.083 ns (merge head_word into prefetch); typ +2.298, fast +2.887 ns | signoff-8c |
+| hold, func | 0.05 ns uncertainty | +0.078 ns slow, +0.062 ns typ (bank 5 capture register into SRAM A_DIN), +0.046 ns fast (register port address flops, into a scan data pin) | signoff-8c |
+| hold, scan_shift | 0.05 ns uncertainty | +0.078 ns slow, +0.046 ns fast; output hold +0.101 ns fast | signoff-8c |
+| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.466 ns (0.595), load 252.1 fF (300), fanout 8 (8) | signoff-8c |
+| clock slew, typ | 150 ps | 133.5 ps | signoff-8c |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-8c |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-8c |
 | uncontended latency | at most 32 clk_core cycles | 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency) | signoff-3 |
-| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | release-1 (bench 16 of 16) |
-| size | about 31,000 cells | 50,946 logic cells, buffers and ties aside (98,495 in synthesis with its buffers) | release-1 |
-| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | release-1 (floorplan of route-5) |
-| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | release-1 |
+| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-8c (bench 16 of 16) |
+| size | about 31,000 cells | 51,145 logic cells, buffers and ties aside (98,969 in synthesis with its buffers) | signoff-8c |
+| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | signoff-8c (floorplan of route-5) |
+| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-8c |
 | L core area | from the floorplan | 4,302,109 um2 | route-5 (floorplan unchanged) |
 | utilization at floorplan | 52% | 52.3% | route-5 (floorplan unchanged) |
-| global route overflow | none | 0 | release-1 |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | release-1 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | release-1 |
-| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | release-1 |
-| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.659 to 3.036, clk_div2 2.812 to 3.077, clk_div4 2.927 to 3.133 ns (miss; three attempts, see Open) | release-1 |
-| skew within a domain, slow | 0.6 ns | clk_core 0.377, clk_div2 0.265, clk_div4 0.206 ns | release-1 |
-| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.418, clk_core/clk_div4 0.474 ns | release-1 |
-| insertion and skew, fast | as at slow | all pass: insertion 1.183 to 1.409 ns, skew within 0.204 ns, between 0.226 ns | release-1 |
-| seg_clk latency from clk_core | for the chip owner | 2.936 to 3.259 ns slow, 1.327 to 1.471 ns fast (out_clk 2.673 to 2.972 and 1.211 to 1.344 ns) | release-1 (clock report, port windows) |
-| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.43 ns after their clock's edge at the pin; inputs need 2.122 ns setup, -0.972 ns hold at seg_clk (slow); pass at both corners | release-1 (port windows) |
-| scan shift through every chain | 8 chains | 8,107 scan flops on 8 chains, all pass | release-1 |
-| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | release-1 |
-| power, workload | for the chip owner | 70.7 mW | release-1 |
-| static IR drop | 3% per rail | 0.147% VDD, 0.177% VSS worst | release-1 |
-| DC electromigration | LEF limits | pass | release-1 |
+| global route overflow | none | 0 | signoff-8c |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-8c |
+| coverage | 90% lines and branches | 100% lines, 100% branches | signoff-8c |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-8c |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.552 to 3.285 (SRAM pins 2.839 to 2.913), clk_div2 2.956 to 3.148, clk_div4 2.925 to 3.147 ns (miss; see Open) | signoff-8c |
+| skew within a domain, slow | 0.6 ns | clk_core 0.733 (miss; see Open), clk_div2 0.192, clk_div4 0.222 ns | signoff-8c |
+| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.596, clk_core/clk_div4 0.595 ns | signoff-8c |
+| insertion and skew, fast | as at slow | all pass: insertion 1.133 to 1.456 ns, skew within 0.323 ns, between 0.263 ns | signoff-8c |
+| seg_clk latency from clk_core | for the chip owner | 2.840 to 3.158 ns slow, 1.281 to 1.424 ns fast (out_clk 2.780 to 3.100 and 1.239 to 1.378 ns) | signoff-8c (clock report, port windows) |
+| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.57 ns after their clock's edge at the pin; inputs need 2.058 ns setup, -1.462 ns hold at seg_clk (slow); pass at both corners | signoff-8a (port windows) |
+| scan shift through every chain | 8 chains | 8,123 scan flops on 8 chains, all pass | signoff-8c |
+| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-8c |
+| power, workload | for the chip owner | 71.4 mW | signoff-8c |
+| static IR drop | 3% per rail | 0.129% VDD, 0.183% VSS worst | signoff-8c |
+| DC electromigration | LEF limits | pass | signoff-8c |
 
 ## Status
 
-**Release 1.0** (tag v1.0) is release-1's layout. Its verdicts, as the
-command printed them:
+**Main** (this branch): signoff-8c, `make release JOBS=12` in a clean
+clone of commit c713c20 with an empty build folder, printed:
 
-* `make release` in a clean clone of commit f4b964e, first the whole
-  `make signoff` from an empty build folder (flow, ECO, views, `signoff
-  run --record`), then the release bars on the same build:
+    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-      SIGNOFF FAIL epk (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
-      SIGNOFF FAIL epk (not signed off): 29 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults
+The first line is `make signoff`'s sign-off of the layout that the run
+built from nothing; the second the release bars on the same build, with
+the specification's limits compared, the rebuilt views equal to the
+committed ones and the record check holding every figure to
+`runs/signoff.csv`. The layout is the one that signoff-7g and signoff-8a
+built (signoff-8a: the same `make release` at commit e174805, whose
+figures equal signoff-7g's to the last digit and whose checkout was
+unchanged after its record and views; c713c20 differs from it only by two
+new steps of the ECO, which change nothing on this routed block). `make
+release` itself ends with an error, because the project's clock report
+fails inside `make signoff` (below).
 
-  The only failing check is rebuilt: the committed Liberty files were those
-  of signoff-5's layout, and the clean rebuild made a layout of its own
-  (see Open: the flow does not repeat a layout). The lock check was not
-  applicable in the clone, which had no copy of the specification's limits
-  beside it.
-* The views that release-1 built were then committed (commit 4825620, with
-  the figures its `--record` wrote), and `signoff run signoff/epk.toml -D
-  variant=eco --release -j 8` ran at that commit on release-1's build folder,
-  unchanged:
-
-      SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
-
-  with the lock compared (2 of 2), the rebuilt views equal (5 of 5) and
-  the record check holding every figure to release-1's (18 of 18).
-
-The tagged commit adds to 4825620 only records, documents, the new
-`make pin-antenna` report's figures and the reason text of the pending
-clock row. The release bars ran once more at the tag's tree, on the same
-build: SIGNOFF PASS epk, 31 passed (runs/release-1.rst).
-
-On main after v1.0, signoff-7g's layout also passes the sign-off command
-(`SIGNOFF PASS epk: 30 passed`, see Open for how it was built), and the
-committed views and `runs/signoff.csv` are that layout's.
+The project's own checks on that layout: scan shift through all 8 chains,
+the four-state check on the RTL and the routed netlist, EM, the views
+read-back and the port windows at both corners pass; the clock report
+fails at slow (insertion and clk_core's skew within the domain, see Open)
+and passes at fast.
 
 The block passes the sign-off command, and the hand-off views are built
-from that layout and read back within 3.5 ps. It is **not signed off in
-full**: the requirements' clock insertion targets at the slow corner, which
-the command does not measure and the project's clock report does, are
-missed after three attempts, and the row stays in signoff/pending.
+from that layout. It is **not signed off in full**: the requirements'
+clock targets at the slow corner, which the command does not measure and
+the project's clock report does, are missed, and the row stays in
+signoff/pending.
 
-The project's own checks on release-1's layout: scan shift through all 8
-chains, the four-state check on the RTL and the routed netlist, EM, the
-port windows at both corners and the views read-back (against the views
-of 4825620) pass; the clock report fails at slow on four insertion figures
-and passes at fast.
+**Release 1.0** (tag v1.0) is release-1's layout, an older one (records in
+runs/release-1.rst): its `make release` in a clean clone of f4b964e, then
+its views committed and the release bars run again at 4825620 and at the
+tag, gave `SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels,
+faults`. Its clock report missed four insertion figures at slow and met
+every skew.
 
 RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
 RTL change needs a reason from a report, a review or a failing test.
@@ -122,75 +114,73 @@ RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
 from an empty build folder to a GDS with a clean DRC and LVS without a stop
-or a hand (release-1), the timing ECO on the routed database (release-1:
-func 30 minutes, scan_shift 26), every check of the sign-off command
-(release-1's bars at 4825620: setup and hold at every mode and corner,
-slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan, the
-four-state check on the routed netlist, EM, the forwarded-clock windows at
-both corners, the hand-off views built from the released layout, held
-equal to the committed ones by sign-off's rebuilt check and read back
-within 3.5 ps, and CI (`.ci/run` passed in a clean clone of v1.0 in 20
-minutes, with an empty HOME).
+or a hand (signoff-8a and signoff-8c), the timing ECO on the routed
+database (signoff-8a: both rounds with their extractions, 32 minutes),
+every check of the sign-off command (signoff-8c's bars: setup and hold at every mode and
+corner, slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan,
+the four-state check on the routed netlist, EM, the forwarded-clock windows
+at both corners, the hand-off views built from the signed-off layout, held
+equal to the committed ones by sign-off's rebuilt check and read back, a
+flow that repeats its layout (signoff-8a gave signoff-7's layout again on
+the same machine, with every stage's figures equal, and signoff-8c once
+more), and CI (`.ci/run` with an empty HOME passed at the previous
+landing; this landing's run is made by the landing itself).
 
 Open (signoff/pending has a row for the first):
 
-* Clock insertion delay at slow, the project's clock report (release-1):
-  clk_core registers and SRAM clock pins up to 3.036 ns (target 2.7),
-  clk_div2 up to 3.077 and clk_div4 up to 3.133 ns (target 3.0). Every
-  skew within and between domains (0.377 ns at most within, 0.474 ns
-  between) and the fast corner pass. Three attempts have missed the
-  insertion: route-5's tree (2.570, 2.891, 3.149 ns routed, with skew
-  misses), route-6's (the skews met, insertion up by the divider, mux and
+* Clock targets at slow, the project's clock report (signoff-8c):
+  insertion clk_core registers up to 3.285 ns and SRAM clock pins up to
+  2.913 ns (target 2.7), clk_div2 up to 3.148 and clk_div4 up to 3.147 ns
+  (target 3.0), and clk_core's skew within the domain 0.733 ns (target
+  0.6). The skews between domains pass by 4 and 5 ps (0.596 and 0.595 ns),
+  and the fast corner passes. Three attempts have missed the insertion:
+  route-5's tree (2.570, 2.891, 3.149 ns routed, with skew misses),
+  route-6's (the skews met, insertion up by the divider, mux and
   hold-back; 3.257, 3.062, 3.231 ns) and tree-3 (branch tree-3, not
-  merged: 0.3 to 0.4 ns less at the tree stage). The same structure
-  rebuilt gave 3.270 ns with 0.630 ns of clk_core skew on route-7
-  (signoff-5), 3.036 ns on release-1, and 3.285 ns with 0.733 ns of
-  clk_core skew on main's signoff-7g layout. What limits it: the divided
-  clocks' own cells take about 1.1 ns at slow (divider, mux, clock gate)
-  on top of 3.4 mm from the west-edge clk_core port to the far front ends,
-  and the 0.6 ns skew target between domains ties clk_core to them.
-* The flow does not repeat a layout: the macro step removed the tie cells
-  that it replaces in the order of their handles, whose text is an address
-  that changes from run to run, so two runs from one floorplan gave
-  databases built in another order, and placement differed from there on
-  (release-1 against route-7). So `make release` from the v1.0 tag builds
-  a layout of its own, whose views will not equal the committed ones. The
-  fix (removal in the order of names; the ECO's hold leftovers and rerouted
-  nets by name too) is on main after v1.0 (commit 9f4863d, merged in
-  c945b5a): two runs of the floorplan steps then gave one database byte for
-  byte, and two whole runs from synthesis to placement gave every stage's
-  database byte for byte (repeat-1). Not yet run twice: the clock tree
-  stage and the ECO. repro-1 showed global and detailed routing
-  repeating byte for byte from one clock tree database. The ECO's part of
-  the fix has not run yet. The fix changes the order itself, so a rebuild
-  from main gives neither route-7's nor release-1's layout: the next
-  sign-off run refreshes the committed views (`HANDOFF=views`) first.
-* Main after v1.0 (runs/signoff-7.rst): the layout of signoff-7g passes
-  sign-off (`SIGNOFF PASS epk: 30 passed`; setup +0.083 ns at slow, hold
-  +0.046 ns at fast, clock slew 133.5 ps at typ), and the committed views
-  and `runs/signoff.csv` are now that layout's (release 1.0's stay in the
-  tag v1.0). It was not made by one uninterrupted `make signoff`: the
-  build folder was empty at signoff-7d (commit 2c61343), which made every
-  stage up to the routed block, and the ECO stopped twice before
-  signoff-7g ran the ECO, views and sign-off at 3e75f51; between the two
-  commits only flow/eco.tcl changed. A single from-empty run at the
-  current commit has not been made. What changed on the way: synthesis
-  keeps the merge's and the queue banks' enable registers apart
-  (flow/local_registers.tcl; synthesis had joined each pair into one flop
-  serving both units, 800 to 1,000 um from the grant loop), global
-  placement holds scan_en at 0 (flow/pre_global_place.tcl), and the ECO
-  repairs setup without the unbuffer move (it had stopped with GRT-0703
-  after removing a buffer, in signoff-6a and 7d) and lists a net that its
-  antenna repair leaves unchanged instead of stopping (one reset net in
-  7e and 7f; the scan_shift round's routing then cleared it, and sign-off's
-  antenna check passes). On this layout the project's clock report also
-  misses clk_core's skew within the domain at slow (0.733 ns against 0.6;
-  release-1 0.377), besides the insertion figures. The port windows pass at both corners
-  on it.
+  merged: 0.3 to 0.4 ns less at the tree stage). The same structure gave
+  3.036 ns with every skew met on release-1. On main's layout the skew
+  within clk_core misses because the tree stage's branch balance held the
+  south branch (queue banks and the prefetch registers below the SRAM row)
+  back by six buffers where four reach its target (a round took four at
+  once on a step measured at 0.031 ns). signoff-8b fixed the balance: the
+  skew within clk_core came to 0.547 ns and every insertion figure fell
+  (clk_core 3.050 ns), but the skew between clk_core and clk_div2 went to
+  0.620 ns and sign-off's setup to -0.020 ns on one path, so the change was
+  reverted (runs/signoff-8.rst). A third variant, which also judges the
+  branches by their registers alone (the skew targets' sinks), is on the
+  branch balance-registers (signoff-8u): judged at global routing only,
+  its tree database's estimate extrapolates to about 0.40 ns within
+  clk_core and 0.46 to 0.49 ns between domains, at -0.320 ns of the flow's
+  setup after global routing; it has not been routed or signed off. What
+  limits it: the divided clocks' own cells take about 1.1 ns at slow
+  (divider, mux, clock gate) on top of
+  3.4 mm from the west-edge clk_core port to the far front ends; the 0.6 ns
+  target between domains ties clk_core to them, and on both layouts the
+  main branch's earliest register and the divided clocks' latest lie within
+  0.02 ns of it; the balance judges the branches by a placement estimate
+  that reads the main branch's SRAM clock pins 0.2 to 0.3 ns late and its
+  registers 0.15 ns late.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
   what the chip must do).
+
+Weaknesses found and not settled:
+
+* The ECO repairs setup without the unbuffer move, because with it the
+  router stopped with GRT-0703 after a buffer removal (signoff-6a, 7d); the
+  cause named in flow/eco.tcl is assumed, not shown.
+* One reset net in bank 1 kept an antenna ratio of 279 against 200 through
+  three repairs in signoff-7e and 7f; the later routing cleared it, and the
+  cause was not found.
+* Some paths detour across the SRAM row: on signoff-8b's layout the worst
+  ran from bank 5's register in the bottom band through the merge to a gate
+  beside bank 5 and up 1,500 um to a prefetch register at the top edge
+  (runs/signoff-8.rst). Placement keeps the merge's logic apart from the
+  banks' only by their connections.
+* Scan inputs had no buffer of their own from the flow; signoff-8a's layout
+  passed sign-off's port check because a hold delay cell sat on scan_in[4].
+  The ECO now buffers such ports (c713c20); it found none on this layout.
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
@@ -248,11 +238,12 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 
 Every flow step runs at 12 threads (FLOW_THREADS in flow/Makefile, pinned:
 a step repeats exactly only at the same count); a rebuild from an empty
-folder takes about four hours on the 15-core development machine
-(release-1: synthesis and floorplan 3 minutes, placement 12, tree and hold
-passes 16, global routing and hold passes 34, detailed routing 47, the ECO
-56, views 7, sign-off 25 and the project's own checks 17), and `make
-release` half an hour more for the release bars.
+folder to the end of `make signoff` took 1 hour 38 minutes on the 15-core
+development machine (signoff-8a: synthesis, floorplan and placement 6
+minutes, tree and hold passes 9, global routing and hold passes 9,
+detailed routing 13, the ECO with its two extractions 32, views 3,
+sign-off 14 and the project's own checks 11), and `make release` 18
+minutes more for the release bars.
 
 build/ is a link to a folder under /var/cache on the development machine and is
 never committed; CI and a release run start with it empty.
