@@ -308,7 +308,16 @@ proc branch_windows {} {
     dict set branch_of [[[[[ord::get_db_block] findInst $driver] findITerm X] getNet] getName] $branch
   }
   set times [dict create]
+  # Registers only, as the clock report's skew targets count them: the
+  # placement estimate read the main branch's SRAM clock pins 0.2 to 0.3 ns
+  # late on signoff-7g (3.216 ns against 2.897 routed), its registers
+  # 0.15 ns, so with the SRAMs the main branch seemed as late as the target
+  # and was held back by one buffer; the skew between clk_core and clk_div2
+  # then missed by 0.020 ns on signoff-8b.
   foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
     set net [[sta::sta_to_db_pin $pin] getNet]
     set seen {}
     while {$net ne "NULL" && ![dict exists $branch_of [$net getName]] && [$net getName] ni $seen} {
@@ -355,32 +364,36 @@ proc latest {windows} {
 set windows [branch_windows]
 report_windows $windows "Branches before balance"
 
-# The first buffer also unloads the branch's driver, so the step is taken
-# from the second. A branch stays at most a quarter step past the target, so
-# that the latest register of all does not creep up.
+# One buffer a round for each branch that is short of the target, each
+# round timed again, and the step of a branch measured on its last buffer.
+# The balance of signoff-7d took several buffers in one round on the rise
+# of a branch's second buffer: the south branch's rose 0.031 ns (the main
+# branch's first buffer unloaded the point in the same round), taken as
+# 0.05 ns, against 0.099 ns for each buffer after it, so four buffers at
+# once put the branch 0.16 ns past the target, and sign-off read clk_core's
+# skew at slow 0.733 ns against 0.6 on that layout (signoff-7g). A buffer is
+# taken only while the branch is more than three quarters of its step
+# short, so that it ends about a quarter step past the target at most and
+# the latest register of all does not creep up.
 set counts [dict create]
 set steps [dict create]
 set target [latest $windows]
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 12} {incr round} {
   set changed 0
+  set inserted [dict create]
   dict for {branch window} $windows {
     set short [expr {$target - [lindex $window 1]}]
     set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : 0.1}]
-    set count [expr {$round < 2 ? ($short > 0.75 * $step ? 1 : 0) : max(0, int(floor($short / $step + 0.25)))}]
-    if {$round >= 3} {
-      set count [expr {min($count, 1)}]
-    }
-    for {set i 0} {$i < $count} {incr i} {
+    set count [expr {$short > 0.75 * $step ? 1 : 0}]
+    if {$count > 0} {
       set driver_input [[$block findInst [dict get $::branch_drivers $branch]] findITerm A]
       insert_buffer -net [get_nets [[$driver_input getNet] getName]] -load_pins [get_pins [$driver_input getName]] \
         -buffer_cell sg13g2_buf_2 -location [list $::point_x $::point_y] \
         -buffer_name ${branch}_hold_back -net_name ${branch}_hold_back
+      set changed 1
     }
     dict incr counts $branch $count
     dict set inserted $branch $count
-    if {$count > 0} {
-      set changed 1
-    }
   }
   if {!$changed} {
     break
@@ -388,11 +401,16 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set previous $windows
   set windows [branch_windows]
-  if {$round == 1} {
-    dict for {branch window} $windows {
-      if {[dict get $inserted $branch] > 0} {
-        dict set steps $branch [expr {max(0.05, [lindex [dict get $windows $branch] 1] - [lindex [dict get $previous $branch] 1])}]
+  dict for {branch window} $windows {
+    if {[dict get $inserted $branch] > 0} {
+      set rise [expr {[lindex $window 1] - [lindex [dict get $previous $branch] 1]}]
+      # The first buffer also unloads the branch's driver, so its rise is
+      # not taken as the step
+      if {[dict get $counts $branch] > 1} {
+        dict set steps $branch [expr {max(0.03, $rise)}]
       }
+      puts [format "Balance round %d: %-16s %.3f to %.3f ns, %d buffers, rise %.3f ns" $round $branch \
+        [lindex $window 0] [lindex $window 1] [dict get $counts $branch] $rise]
     }
   }
 }
