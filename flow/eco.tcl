@@ -83,6 +83,18 @@ proc buffer_output_ports {} {
 # pin alone, and sign-off's port check failed; on signoff-8a's a hold
 # repair's delay cell happened to sit there. The buffer takes every load but
 # the port's antenna diode, and stands beside the pin.
+proc input_port_bare {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_antenna* [$master getName]]} {
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] || [$master isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc buffer_input_ports {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,27 +112,30 @@ proc buffer_input_ports {} {
         || [$bterm getName] in $clock_ports} {
       continue
     }
+    if {![input_port_bare $net]} {
+      continue
+    }
+    # The loads as the timer's pins: a name built from odb carries the
+    # escaped brackets of a bus register, which get_pins does not find
+    # (signoff-9a: STA-0363, and the buffer went in front of no load)
     set loads {}
-    set bare 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_antenna* [$master getName]]} {
-        continue
-      }
-      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]] || [$master isBlock]} {
-        set bare 1
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend loads $pin
       }
     }
-    if {!$bare} {
-      continue
+    if {[llength $loads] == 0} {
+      error "ECO: input port [$bterm getName]: the timer finds no load pins on its net"
     }
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set name input_port_buffer_$count
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
-      -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      -load_pins $loads -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    if {[input_port_bare [$bterm getNet]]} {
+      error "ECO: input port [$bterm getName] still meets logic with no buffer after insert_buffer"
+    }
     puts "ECO: input port [$bterm getName] gets a buffer of its own ([llength $loads] loads)"
     incr count
   }
@@ -454,13 +469,21 @@ if {$mode eq "func"} {
   # A call ends after one walk over the violating endpoints. On signoff-8b's
   # routed block the first left -0.203 ns on one endpoint, and further calls
   # took it to -0.123, -0.094, -0.088, -0.078 and -0.072 ns (a test session
-  # on the same input). Calls go on while one gains 5 ps or more, six at most.
-  for {set call 2} {$call <= 6} {incr call} {
+  # on the same input). Calls go on while the worst slack is short of the
+  # margin and a call gains 5 ps or more, twelve at most. The further calls
+  # make no buffer move: on signoff-9a's block (the branches balanced by
+  # their registers) the fifth and sixth calls, which this session read as
+  # gains (-0.085 to -0.044 to -0.011 ns), strung chains of 10 and 21
+  # sg13g2_buf_2 between gates 21 um apart (_119665_ to _155778_ and on to
+  # u_merge.merge_started), and sign-off timed them at 1.2 and 2.3 ns:
+  # -0.274 ns on 13 endpoints. Sizing, pin swaps, cloning and load splits
+  # make no chain.
+  for {set call 2} {$call <= 12} {incr call} {
     set before [sta::worst_slack -max]
-    if {$before >= 0.0} {
+    if {$before >= 0.1} {
       break
     }
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
     set after [sta::worst_slack -max]
     puts [format "ECO: setup repair call %d, %.3f to %.3f ns" $call $before $after]
     if {$after < $before + 0.005} {
@@ -468,6 +491,9 @@ if {$mode eq "func"} {
     }
   }
   source $flow_dir/timing_summary.tcl
+  # Chains of five rebuffer cells or more on the block, as a report
+  source $flow_dir/rebuffer_chains.tcl
+  puts "ECO: [llength [rebuffer_chain_names 5]] cells in rebuffer chains of five or more after setup repair"
 } else {
   scan_clock_taps
   clock_pin_slew_buffers
