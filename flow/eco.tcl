@@ -193,6 +193,52 @@ proc macro_pin_slew_buffers {} {
   puts "ECO: $count buffers for SRAM input slew"
 }
 
+# Drivers of long wires on the worst paths
+# A gate at the start of a long wire can take more delay than the wire: on
+# signoff-9b's routed block the worst path (into u_merge.prefetch[722]) ran
+# through _162371_, a sg13g2_nand3_1 beside bank 5 (the kit's only size of
+# that gate), which drove 86 fF of wire to a repeater 460 um away with
+# 1.18 ns of slew and 0.96 ns of delay; setup repair, with and without the
+# buffer move, left it so. On the worst path of each endpoint short of the
+# 0.1 ns setup margin, every cell output with more than 0.75 ns of slew gets
+# a sg13g2_buf_8 beside the pin, which takes all its loads. Buffers,
+# inverters and delay cells are left to the repair, which sizes them, and so
+# is a net that reaches a port.
+proc long_wire_driver_buffers {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.75 && ![regexp {^sg13g2_(buf|inv|dlygate)} $cell]
+          && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
+        dict set drivers [get_full_name $pin] [list $cell $slew]
+      }
+    }
+  }
+  set count 0
+  dict for {name driver} $drivers {
+    lassign $driver cell slew
+    set net [get_nets -of_objects [get_pins $name]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer long_wire_buffer_$count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "ECO: %s (%s) drives its wire with %.2f ns of slew; %s takes its %d loads" \
+      $name $cell $slew $buffer [llength $loads]]
+    incr count
+  }
+  puts "ECO: $count buffers for long-wire drivers"
+}
+
 # Sign-off's parasitics
 foreach corner $::env(CORNERS) {
   set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
@@ -231,11 +277,28 @@ if {$mode eq "func"} {
   buffer_output_ports
   buffer_input_ports
   macro_pin_slew_buffers
+  long_wire_driver_buffers
   set_dont_use [get_lib_cells */sg13g2_buf_1]
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [glob $::env(ECO_SPEF_DIR)/${corner}_*.spef]
   }
+  # The SPEF also annotates the nets that the steps above changed, with the
+  # wire of the net as it was: in a test session on signoff-9b's block the
+  # net from _162371_ to its new buffer, 2 um long, kept the 86 fF of the
+  # wire that the buffer now drives, so the wire counted twice and the path
+  # read -0.441 ns; with that net estimated from its placement it read
+  # +0.611 ns. Each net whose pins have changed is estimated again.
+  set changed 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    set name [$db_net getName]
+    if {[dict exists $connected $name] && [dict get $connected $name] ne [net_pins $db_net]} {
+      est::estimate_parasitic_net $net
+      incr changed
+    }
+  }
+  puts "ECO: $changed changed nets are timed by their placement, not by the SPEF"
   source $flow_dir/timing_summary.tcl
 }
 
