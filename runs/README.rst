@@ -41,6 +41,10 @@ signoff-8  a2e5416      GRT, 8t             -0.199    -0.2        +0.149    0   
 signoff-8  a2e5416      sign-off, 8b        -0.020    -0.02       +0.077    0         0          1,175,034
 signoff-8  a2e5416      GRT, 8u             -0.320    -0.3        +0.145    0         not run    n/a
 signoff-8  a2e5416      release, 8c         +0.083    0.0         +0.046    0         0          1,180,180
+signoff-9  a2e5416      sign-off, 9a        -0.274    -0.63       +0.053    0         0          1,179,900
+signoff-9  a2e5416      release, 9b         -0.022    -0.02       +0.053    0         0          1,179,400
+signoff-9  a2e5416      sign-off, 9c        +0.034    0.0         +0.052    0         0          1,179,380
+signoff-9  a2e5416      release, 9d         +0.034    0.0         +0.052    0         0          1,179,380
 =========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -107,4 +111,10 @@ fast), 8b ``make release`` with that balance (sign-off fails setup by
 judged by their registers (branch balance-registers), and 8c ``make release`` at c713c20
 with the ECO's input port buffers and repeated setup repair. Rows 8a, 8b
 and 8c give sign-off's figures (hold at fast).
-The records end with signoff-8.
+signoff-9 takes the branch balance by registers from an empty folder: 9a
+``make release`` at 2b636d0 (sign-off fails setup on ECO buffer chains and
+a bare scan input; its build was lost with the machine), 9b at 9803696
+(setup -0.022 ns on one endpoint), 9c the ECO of 95e4d15 on 9b's build and
+9d ``make release`` at 95e4d15, which repeats 9c. Rows give sign-off's
+figures (hold at fast).
+The records end with signoff-9.

@@ -19,7 +19,7 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of the signed-off layout of main (signoff-8c, the same
+*Placed cells of the previous layout of main (signoff-8c, the same
 layout as signoff-8a and signoff-7g; the routed block after its timing
 ECO), with the wiring hidden, coloured by unit: front ends green, queue
 banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
@@ -30,18 +30,20 @@ unit of the named flops it connects to. The boxes are the nine SRAMs (banks
 
 ## Targets and results
 
-Figures come from signoff-8c (`make release JOBS=12` in a clean clone of
+Rows that name signoff-9d are main's layout (`make release JOBS=12` in a
+clean clone of commit 95e4d15, runs/signoff-9.rst); rows that name
+signoff-8c or an older run are the previous layout's and were not run
+again on this one. signoff-8c was `make release JOBS=12` in a clean clone of
 commit c713c20, with an empty build folder: the whole flow, the timing ECO,
 the views, `signoff run --record` and the project's own scripts, then
-`signoff run --release`) and the project's own scripts on its layout,
-unless the row names another run. The record is
+`signoff run --release`, record in
 [runs/signoff-8.rst](runs/signoff-8.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS +0.083 ns (merge head_word into prefetch); typ +2.298, fast +2.887 ns | signoff-8c |
-| hold, func | 0.05 ns uncertainty | +0.078 ns slow, +0.062 ns typ (bank 5 capture register into SRAM A_DIN), +0.046 ns fast (register port address flops, into a scan data pin) | signoff-8c |
-| hold, scan_shift | 0.05 ns uncertainty | +0.078 ns slow, +0.046 ns fast; output hold +0.101 ns fast | signoff-8c |
+| clk_core setup, slow | 8.51 ns period | WNS +0.034 ns (sign-off, func, slow) | signoff-9d |
+| hold, func and scan_shift | 0.05 ns uncertainty | worst +0.052 ns over every mode and corner | signoff-9d |
+| hold, scan_shift, per corner | 0.05 ns uncertainty | previous layout: +0.078 ns slow, +0.046 ns fast; output hold +0.101 ns fast | signoff-8c |
 | slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.466 ns (0.595), load 252.1 fF (300), fanout 8 (8) | signoff-8c |
 | clock slew, typ | 150 ps | 133.5 ps | signoff-8c |
 | throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-8c |
@@ -57,49 +59,49 @@ unless the row names another run. The record is
 | DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-8c |
 | coverage | 90% lines and branches | 100% lines, 100% branches | signoff-8c |
 | mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-8c |
-| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.552 to 3.285 (SRAM pins 2.839 to 2.913), clk_div2 2.956 to 3.148, clk_div4 2.925 to 3.147 ns (miss; see Open) | signoff-8c |
-| skew within a domain, slow | 0.6 ns | clk_core 0.733 (miss; see Open), clk_div2 0.192, clk_div4 0.222 ns | signoff-8c |
-| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.596, clk_core/clk_div4 0.595 ns | signoff-8c |
-| insertion and skew, fast | as at slow | all pass: insertion 1.133 to 1.456 ns, skew within 0.323 ns, between 0.263 ns | signoff-8c |
-| seg_clk latency from clk_core | for the chip owner | 2.840 to 3.158 ns slow, 1.281 to 1.424 ns fast (out_clk 2.780 to 3.100 and 1.239 to 1.378 ns) | signoff-8c (clock report, port windows) |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.584 to 3.012 (SRAM pins 2.892 to 2.963), clk_div2 2.882 to 3.084, clk_div4 2.915 to 3.095 ns (miss; see Open) | signoff-9d |
+| skew within a domain, slow | 0.6 ns | clk_core 0.428, clk_div2 0.202, clk_div4 0.180 ns | signoff-9d |
+| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.500, clk_core/clk_div4 0.510 ns | signoff-9d |
+| insertion and skew, fast | as at slow | all pass: insertion 1.137 to 1.370 ns, skew within 0.202 ns, between 0.232 ns | signoff-9d |
+| seg_clk latency from clk_core | for the chip owner | 2.801 to 3.112 ns slow, 1.255 to 1.395 ns fast (out_clk 2.716 to 3.028 and 1.202 to 1.337 ns) | signoff-9d (clock report) |
 | data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.57 ns after their clock's edge at the pin; inputs need 2.058 ns setup, -1.462 ns hold at seg_clk (slow); pass at both corners | signoff-8a (port windows) |
 | scan shift through every chain | 8 chains | 8,123 scan flops on 8 chains, all pass | signoff-8c |
 | four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-8c |
-| power, workload | for the chip owner | 71.4 mW | signoff-8c |
+| power, workload | for the chip owner | 71.3 mW | signoff-9d |
 | static IR drop | 3% per rail | 0.129% VDD, 0.183% VSS worst | signoff-8c |
 | DC electromigration | LEF limits | pass | signoff-8c |
 
 ## Status
 
-**Main** (this branch): signoff-8c, `make release JOBS=12` in a clean
-clone of commit c713c20 with an empty build folder, printed:
+**Main** (this branch): signoff-9 (runs/signoff-9.rst). signoff-9d,
+`make release JOBS=12` in a clean clone of commit 95e4d15 with an empty
+build folder, printed:
 
-    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL epk (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
+    SIGNOFF FAIL epk (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
 
-The first line is `make signoff`'s sign-off of the layout that the run
-built from nothing; the second the release bars on the same build, with
-the specification's limits compared, the rebuilt views equal to the
-committed ones and the record check holding every figure to
-`runs/signoff.csv`. The layout is the one that signoff-7g and signoff-8a
-built (signoff-8a: the same `make release` at commit e174805, whose
-figures equal signoff-7g's to the last digit and whose checkout was
-unchanged after its record and views; c713c20 differs from it only by two
-new steps of the ECO, which change nothing on this routed block). `make
-release` itself ends with an error, because the project's clock report
-fails inside `make signoff` (below).
+rebuilt failed only because the views committed at 95e4d15 were the
+previous layout's. The same layout had been built by signoff-9c (`make
+signoff` on signoff-9b's routed block with the ECO of 95e4d15); its views
+and `runs/signoff.csv` are committed at 70779e3, and signoff-9d's rebuild
+equals them (the four Liberty files and the LEF byte for byte, every
+recorded figure equal). Setup +0.034 ns, hold +0.052 ns. The release bars
+at 70779e3 on signoff-9c's build were started at landing time; their
+verdict is not in this README. Until it is, main's layout passes every
+check of the sign-off command that has run on it except rebuilt, which the
+committed views settle, and the signed-off verdict (SIGNOFF PASS) of this
+layout is still to be printed.
 
-The project's own checks on that layout: scan shift through all 8 chains,
-the four-state check on the RTL and the routed netlist, EM, the views
-read-back and the port windows at both corners pass; the clock report
-fails at slow (insertion and clk_core's skew within the domain, see Open)
-and passes at fast.
+The project's own checks on that layout (signoff-9d): scan shift through
+all 8 chains (8,123 flops), the four-state check on the RTL and the routed
+netlist and EM pass; the clock report passes at fast and at slow misses
+only insertion (five figures); every skew target is met at both corners.
+The views read-back failed in that run because it read the views committed
+at 95e4d15 (the previous layout's).
 
-The block passes the sign-off command, and the hand-off views are built
-from that layout. It is **not signed off in full**: the requirements'
-clock targets at the slow corner, which the command does not measure and
-the project's clock report does, are missed, and the row stays in
-signoff/pending.
+The previous layout (signoff-8c, commit 3d5bf06) printed SIGNOFF PASS and
+passed the release bars; its clock report missed clk_core's skew within
+the domain (0.733 ns) as well as insertion.
 
 **Release 1.0** (tag v1.0) is release-1's layout, an older one (records in
 runs/release-1.rst): its `make release` in a clean clone of f4b964e, then
@@ -128,38 +130,20 @@ landing; this landing's run is made by the landing itself).
 
 Open (signoff/pending has a row for the first):
 
-* Clock targets at slow, the project's clock report (signoff-8c):
-  insertion clk_core registers up to 3.285 ns and SRAM clock pins up to
-  2.913 ns (target 2.7), clk_div2 up to 3.148 and clk_div4 up to 3.147 ns
-  (target 3.0), and clk_core's skew within the domain 0.733 ns (target
-  0.6). The skews between domains pass by 4 and 5 ps (0.596 and 0.595 ns),
-  and the fast corner passes. Three attempts have missed the insertion:
-  route-5's tree (2.570, 2.891, 3.149 ns routed, with skew misses),
-  route-6's (the skews met, insertion up by the divider, mux and
-  hold-back; 3.257, 3.062, 3.231 ns) and tree-3 (branch tree-3, not
-  merged: 0.3 to 0.4 ns less at the tree stage). The same structure gave
-  3.036 ns with every skew met on release-1. On main's layout the skew
-  within clk_core misses because the tree stage's branch balance held the
-  south branch (queue banks and the prefetch registers below the SRAM row)
-  back by six buffers where four reach its target (a round took four at
-  once on a step measured at 0.031 ns). signoff-8b fixed the balance: the
-  skew within clk_core came to 0.547 ns and every insertion figure fell
-  (clk_core 3.050 ns), but the skew between clk_core and clk_div2 went to
-  0.620 ns and sign-off's setup to -0.020 ns on one path, so the change was
-  reverted (runs/signoff-8.rst). A third variant, which also judges the
-  branches by their registers alone (the skew targets' sinks), is on the
-  branch balance-registers (signoff-8u): judged at global routing only,
-  its tree database's estimate extrapolates to about 0.40 ns within
-  clk_core and 0.46 to 0.49 ns between domains, at -0.320 ns of the flow's
-  setup after global routing; it has not been routed or signed off. What
-  limits it: the divided clocks' own cells take about 1.1 ns at slow
-  (divider, mux, clock gate) on top of
-  3.4 mm from the west-edge clk_core port to the far front ends; the 0.6 ns
-  target between domains ties clk_core to them, and on both layouts the
-  main branch's earliest register and the divided clocks' latest lie within
-  0.02 ns of it; the balance judges the branches by a placement estimate
-  that reads the main branch's SRAM clock pins 0.2 to 0.3 ns late and its
-  registers 0.15 ns late.
+* Clock insertion at slow, the project's clock report (signoff-9d):
+  clk_core registers up to 3.012 ns and SRAM clock pins up to 2.963 ns
+  (target 2.7), clk_div2 up to 3.084 and clk_div4 up to 3.095 ns (target
+  3.0). The skews now pass (within clk_core 0.428 ns, clk_core/clk_div2 and
+  clk_core/clk_div4 about 0.50 ns at slow), and the fast corner passes.
+  Three attempts have missed the insertion: route-5's tree, route-6's and
+  tree-3 (runs/tree-3.rst); the branch balance of signoff-8b, 8u and 9
+  lowered it (3.285 to 3.012 ns on clk_core). What limits it: the divided
+  clocks' own cells take about 1.1 ns at slow (divider, mux, clock gate) on
+  top of 3.4 mm from the west-edge clk_core port to the far front ends, and
+  the 0.6 ns target between domains ties clk_core to them; the main
+  branch's own spread (about 0.4 ns) then puts clk_core's latest register
+  above 2.7 ns. The block is not signed off in full while this row stays
+  in signoff/pending.
 * The hand-off models carry no OCV and one (late) clock-to-output figure
   per output (views-2 lists the margins), and the LEF abstract carries no
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
@@ -178,9 +162,19 @@ Weaknesses found and not settled:
   beside bank 5 and up 1,500 um to a prefetch register at the top edge
   (runs/signoff-8.rst). Placement keeps the merge's logic apart from the
   banks' only by their connections.
-* Scan inputs had no buffer of their own from the flow; signoff-8a's layout
-  passed sign-off's port check because a hold delay cell sat on scan_in[4].
-  The ECO now buffers such ports (c713c20); it found none on this layout.
+* The ECO's input port step of c713c20 built load pin names that the timer
+  does not find, so on signoff-9a's layout scan_in[4] kept no buffer while
+  the log said it had one; fixed in 9803696 (it now fails if a port stays
+  bare).
+* Until 95e4d15 the ECO timed each net that its hand steps changed (port
+  buffers, SRAM slew buffers) with the SPEF's wire of the net as it was, so
+  those paths read pessimistic in the ECO; now such nets are estimated.
+  The flow's ECO figure and sign-off's still differ: +0.115 ns against
+  +0.034 ns on signoff-9c; the gap was not analysed.
+* On signoff-9a the ECO's later repair calls strung chains of 10 and 21
+  buffers that the ECO read as gains and sign-off timed at 1.2 and 2.3 ns;
+  the calls after the first no longer take the buffer move, but why the
+  ECO misread the chains was not found.
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
