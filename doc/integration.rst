@@ -84,8 +84,15 @@ drew 70.73 mW.
 Figures for the chip
 --------------------
 
-The figures below come from ``scripts/clock_report`` on the layout handed
-off from main (run signoff-8c, the routed block after its timing ECO) with
+The tables below are of the previous layout handed off from main; the
+layout handed off now (signoff-9d, commit 70779e3) reads at slow
+clk_core 2.584 to 3.012 ns, clk_div2 2.882 to 3.084, clk_div4 2.915 to
+3.095, skew within clk_core 0.428 and between domains 0.500 and 0.510 ns,
+seg_clk 2.801 to 3.112 and out_clk 2.716 to 3.028 ns (fast: insertion
+1.137 to 1.370 ns, seg_clk 1.255 to 1.395, out_clk 1.202 to 1.337 ns), and
+its port windows pass at both corners (runs/signoff-9.rst). The figures
+below come from ``scripts/clock_report`` on the previous layout
+(run signoff-8c, the routed block after its timing ECO) with
 sign-off's extraction of it: the dividers, their clock muxes and a matched
 clk_core delay stand at the centre of the clk_core registers, and out_clk
 comes from a clk_div2 leaf beside the output port. The ECO gave the divider

@@ -249,5 +249,13 @@ every skew met (within clk_core 0.428, between 0.500 and 0.510 ns; at fast
 0.202, 0.216 and 0.232 ns). The views read-back failed, reading the views
 of 95e4d15.
 
-The release bars at 70779e3 on signoff-9c's build were started at
-14:42; their verdict is not in this record.
+Then, on signoff-9c's build at 70779e3 (its views committed), the
+release bars, as printed::
+
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+
+and ``make views-check`` (pass at both modes and corners) and ``make
+port-windows VARIANT=eco`` (pass at both corners; seg_clk 2.801 to
+3.112 ns and out_clk 2.716 to 3.028 ns at slow; outputs change 0.491 to
+1.581 ns after their clock's edge at slow, 0.193 to 0.615 ns at fast;
+seg_word and seg_valid need 2.082 ns setup and -1.465 ns hold at slow).

@@ -85,19 +85,25 @@ previous layout's. The same layout had been built by signoff-9c (`make
 signoff` on signoff-9b's routed block with the ECO of 95e4d15); its views
 and `runs/signoff.csv` are committed at 70779e3, and signoff-9d's rebuild
 equals them (the four Liberty files and the LEF byte for byte, every
-recorded figure equal). Setup +0.034 ns, hold +0.052 ns. The release bars
-at 70779e3 on signoff-9c's build were started at landing time; their
-verdict is not in this README. Until it is, main's layout passes every
-check of the sign-off command that has run on it except rebuilt, which the
-committed views settle, and the signed-off verdict (SIGNOFF PASS) of this
-layout is still to be printed.
+recorded figure equal). The release bars at 70779e3 on signoff-9c's build
+(the same layout) printed:
+
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+
+Setup +0.034 ns, hold +0.052 ns. The block passes the sign-off command;
+it is **not signed off in full**, since the clock report's insertion
+figures at slow stay missed (Open, and the row in signoff/pending).
 
 The project's own checks on that layout (signoff-9d): scan shift through
 all 8 chains (8,123 flops), the four-state check on the RTL and the routed
 netlist and EM pass; the clock report passes at fast and at slow misses
 only insertion (five figures); every skew target is met at both corners.
 The views read-back failed in that run because it read the views committed
-at 95e4d15 (the previous layout's).
+at 95e4d15 (the previous layout's); at 70779e3 on signoff-9c's build it
+passes at both modes and corners, and the port windows pass at both
+corners (seg_credit, out_data and out_valid change 0.19 to 1.58 ns after
+their clock's edge at the pin; inputs need 2.082 ns setup, -1.465 ns hold
+at seg_clk at slow).
 
 The previous layout (signoff-8c, commit 3d5bf06) printed SIGNOFF PASS and
 passed the release bars; its clock report missed clk_core's skew within
