@@ -19,8 +19,8 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of the previous layout of main (signoff-8c, the same
-layout as signoff-8a and signoff-7g; the routed block after its timing
+*Placed cells of main's layout (signoff-9d, `make release` from an empty
+build folder at 95e4d15, the same layout as signoff-9c; the routed block after its timing
 ECO), with the wiring hidden, coloured by unit: front ends green, queue
 banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
 generation dark green, registers and register port blue. Clock tree and
