@@ -289,16 +289,29 @@ if {$mode eq "func"} {
   # wire that the buffer now drives, so the wire counted twice and the path
   # read -0.441 ns; with that net estimated from its placement it read
   # +0.611 ns. Each net whose pins have changed is estimated again.
+  # A net that the steps above made is new to the SPEF, and reading the SPEF
+  # takes its estimate away: with no wire, the buffer beside a long-wire
+  # driver read as driving its loads at its own pin (a test session on
+  # signoff-9d's input, where a buffer's output net of 93 fF estimated had
+  # none once the SPEF was read; runs/correlation-2.rst). Such nets are
+  # estimated again too. Nets that the repair makes later keep theirs.
   set changed 0
+  set made 0
   foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
     set name [$db_net getName]
-    if {[dict exists $connected $name] && [dict get $connected $name] ne [net_pins $db_net]} {
+    if {[$db_net isSpecial]} {
+      continue
+    }
+    if {![dict exists $connected $name]} {
+      est::estimate_parasitic_net $net
+      incr made
+    } elseif {[dict get $connected $name] ne [net_pins $db_net]} {
       est::estimate_parasitic_net $net
       incr changed
     }
   }
-  puts "ECO: $changed changed nets are timed by their placement, not by the SPEF"
+  puts "ECO: $changed changed nets and $made new nets are timed by their placement, not by the SPEF"
   source $flow_dir/timing_summary.tcl
 }
 
