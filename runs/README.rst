@@ -117,4 +117,6 @@ a bare scan input; its build was lost with the machine), 9b at 9803696
 (setup -0.022 ns on one endpoint), 9c the ECO of 95e4d15 on 9b's build and
 9d ``make release`` at 95e4d15, which repeats 9c. Rows give sign-off's
 figures (hold at fast).
-The records end with signoff-9.
+correlation-2 sets the ECO's own setup figures beside sign-off's on
+signoff-9d's layout, path by path (analysis sessions, no row).
+The records end with correlation-2.

@@ -43,33 +43,33 @@ the views, `signoff run --record` and the project's own scripts, then
 |---|---|---|---|
 | clk_core setup, slow | 8.51 ns period | WNS +0.034 ns (sign-off, func, slow) | signoff-9d |
 | hold, func and scan_shift | 0.05 ns uncertainty | worst +0.052 ns over every mode and corner | signoff-9d |
-| hold, scan_shift, per corner | 0.05 ns uncertainty | previous layout: +0.078 ns slow, +0.046 ns fast; output hold +0.101 ns fast | signoff-8c |
-| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.466 ns (0.595), load 252.1 fF (300), fanout 8 (8) | signoff-8c |
-| clock slew, typ | 150 ps | 133.5 ps | signoff-8c |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-8c |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-8c |
+| hold, per mode and corner | 0.05 ns uncertainty | func +0.237 slow, +0.141 typ, +0.065 fast; scan_shift +0.201 slow, +0.106 typ, +0.052 fast; output hold worst +0.082 ns (scan_shift, fast) | signoff-9d |
+| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.512 ns (0.595) at slow, load 265.4 fF (300), fanout 5 (8) | signoff-9d |
+| clock slew, typ | 150 ps | 86.2 ps | signoff-9d |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-9d |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-9d |
 | uncontended latency | at most 32 clk_core cycles | 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency) | signoff-3 |
-| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-8c (bench 16 of 16) |
-| size | about 31,000 cells | 51,145 logic cells, buffers and ties aside (98,969 in synthesis with its buffers) | signoff-8c |
-| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | signoff-8c (floorplan of route-5) |
-| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-8c |
+| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-9d (bench 16 of 16) |
+| size | about 31,000 cells | 51,145 logic cells, buffers and ties aside (98,969 in synthesis with its buffers) | signoff-9d |
+| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | signoff-9d (floorplan of route-5) |
+| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-9d |
 | L core area | from the floorplan | 4,302,109 um2 | route-5 (floorplan unchanged) |
 | utilization at floorplan | 52% | 52.3% | route-5 (floorplan unchanged) |
-| global route overflow | none | 0 | signoff-8c |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-8c |
-| coverage | 90% lines and branches | 100% lines, 100% branches | signoff-8c |
-| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-8c |
+| global route overflow | none | 0 | signoff-9d |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-9d |
+| coverage | 90% lines and branches | 100% lines (690 of 690), 100% branches (269 of 269) | signoff-9d |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-9d |
 | insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | clk_core 2.584 to 3.012 (SRAM pins 2.892 to 2.963), clk_div2 2.882 to 3.084, clk_div4 2.915 to 3.095 ns (miss; see Open) | signoff-9d |
 | skew within a domain, slow | 0.6 ns | clk_core 0.428, clk_div2 0.202, clk_div4 0.180 ns | signoff-9d |
 | skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.500, clk_core/clk_div4 0.510 ns | signoff-9d |
 | insertion and skew, fast | as at slow | all pass: insertion 1.137 to 1.370 ns, skew within 0.202 ns, between 0.232 ns | signoff-9d |
 | seg_clk latency from clk_core | for the chip owner | 2.801 to 3.112 ns slow, 1.255 to 1.395 ns fast (out_clk 2.716 to 3.028 and 1.202 to 1.337 ns) | signoff-9d (clock report) |
 | data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.57 ns after their clock's edge at the pin; inputs need 2.058 ns setup, -1.462 ns hold at seg_clk (slow); pass at both corners | signoff-8a (port windows) |
-| scan shift through every chain | 8 chains | 8,123 scan flops on 8 chains, all pass | signoff-8c |
-| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-8c |
+| scan shift through every chain | 8 chains | 8,123 scan flops on 8 chains, all pass | signoff-9d |
+| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-9d |
 | power, workload | for the chip owner | 71.3 mW | signoff-9d |
-| static IR drop | 3% per rail | 0.129% VDD, 0.183% VSS worst | signoff-8c |
-| DC electromigration | LEF limits | pass | signoff-8c |
+| static IR drop | 3% per rail | 0.132% VDD, 0.175% VSS worst | signoff-9d |
+| DC electromigration | LEF limits | pass | signoff-9d |
 
 ## Status
 
@@ -124,7 +124,7 @@ testbench with coverage and mutants, the constraints of both modes, the flow
 from an empty build folder to a GDS with a clean DRC and LVS without a stop
 or a hand (signoff-8a and signoff-8c), the timing ECO on the routed
 database (signoff-8a: both rounds with their extractions, 32 minutes),
-every check of the sign-off command (signoff-8c's bars: setup and hold at every mode and
+every check of the sign-off command (the release bars at 70779e3 on signoff-9c's layout: setup and hold at every mode and
 corner, slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan,
 the four-state check on the routed netlist, EM, the forwarded-clock windows
 at both corners, the hand-off views built from the signed-off layout, held
@@ -175,8 +175,19 @@ Weaknesses found and not settled:
 * Until 95e4d15 the ECO timed each net that its hand steps changed (port
   buffers, SRAM slew buffers) with the SPEF's wire of the net as it was, so
   those paths read pessimistic in the ECO; now such nets are estimated.
-  The flow's ECO figure and sign-off's still differ: +0.115 ns against
-  +0.034 ns on signoff-9c; the gap was not analysed.
+* The ECO's figure and sign-off's differ: +0.115 ns against +0.034 ns on
+  signoff-9c and 9d. correlation-2 (runs/correlation-2.rst) traced it path
+  by path: placement estimates of the nets that the ECO makes or changes
+  scatter from 0.74 to 1.22 times the routed wire (10th to 90th
+  percentile, no bias in sum), and nets routed again after the ECO can
+  come out longer (one from 64.9 to 103.4 fF). Sign-off's worst endpoint
+  read +0.164 ns in the ECO, above its 0.1 ns margin, so the repair never
+  took it. The ECO does not yet extract its own routed result and repair
+  again on it.
+* Until 3aee8bb the ECO timed the nets that its own port, SRAM slew and
+  long-wire buffers drive with no wire, since reading the SPEF took their
+  estimate away (correlation-2; 15 nets on signoff-9d, none on its 35
+  worst endpoints).
 * On signoff-9a the ECO's later repair calls strung chains of 10 and 21
   buffers that the ECO read as gains and sign-off timed at 1.2 and 2.3 ns;
   the calls after the first no longer take the buffer move, but why the
