@@ -70,87 +70,82 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
-On the layout handed off from main (run signoff-8c, the same layout as
-signoff-8a), with 478 VDD and 477 VSS feed points so placed, the static
-drop was 0.129% on VDD (1.55 mV) and 0.183% on VSS (2.20 mV) at most,
-against the 3% a rail. The block drew 71.40 mW on the workload (the bench's
-test=workload, func mode, typical corner, clk_core at 8.51 ns): 36.9 mW of
-it in the clock network, 2.7 mW in the SRAMs and 0.02 mW leakage. DC
-current density stays within the technology's limits on every supply layer
-and via (``scripts/em_check.py``, worst Metal1 at 0.205 of its limit on
-VDD). Release 1.0's layout (run release-1) read 0.147% and 0.177% and
-drew 70.73 mW.
+On the layout handed off from main (run signoff-10a, the same layout as
+signoff-9c and 9d), with 478 VDD and 477 VSS feed points so placed, the
+static drop was 0.132% on VDD (1.58 mV) and 0.175% on VSS (2.10 mV) at
+most, against the 3% a rail. The block drew 71.29 mW on the workload (the
+bench's test=workload, func mode, typical corner, clk_core at 8.51 ns):
+36.9 mW of it in the clock network, 2.7 mW in the SRAMs and 0.02 mW
+leakage. DC current density stays within the technology's limits on every
+supply layer and via (``scripts/em_check.py``, worst Metal1 at 0.224 of
+its limit on VDD). Release 1.0's layout (run release-1) read 0.147% and
+0.177% and drew 70.73 mW.
 
 Figures for the chip
 --------------------
 
-The tables below are of the previous layout handed off from main; the
-layout handed off now (signoff-9d, commit 70779e3) reads at slow
-clk_core 2.584 to 3.012 ns, clk_div2 2.882 to 3.084, clk_div4 2.915 to
-3.095, skew within clk_core 0.428 and between domains 0.500 and 0.510 ns,
-seg_clk 2.801 to 3.112 and out_clk 2.716 to 3.028 ns (fast: insertion
-1.137 to 1.370 ns, seg_clk 1.255 to 1.395, out_clk 1.202 to 1.337 ns), and
-its port windows pass at both corners (runs/signoff-9.rst). The figures
-below come from ``scripts/clock_report`` on the previous layout
-(run signoff-8c, the routed block after its timing ECO) with
-sign-off's extraction of it: the dividers, their clock muxes and a matched
-clk_core delay stand at the centre of the clk_core registers, and out_clk
-comes from a clk_div2 leaf beside the output port. The ECO gave the divider
-flops a clock buffer of their own, and two register port flops a clock
-buffer each. The whole report is in ``runs/signoff-8/clock_report.txt``.
+The figures below come from ``scripts/clock_report`` on the layout handed
+off from main (run signoff-10a, ``make release`` from an empty build folder
+at 98d62d0, the routed block after its timing ECO) with sign-off's
+extraction of it: the dividers, their clock muxes and a matched clk_core
+delay stand at the centre of the clk_core registers, and out_clk comes from
+a clk_div2 leaf beside the output port. The ECO gave the divider flops a
+clock buffer of their own, and two register port flops a clock buffer
+each. The whole report is in ``runs/signoff-9/clock_report_slow.txt`` and
+``clock_report_fast.txt`` (signoff-9d's, equal line for line to
+signoff-10a's).
 
-.. table:: Clock figures of signoff-8c, from the clk_core port edge
+.. table:: Clock figures of signoff-10a, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.552 to 3.285  1.133 to 1.456
-   clk_div2 registers (ns)                      2.956 to 3.148  1.313 to 1.396
-   clk_div4 registers (ns)                      2.925 to 3.147  1.289 to 1.395
-   clk_core SRAM clock pins (ns)                2.839 to 2.913  1.269 to 1.314
-   skew within clk_core (ns)                    0.733           0.323
-   skew clk_core/clk_div2, clk_core/clk_div4    0.596, 0.595    0.263, 0.263
-   seg_clk at its pin (ns)                      2.840 to 3.158  1.281 to 1.424
-   out_clk at its pin (ns)                      2.780 to 3.100  1.239 to 1.378
+   clk_core registers (ns)                      2.584 to 3.012  1.137 to 1.339
+   clk_div2 registers (ns)                      2.882 to 3.084  1.268 to 1.353
+   clk_div4 registers (ns)                      2.915 to 3.095  1.284 to 1.370
+   clk_core SRAM clock pins (ns)                2.892 to 2.963  1.282 to 1.325
+   skew within clk_core (ns)                    0.428           0.202
+   skew clk_core/clk_div2, clk_core/clk_div4    0.500, 0.510    0.216, 0.232
+   seg_clk at its pin (ns)                      2.801 to 3.112  1.255 to 1.395
+   out_clk at its pin (ns)                      2.716 to 3.028  1.202 to 1.337
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.673 ns at slow) and are not counted as clk_core registers here.
+(0.633 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, by 0.59 and 0.15 ns, and the skew within clk_core misses 0.6 ns
-at slow by 0.13 ns: the south branch of the clk_core tree (the queue banks'
-registers and the prefetch registers below the SRAM row, 3.035 to
-3.285 ns) is held back further than the main branch (2.552 to 2.820 ns).
-The skews between domains meet 0.6 ns, and the fast corner passes.
-Release 1.0's layout (release-1) read clk_core 2.659 to 3.036 ns with
-0.377 ns of skew. route-5, an earlier layout with the previous tree, read
-clk_core 1.920 to 2.570 ns and out_clk 6.465 to 7.150 ns at slow.
+at slow, by 0.31 and 0.10 ns; every skew meets 0.6 ns, and the fast corner
+passes. The previous layout (signoff-8c) read clk_core 2.552 to 3.285 ns
+with 0.733 ns of skew within clk_core; release 1.0's layout (release-1)
+read clk_core 2.659 to 3.036 ns with 0.377 ns of skew. route-5, an earlier
+layout with the previous tree, read clk_core 1.920 to 2.570 ns and out_clk
+6.465 to 7.150 ns at slow.
 
 With this tree out_data and out_valid change shortly after the out_clk edge
 at the pins instead of about 4 ns before it (route-5), so the chip's
 receiver can capture them on the next out_clk edge. The windows at the
 pins, from ``scripts/port_windows`` on that layout (sign-off's extraction;
-the whole report is in ``runs/signoff-8/port_windows.txt``), in ns:
+the whole report is in ``runs/signoff-10/port_windows_slow.txt`` and
+``port_windows_fast.txt``), in ns:
 
-.. table:: Port windows at the pins, signoff-8c
+.. table:: Port windows at the pins, signoff-10a
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.840 to 3.158  1.281 to 1.424
-   out_clk at its pin, from the clk_core edge   2.780 to 3.100  1.239 to 1.378
-   seg_credit changes after the seg_clk edge    0.914 to 1.574  0.327 to 0.601
-   out_data, out_valid change after out_clk     0.493 to 1.416  0.196 to 0.560
-   seg_word, seg_valid: setup, hold at the pin  2.058, -1.462   0.845, -0.628
-   out_ready: setup, hold at the pin            3.951, -1.374   1.558, -0.540
+   seg_clk at its pin, from the clk_core edge   2.801 to 3.112  1.255 to 1.395
+   out_clk at its pin, from the clk_core edge   2.716 to 3.028  1.202 to 1.337
+   seg_credit changes after the seg_clk edge    0.943 to 1.581  0.344 to 0.615
+   out_data, out_valid change after out_clk     0.491 to 1.418  0.193 to 0.560
+   seg_word, seg_valid: setup, hold at the pin  2.082, -1.465   0.852, -0.628
+   out_ready: setup, hold at the pin            3.962, -1.370   1.563, -0.541
    ===========================================  ==============  ==============
 
 So every output changes after the forwarded clock's edge that launched it
 and is stable until at least 0.19 ns after that edge at fast, and for the
 rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk);
 the chip's receiver captures on the next rising edge, with its own setup
-and hold taken from the window. Inputs may change from 1.462 ns (slow)
-before the seg_clk edge on, and must be stable 2.058 ns before it. The
+and hold taken from the window. Inputs may change from 1.465 ns (slow)
+before the seg_clk edge on, and must be stable 2.082 ns before it. The
 report passes at both corners: the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on

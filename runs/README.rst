@@ -4,48 +4,50 @@ Runs
 Each run that decided something has a record in this folder. Figures are at
 the slow corner unless stated.
 
-=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
-run        RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
-=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
-place-0    36d8e6a      global route        -1.977    -341.1      n/a       0         not run    not kept
-place-1    7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
-route-0    a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
-route-pdn  a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
-route-1    a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
-route-2    a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
-route-3    a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
-route-4    a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
-eco-1      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
-route-5    a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
-eco-2      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
-place-2    a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
-eco-3      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
-route-6    a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
-tree-3     a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
-eco-4      a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
-route-7    a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
-eco-5      a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
-eco-6      a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
-release-1  a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
-repeat-1   a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
-signoff-6  a2e5416      ECO, 6a stopped     -1.699    -301.2      n/a       n/a       0          n/a
-signoff-6  a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a       not run    n/a
-signoff-6  a2e5416      GRT, 6c             -0.973    -38.4       +0.148    0         not run    n/a
-signoff-7  a2e5416      tree, 7a stopped    -1.608    -847.3      n/a       n/a       not run    n/a
-signoff-7  a2e5416      placement, 7b       -6.232    -3512.7     n/a       n/a       not run    n/a
-signoff-7  a2e5416      GRT, 7c stopped     -0.258    n/a         n/a       n/a       not run    n/a
-signoff-7  a2e5416      GRT, 7d             -3.171    -25.2       +0.150    n/a       not run    n/a
-signoff-7  a2e5416      sign-off, 7g        +0.083    0.0         +0.046    n/a       0          1,180,180
-signoff-8  a2e5416      release, 8a         +0.083    0.0         +0.046    0         0          1,180,180
-signoff-8  a2e5416      GRT, 8t             -0.199    -0.2        +0.149    0         not run    n/a
-signoff-8  a2e5416      sign-off, 8b        -0.020    -0.02       +0.077    0         0          1,175,034
-signoff-8  a2e5416      GRT, 8u             -0.320    -0.3        +0.145    0         not run    n/a
-signoff-8  a2e5416      release, 8c         +0.083    0.0         +0.046    0         0          1,180,180
-signoff-9  a2e5416      sign-off, 9a        -0.274    -0.63       +0.053    0         0          1,179,900
-signoff-9  a2e5416      release, 9b         -0.022    -0.02       +0.053    0         0          1,179,400
-signoff-9  a2e5416      sign-off, 9c        +0.034    0.0         +0.052    0         0          1,179,380
-signoff-9  a2e5416      release, 9d         +0.034    0.0         +0.052    0         0          1,179,380
-=========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+run         RTL commit   stage reached       WNS ns    TNS ns      hold ns   overflow  DRC        cell area um2
+==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
+place-0     36d8e6a      global route        -1.977    -341.1      n/a       0         not run    not kept
+place-1     7a822a2      global route        -4.434    -1634.2     n/a       42        not run    882,049
+route-0     a2e5416      global route        -0.518    -43.6       +0.104    1556      not run    +3.4%
+route-pdn   a2e5416      clock tree repair   -1.100    -250.8      -1.576    n/a       not run    n/a
+route-1     a2e5416      GDS                 -0.123    -0.4        -0.499    0         0          1,188,581
+route-2     a2e5416      GDS                 -0.060    -0.1        -0.300    0         0          1,188,367
+route-3     a2e5416      global route        -0.021    -0.0        -0.573    0         not run    n/a
+route-4     a2e5416      GDS                 -0.470    -35.0       -0.229    0         0          1,196,100
+eco-1       a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+route-5     a2e5416      GDS                 -0.706    -121.2      -0.185    0         0          1,187,850
+eco-2       a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       not run    n/a
+place-2     a2e5416      placement           -0.40     -60.7       n/a       n/a       not run    n/a
+eco-3       a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       4 shorts   n/a
+route-6     a2e5416      GDS                 +0.048    0.0         +0.043    0         0          1,159,614
+tree-3      a2e5416      global route        -0.152    -2.6        -0.014    0         not run    n/a
+eco-4       a2e5416      ECO detailed route  n/a       n/a         n/a       n/a       0          n/a
+route-7     a2e5416      GDS                 -0.669    -2.4        -0.025    0         0          1,157,370
+eco-5       a2e5416      ECO GDS             -1.006    -181.5      +0.053    n/a       0          1,158,530
+eco-6       a2e5416      ECO GDS             +0.185    0.0         +0.058    n/a       0          1,160,066
+release-1   a2e5416      release             +0.206    0.0         +0.055    0         0          1,162,795
+repeat-1    a2e5416      placement, twice    n/a       n/a         n/a       n/a       not run    n/a
+signoff-6   a2e5416      ECO, 6a stopped     -1.699    -301.2      n/a       n/a       0          n/a
+signoff-6   a2e5416      GRT, 6b stopped     -1.595    n/a         n/a       n/a       not run    n/a
+signoff-6   a2e5416      GRT, 6c             -0.973    -38.4       +0.148    0         not run    n/a
+signoff-7   a2e5416      tree, 7a stopped    -1.608    -847.3      n/a       n/a       not run    n/a
+signoff-7   a2e5416      placement, 7b       -6.232    -3512.7     n/a       n/a       not run    n/a
+signoff-7   a2e5416      GRT, 7c stopped     -0.258    n/a         n/a       n/a       not run    n/a
+signoff-7   a2e5416      GRT, 7d             -3.171    -25.2       +0.150    n/a       not run    n/a
+signoff-7   a2e5416      sign-off, 7g        +0.083    0.0         +0.046    n/a       0          1,180,180
+signoff-8   a2e5416      release, 8a         +0.083    0.0         +0.046    0         0          1,180,180
+signoff-8   a2e5416      GRT, 8t             -0.199    -0.2        +0.149    0         not run    n/a
+signoff-8   a2e5416      sign-off, 8b        -0.020    -0.02       +0.077    0         0          1,175,034
+signoff-8   a2e5416      GRT, 8u             -0.320    -0.3        +0.145    0         not run    n/a
+signoff-8   a2e5416      release, 8c         +0.083    0.0         +0.046    0         0          1,180,180
+signoff-9   a2e5416      sign-off, 9a        -0.274    -0.63       +0.053    0         0          1,179,900
+signoff-9   a2e5416      release, 9b         -0.022    -0.02       +0.053    0         0          1,179,400
+signoff-9   a2e5416      sign-off, 9c        +0.034    0.0         +0.052    0         0          1,179,380
+signoff-9   a2e5416      release, 9d         +0.034    0.0         +0.052    0         0          1,179,380
+signoff-10  a2e5416      release, 10a        +0.034    0.0         +0.052    0         0          1,179,380
+signoff-10  a2e5416      sign-off, 10b       +0.034    0.0         +0.052    0         0          1,179,380
+==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
 signoff-3), with its extraction; the rows above them give the flow's.
@@ -119,4 +121,9 @@ a bare scan input; its build was lost with the machine), 9b at 9803696
 figures (hold at fast).
 correlation-2 sets the ECO's own setup figures beside sign-off's on
 signoff-9d's layout, path by path (analysis sessions, no row).
-The records end with correlation-2.
+signoff-10 repeats main's layout from an empty build folder with the
+committed views: 10a ``make release`` at 98d62d0 (SIGNOFF PASS, and the
+release bars pass), 10b ``make signoff`` at 3aee8bb on signoff-9d's build,
+with the ECO fix that correlation-2 found (the same layout). Rows give
+sign-off's figures (hold at fast).
+The records end with signoff-10.

@@ -30,14 +30,14 @@ unit of the named flops it connects to. The boxes are the nine SRAMs (banks
 
 ## Targets and results
 
-Rows that name signoff-9d are main's layout (`make release JOBS=12` in a
-clean clone of commit 95e4d15, runs/signoff-9.rst); rows that name
-signoff-8c or an older run are the previous layout's and were not run
-again on this one. signoff-8c was `make release JOBS=12` in a clean clone of
-commit c713c20, with an empty build folder: the whole flow, the timing ECO,
-the views, `signoff run --record` and the project's own scripts, then
-`signoff run --release`, record in
-[runs/signoff-8.rst](runs/signoff-8.rst).
+Rows that name signoff-9d or signoff-10a are main's layout. signoff-10a
+was `make release JOBS=12` in a clean clone of commit 98d62d0 with an
+empty build folder: the whole flow, the timing ECO, the views,
+`signoff run --record` and the project's own scripts, then `signoff run
+--release` (runs/signoff-10.rst). signoff-9d (`make release` at 95e4d15,
+runs/signoff-9.rst) built the same layout, and every figure of the two
+runs is equal. Rows that name an older run (signoff-8a, route-5,
+signoff-3) are of an earlier layout or of the RTL alone, as the row says.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -64,7 +64,7 @@ the views, `signoff run --record` and the project's own scripts, then
 | skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.500, clk_core/clk_div4 0.510 ns | signoff-9d |
 | insertion and skew, fast | as at slow | all pass: insertion 1.137 to 1.370 ns, skew within 0.202 ns, between 0.232 ns | signoff-9d |
 | seg_clk latency from clk_core | for the chip owner | 2.801 to 3.112 ns slow, 1.255 to 1.395 ns fast (out_clk 2.716 to 3.028 and 1.202 to 1.337 ns) | signoff-9d (clock report) |
-| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.20 to 1.57 ns after their clock's edge at the pin; inputs need 2.058 ns setup, -1.462 ns hold at seg_clk (slow); pass at both corners | signoff-8a (port windows) |
+| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.19 to 1.58 ns after their clock's edge at the pin; inputs need 2.082 ns setup, -1.465 ns hold at seg_clk (slow); pass at both corners | signoff-10a (port windows) |
 | scan shift through every chain | 8 chains | 8,123 scan flops on 8 chains, all pass | signoff-9d |
 | four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-9d |
 | power, workload | for the chip owner | 71.3 mW | signoff-9d |
@@ -73,37 +73,30 @@ the views, `signoff run --record` and the project's own scripts, then
 
 ## Status
 
-**Main** (this branch): signoff-9 (runs/signoff-9.rst). signoff-9d,
-`make release JOBS=12` in a clean clone of commit 95e4d15 with an empty
+**Main** (this branch): signoff-10 (runs/signoff-10.rst). signoff-10a,
+`make release JOBS=12` in a clean clone of commit 98d62d0 with an empty
 build folder, printed:
 
-    SIGNOFF FAIL epk (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, levels, faults, record
-    SIGNOFF FAIL epk (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
-
-rebuilt failed only because the views committed at 95e4d15 were the
-previous layout's. The same layout had been built by signoff-9c (`make
-signoff` on signoff-9b's routed block with the ECO of 95e4d15); its views
-and `runs/signoff.csv` are committed at 70779e3, and signoff-9d's rebuild
-equals them (the four Liberty files and the LEF byte for byte, every
-recorded figure equal). The release bars at 70779e3 on signoff-9c's build
-(the same layout) printed:
-
+    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
     SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-Setup +0.034 ns, hold +0.052 ns. The block passes the sign-off command;
-it is **not signed off in full**, since the clock report's insertion
-figures at slow stay missed (Open, and the row in signoff/pending).
+Setup +0.034 ns, hold +0.052 ns, the views rebuilt equal to those
+committed (at 70779e3) and `runs/signoff.csv` unchanged. signoff-10b
+(`make signoff` at 3aee8bb, which holds the ECO fix of correlation-2, on
+the same routed block) gave the same layout and the same figures. The
+block passes the sign-off command; it is **not signed off in full**,
+since the clock report's insertion figures at slow stay missed (Open, and
+the row in signoff/pending).
 
-The project's own checks on that layout (signoff-9d): scan shift through
+The project's own checks on that layout (signoff-10a): scan shift through
 all 8 chains (8,123 flops), the four-state check on the RTL and the routed
-netlist and EM pass; the clock report passes at fast and at slow misses
-only insertion (five figures); every skew target is met at both corners.
-The views read-back failed in that run because it read the views committed
-at 95e4d15 (the previous layout's); at 70779e3 on signoff-9c's build it
-passes at both modes and corners, and the port windows pass at both
-corners (seg_credit, out_data and out_valid change 0.19 to 1.58 ns after
-their clock's edge at the pin; inputs need 2.082 ns setup, -1.465 ns hold
-at seg_clk at slow).
+netlist, EM and the views read-back at both modes and corners pass; the
+port windows pass at both corners (seg_credit, out_data and out_valid
+change 0.19 to 1.58 ns after their clock's edge at the pin; inputs need
+2.082 ns setup, -1.465 ns hold at seg_clk at slow); the clock report
+passes at fast and at slow misses only insertion (five figures), so
+`make release` ends with status 2. Every skew target is met at both
+corners.
 
 The previous layout (signoff-8c, commit 3d5bf06) printed SIGNOFF PASS and
 passed the release bars; its clock report missed clk_core's skew within
@@ -122,17 +115,19 @@ RTL change needs a reason from a report, a review or a failing test.
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
 from an empty build folder to a GDS with a clean DRC and LVS without a stop
-or a hand (signoff-8a and signoff-8c), the timing ECO on the routed
-database (signoff-8a: both rounds with their extractions, 32 minutes),
-every check of the sign-off command (the release bars at 70779e3 on signoff-9c's layout: setup and hold at every mode and
-corner, slew, load and fanout, the clock checks, DRC, LVS, IR, power), scan,
-the four-state check on the routed netlist, EM, the forwarded-clock windows
-at both corners, the hand-off views built from the signed-off layout, held
-equal to the committed ones by sign-off's rebuilt check and read back, a
-flow that repeats its layout (signoff-8a gave signoff-7's layout again on
-the same machine, with every stage's figures equal, and signoff-8c once
-more), and CI (`.ci/run` with an empty HOME passed at the previous
-landing; this landing's run is made by the landing itself).
+or a hand (signoff-9d and signoff-10a), the timing ECO on the routed
+database (signoff-10a: func round 14.3 minutes, scan_shift 5.2), every
+check of the sign-off command (signoff-10a's bars: setup and hold at every
+mode and corner, slew, load and fanout, the clock checks, DRC, LVS, IR,
+power), scan, the four-state check on the routed netlist, EM, the
+forwarded-clock windows at both corners, the hand-off views built from
+the signed-off layout, held equal to the committed ones by sign-off's
+rebuilt check and read back, a flow that repeats its layout (signoff-9d
+and signoff-10a gave signoff-9c's layout from empty build folders, every
+figure equal, as signoff-8a and 8c did before), the correlation of the
+flow's and the ECO's figures with sign-off's (correlation-1 and
+correlation-2), and CI (`.ci/run` with an empty HOME passed at the
+previous landing; this landing's run is made by the landing itself).
 
 Open (signoff/pending has a row for the first):
 
