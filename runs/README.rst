@@ -47,6 +47,7 @@ signoff-9   a2e5416      sign-off, 9c        +0.034    0.0         +0.052    0  
 signoff-9   a2e5416      release, 9d         +0.034    0.0         +0.052    0         0          1,179,380
 signoff-10  a2e5416      release, 10a        +0.034    0.0         +0.052    0         0          1,179,380
 signoff-10  a2e5416      sign-off, 10b       +0.034    0.0         +0.052    0         0          1,179,380
+signoff-10  a2e5416      release, 10c        +0.034    0.0         +0.052    0         0          1,179,380
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -124,6 +125,8 @@ signoff-9d's layout, path by path (analysis sessions, no row).
 signoff-10 repeats main's layout from an empty build folder with the
 committed views: 10a ``make release`` at 98d62d0 (SIGNOFF PASS, and the
 release bars pass), 10b ``make signoff`` at 3aee8bb on signoff-9d's build,
-with the ECO fix that correlation-2 found (the same layout). Rows give
+with the ECO fix that correlation-2 found (the same layout), and 10c
+``make release`` at c15a93f, with that fix (the same layout, SIGNOFF PASS
+and the release bars pass). Rows give
 sign-off's figures (hold at fast).
 The records end with signoff-10.

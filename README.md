@@ -83,7 +83,9 @@ build folder, printed:
 Setup +0.034 ns, hold +0.052 ns, the views rebuilt equal to those
 committed (at 70779e3) and `runs/signoff.csv` unchanged. signoff-10b
 (`make signoff` at 3aee8bb, which holds the ECO fix of correlation-2, on
-the same routed block) gave the same layout and the same figures. The
+the same routed block) gave the same layout and the same figures, and
+signoff-10c, `make release` from an empty build folder at c15a93f (with
+that fix), printed the same two lines with the same figures. The
 block passes the sign-off command; it is **not signed off in full**,
 since the clock report's insertion figures at slow stay missed (Open, and
 the row in signoff/pending).
