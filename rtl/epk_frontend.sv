@@ -14,12 +14,17 @@ module epk_frontend #(
   output logic        seg_credit,
   input  logic        enable,
   input  logic        merge_started,
-  input  logic [5:0]  merge_tag,
+  input  logic [23:0] merge_frame,
   input  logic [2:0]  window_limit,
+  input  logic [5:0]  epoch_now,
+  input  logic [5:0]  epoch_saved,
   input  logic        bank_ready,
+  output logic        first_marker,
+  output logic [5:0]  first_tag,
   output logic        fe_valid,
   output logic [31:0] fe_word,
   output logic        fe_ahead,
+  output logic        fe_far,
   output logic        tag_error
 );
 
@@ -43,7 +48,7 @@ module epk_frontend #(
   logic          skid_pop;
 
   logic          synced;
-  logic [5:0]    frame_tag;
+  logic [23:0]   frame;
   logic          stop_marker_sent;
   logic [CW-1:0] credit_due;
   logic [CW-1:0] credit_store;
@@ -54,7 +59,13 @@ module epk_frontend #(
   logic          head_marker;
   logic [5:0]    head_tag;
   logic [5:0]    tag_distance;
-  logic [5:0]    merge_offset;
+  logic [5:0]    epoch_distance;
+  logic [5:0]    window_distance;
+  logic [23:0]   word_frame;
+  logic [23:0]   window_frame;
+  logic [23:0]   merge_offset;
+  logic          behind;
+  logic          far;
   logic          keep;
   logic          tag_mismatch;
   logic          window_open;
@@ -99,14 +110,34 @@ module epk_frontend #(
   // tag check
   assign head_marker  = head_word[31];
   assign head_tag     = head_word[30:25];
-  assign tag_distance = head_tag - frame_tag;
+  assign tag_distance = head_tag - frame[5:0];
   assign keep         = synced ? !tag_distance[5] : head_marker;
   assign tag_mismatch = synced & (tag_distance != 6'd0);
 
+  // full frame number of the head word
+  // The first marker after reset is placed within -32 to 31 frames of the epoch,
+  // the first marker that any front end took.
+  assign epoch_distance = head_tag - epoch_now;
+  assign word_frame     = synced ? frame + 24'(tag_distance)
+                                 : {18'd0, epoch_now} + {{18{epoch_distance[5]}}, epoch_distance};
+
+  // The window takes the first marker against the saved epoch alone, because
+  // epoch_now depends on the other front ends' decisions in this cycle. The
+  // merge starts only after some front end has taken a marker, so the saved
+  // epoch is set whenever the window is in use.
+  assign window_distance = head_tag - epoch_saved;
+  assign window_frame    = synced ? word_frame
+                                  : {18'd0, epoch_saved} + {{18{window_distance[5]}}, window_distance};
+
+  assign first_marker = !synced & leave & head_marker;
+  assign first_tag    = head_tag;
+
   // window
-  // Offsets of 32 and up are words behind the merge, which the merge drops itself.
-  assign merge_offset = head_tag - merge_tag;
-  assign window_open  = merge_started ? (merge_offset[5] | ((merge_offset[4:3] == 2'b00) & (merge_offset[2:0] < window_limit)))
+  // A word behind the merge goes on, and the merge drops it itself.
+  assign merge_offset = window_frame - merge_frame;
+  assign behind       = merge_offset[23];
+  assign far          = !behind & (merge_offset[22:5] != 18'd0);
+  assign window_open  = merge_started ? (behind | ((merge_offset[23:3] == 21'd0) & (merge_offset[2:0] < window_limit)))
                                       : !stop_marker_sent;
 
   // head decision
@@ -145,14 +176,14 @@ module epk_frontend #(
     end
   end
 
-  // frame tag
+  // frame number
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      synced    <= 1'b0;
-      frame_tag <= '0;
+      synced <= 1'b0;
+      frame  <= '0;
     end else if (leave & keep) begin
-      synced    <= 1'b1;
-      frame_tag <= head_tag + 6'(head_marker);
+      synced <= 1'b1;
+      frame  <= word_frame + 24'(head_marker);
     end
   end
 
@@ -184,19 +215,22 @@ module epk_frontend #(
   end
 
   // output registers
-  // fe_word loads the head word in every open cycle. While fe_ahead is high it holds
+  // fe_word loads the head word in every open cycle, a marker with its frame
+  // number's upper bits in its unused bits 24:7. While fe_ahead is high it holds
   // the word that the window keeps back, and the bank compares that word's tag with
-  // the merge frame.
+  // the merge frame unless fe_far says that it is 32 frames ahead or more.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       fe_valid  <= 1'b0;
       fe_word   <= '0;
       fe_ahead  <= 1'b0;
+      fe_far    <= 1'b0;
       tag_error <= 1'b0;
     end else begin
       fe_valid  <= forward;
-      fe_word   <= head_word;
+      fe_word   <= head_marker ? {head_word[31:25], word_frame[23:6], head_word[6:0]} : head_word;
       fe_ahead  <= window_hold;
+      fe_far    <= window_hold & far;
       tag_error <= leave & tag_mismatch;
     end
   end

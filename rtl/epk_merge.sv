@@ -35,6 +35,7 @@ module epk_merge (
 
   // Words are the segment word without its reserved bits:
   // [28] marker, [27:22] tag, [21:11] row, [10:4] column, [3:0] subpixel.
+  // A marker carries bits 23:6 of its frame number in [21:4].
   localparam int WORD_BITS = 29;
   localparam int MARKER = 28;
   localparam int TAG = 22;
@@ -48,15 +49,16 @@ module epk_merge (
   logic [WORD_BITS-1:0] prefetch    [16][4];
   logic [2:0]           prefetch_count [16];
   logic [15:0]          joined;
+  logic [15:0]          joining;
   logic                 frame_step;
   logic                 start_step;
 
   // start pipeline
   logic [15:0]          enable_seen;
   logic [1:0]           start_settle;
-  logic [5:0]           reference_tag;
-  logic [5:0]           quarter_min [4];
-  logic [5:0]           relative [16];
+  logic [23:0]          quarter_min [4];
+  logic [23:0]          relative [16];
+  logic [23:0]          earliest_relative;
   logic                 ready_now;
 
   // per-cycle decisions
@@ -74,10 +76,14 @@ module epk_merge (
   logic                 close_enable;
   logic                 start_ready;
   logic                 start_enable;
-  logic [5:0]           start_tag;
+  logic [23:0]          start_frame;
   logic [5:0]           frame_tag;
-  logic [5:0]           earliest_tag;
   logic [23:0]          next_frame;
+
+  logic [23:0]          marker_distance [16];
+  logic [15:0]          marker_behind;
+  logic [15:0]          marker_near;
+  logic [15:0]          join_drop;
 
   logic [13:0]          key [16];
   logic                 lower [16][16];
@@ -88,7 +94,6 @@ module epk_merge (
   logic [5:0]           prefetch_distance [16];
   logic [5:0]           head_after [16];
   logic [5:0]           prefetch_after [16];
-  logic [15:0]          head_behind;
   logic [15:0]          start_drop;
   logic [15:0]          join_now;
   logic [15:0]          pop;
@@ -106,19 +111,35 @@ module epk_merge (
       head_marker[s] = head_word[s][MARKER];
       head_tag[s]    = head_word[s][TAG +: 6];
       member[s]      = joined[s] & enable[s];
+      joining[s]     = !joined[s] & enable[s];
     end
   end
 
   assign running = |member;
 
+  // head markers against the frame, on full frame numbers
+  // Joins and starts use these, so that a segment whose deliveries have parted from
+  // the merge by 32 frames or more is never placed by its 6-bit tag alone.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      marker_distance[s] = {head_word[s][21:4], head_tag[s]} - merge_frame;
+      marker_behind[s]   = marker_distance[s][23];
+      marker_near[s]     = (marker_distance[s][23:5] == 19'd0);
+    end
+  end
+
   // head states
   // An empty head is later only when the front end holds a word of a later frame and
   // nothing of the segment is on its way. The bank judged that against last cycle's
   // frame, so it is ignored right after a close or start.
+  // A joining segment holds the merge like a joined one until a marker of the current
+  // frame or later stands at its head, so that it joins whatever its phase.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       later_empty[s] = queue_later[s] & !frame_step & (prefetch_count[s] == 3'd0);
-      missing[s]     = member[s] & !head_valid[s] & !later_empty[s];
+      join_drop[s]   = joining[s] & head_valid[s] & (!head_marker[s] | marker_behind[s]);
+      missing[s]     = (member[s] | (joining[s] & running)) & !head_valid[s] & !later_empty[s]
+                     | (running & join_drop[s]);
       candidate[s]   = member[s] & head_valid[s] & !head_marker[s];
       current_hit[s] = candidate[s] & head_current[s];
     end
@@ -159,7 +180,7 @@ module epk_merge (
 
   // frame after this cycle
   assign frame_tag  = merge_frame[5:0];
-  assign next_frame = start_enable ? {18'd0, start_tag} : (close_enable ? merge_frame + 24'd1 : merge_frame);
+  assign next_frame = start_enable ? start_frame : (close_enable ? merge_frame + 24'd1 : merge_frame);
 
   // distances from the frame, before and after a close
   // Both are formed from registers, so the late close decision only selects.
@@ -173,24 +194,23 @@ module epk_merge (
   end
 
   // drops, joins and head loads
-  // Joining heads are judged against the frame after this cycle's close, so that a
-  // marker of the frame being closed is dropped rather than joined behind the merge.
-  // At a start every enabled head is a marker, and the ones behind the new frame are
-  // exactly the earliest.
+  // A joining marker of the current frame joins in the cycle that closes that frame
+  // too, and is dropped with the joined markers. A marker 32 frames ahead or more
+  // waits at the head until the merge comes within 31 frames of it. At a start every
+  // enabled head is a marker, the earliest are dropped and their segments join, and
+  // the others join by the same rule in the next cycle.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       logic idle_drop;
-      head_behind[s] = head_after[s][5];
-      start_drop[s]  = enable[s] & head_valid[s] & (head_tag[s] == earliest_tag);
-      join_now[s]    = enable[s] & !joined[s] & running & head_valid[s] & head_marker[s] & !head_behind[s];
-      idle_drop      = enable[s] & !joined[s] & head_valid[s]
-                     & (running ? !(head_marker[s] & !head_behind[s]) : !head_marker[s]);
+      start_drop[s]  = enable[s] & head_valid[s] & (relative[s] == earliest_relative);
+      join_now[s]    = joining[s] & running & head_valid[s] & head_marker[s] & marker_near[s];
+      idle_drop      = running ? join_drop[s] : (joining[s] & head_valid[s] & !head_marker[s]);
       pop[s]         = grant[s]
-                     | (close_enable & member[s] & head_valid[s] & head_marker[s] & head_current[s])
+                     | (close_enable & (member[s] | join_now[s]) & head_valid[s] & head_marker[s] & head_current[s])
                      | (start_enable & start_drop[s])
                      | idle_drop;
       load[s]        = enable[s] & (prefetch_count[s] != 3'd0) & (!head_valid[s] | pop[s]);
-      joined_next[s] = enable[s] & (joined[s] | join_now[s] | start_enable);
+      joined_next[s] = enable[s] & (joined[s] | join_now[s] | (start_enable & start_drop[s]));
     end
   end
 
@@ -267,10 +287,12 @@ module epk_merge (
     end
   end
 
-  // start: earliest enabled marker, against the lowest enabled segment's marker
-  // The heads stand still while the merge waits to start, so the search runs as a
-  // three-stage pipeline and a start needs three settled cycles with unchanged enables.
-  function automatic logic [5:0] smaller(input logic [5:0] a, input logic [5:0] b);
+  // start: earliest enabled marker on full frame numbers
+  // The offsets from the stopped merge's frame are taken as signed, so the markers
+  // may lie up to 2^23 frames on either side of it. The heads and the frame stand
+  // still while the merge waits to start, so the search runs as a two-stage
+  // pipeline and a start needs three settled cycles with unchanged enables.
+  function automatic logic [23:0] smaller(input logic [23:0] a, input logic [23:0] b);
     return (a < b) ? a : b;
   endfunction
 
@@ -279,7 +301,7 @@ module epk_merge (
     all_markers = 1'b1;
     for (int s = 0; s < 16; s++) begin
       all_markers  = all_markers & (!enable[s] | (head_valid[s] & head_marker[s]));
-      relative[s]  = enable[s] ? (head_tag[s] - reference_tag) ^ 6'd32 : 6'd63;
+      relative[s]  = enable[s] ? marker_distance[s] ^ 24'h800000 : 24'hFFFFFF;
     end
     ready_now    = !running & (enable != 16'd0) & all_markers;
     start_ready  = ready_now & (enable == enable_seen) & (start_settle == 2'd3);
@@ -287,31 +309,22 @@ module epk_merge (
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      enable_seen   <= '0;
-      start_settle  <= '0;
-      reference_tag <= '0;
+      enable_seen       <= '0;
+      start_settle      <= '0;
       for (int q = 0; q < 4; q++) begin
         quarter_min[q] <= '0;
       end
-      earliest_tag  <= '0;
-      start_tag     <= '0;
+      earliest_relative <= '0;
+      start_frame       <= '0;
     end else begin
-      logic [5:0] earliest;
-      logic [5:0] first_tag;
-      first_tag = '0;
-      for (int s = 15; s >= 0; s--) begin
-        if (enable[s]) begin
-          first_tag = head_tag[s];
-        end
-      end
-      enable_seen   <= enable;
-      reference_tag <= first_tag;
+      logic [23:0] earliest;
+      enable_seen <= enable;
       for (int q = 0; q < 4; q++) begin
         quarter_min[q] <= smaller(smaller(relative[4*q], relative[4*q+1]), smaller(relative[4*q+2], relative[4*q+3]));
       end
-      earliest       = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
-      earliest_tag  <= reference_tag + earliest - 6'd32;
-      start_tag     <= reference_tag + earliest - 6'd31;
+      earliest           = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
+      earliest_relative <= earliest;
+      start_frame       <= merge_frame + (earliest ^ 24'h800000) + 24'd1;
       if (!ready_now | (enable != enable_seen)) begin
         start_settle <= 2'd0;
       end else if (start_settle != 2'd3) begin

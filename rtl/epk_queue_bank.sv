@@ -12,6 +12,7 @@ module epk_queue_bank (
   input  logic [1:0]  fe_valid,
   input  logic [63:0] fe_word,
   input  logic [1:0]  fe_ahead,
+  input  logic [1:0]  fe_far,
   output logic [1:0]  bank_ready,
   output logic [1:0]  queue_later,
   input  logic [1:0]  last_grant,
@@ -37,6 +38,7 @@ module epk_queue_bank (
   logic [31:0] capture_word  [2];
   logic [1:0]  capture_valid;
   logic [1:0]  capture_ahead;
+  logic [1:0]  capture_far;
   logic [1:0]  capture_done;
 
   // queue pointers
@@ -82,11 +84,13 @@ module epk_queue_bank (
       capture_word[1] <= '0;
       capture_valid   <= '0;
       capture_ahead   <= '0;
+      capture_far     <= '0;
     end else if (div4_first) begin
       capture_word[0] <= fe_word[31:0];
       capture_word[1] <= fe_word[63:32];
       capture_valid   <= fe_valid;
       capture_ahead   <= fe_ahead;
+      capture_far     <= fe_far;
     end
   end
 
@@ -228,7 +232,7 @@ module epk_queue_bank (
     for (int k = 0; k < 2; k++) begin
       logic [5:0] distance;
       distance      = capture_word[k][30:25] - merge_tag;
-      held_later[k] = capture_ahead[k] & idle[k] & (distance != 6'd0) & !distance[5];
+      held_later[k] = capture_ahead[k] & idle[k] & (capture_far[k] | ((distance != 6'd0) & !distance[5]));
     end
   end
 

@@ -52,6 +52,13 @@ module epk_top #(
   logic [15:0]  fe_valid;
   logic [511:0] fe_word;
   logic [15:0]  fe_ahead;
+  logic [15:0]  fe_far;
+  logic [15:0]  first_marker;
+  logic [5:0]   first_tag [16];
+  logic [5:0]   first_tag_now;
+  logic         epoch_valid;
+  logic [5:0]   epoch_saved;
+  logic [5:0]   epoch_now;
   logic [15:0]  tag_error;
   logic [15:0]  bank_ready;
 
@@ -125,14 +132,44 @@ module epk_top #(
       .seg_credit    (seg_credit[s]),
       .enable        (seg_enable[s]),
       .merge_started (merge_started),
-      .merge_tag     (merge_frame[5:0]),
+      .merge_frame   (merge_frame),
       .window_limit  (window_limit),
+      .epoch_now     (epoch_now),
+      .epoch_saved   (epoch_saved),
       .bank_ready    (bank_ready[s]),
+      .first_marker  (first_marker[s]),
+      .first_tag     (first_tag[s]),
       .fe_valid      (fe_valid[s]),
       .fe_word       (fe_word[32*s +: 32]),
       .fe_ahead      (fe_ahead[s]),
+      .fe_far        (fe_far[s]),
       .tag_error     (tag_error[s])
     );
+  end
+
+  // epoch of the frame numbers
+  // The first marker that any front end takes after reset keeps its tag as its
+  // frame number, and the others place their first markers against it. Front ends
+  // that take their first marker in the same cycle follow the lowest-numbered one.
+  always_comb begin
+    first_tag_now = '0;
+    for (int s = 15; s >= 0; s--) begin
+      if (first_marker[s]) begin
+        first_tag_now = first_tag[s];
+      end
+    end
+  end
+
+  assign epoch_now = epoch_valid ? epoch_saved : first_tag_now;
+
+  always_ff @(posedge clk_div4 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      epoch_valid <= 1'b0;
+      epoch_saved <= '0;
+    end else if (!epoch_valid & (first_marker != 16'd0)) begin
+      epoch_valid <= 1'b1;
+      epoch_saved <= first_tag_now;
+    end
   end
 
   // queue banks, bank b holds segments 2b and 2b+1
@@ -146,6 +183,7 @@ module epk_top #(
       .fe_valid         (fe_valid[2*b +: 2]),
       .fe_word          (fe_word[64*b +: 64]),
       .fe_ahead         (fe_ahead[2*b +: 2]),
+      .fe_far           (fe_far[2*b +: 2]),
       .bank_ready       (bank_ready[2*b +: 2]),
       .queue_later      (queue_later[2*b +: 2]),
       .last_grant       (hit_grant[2*b +: 2]),

@@ -174,6 +174,7 @@ module epk_tb;
     bit          started;
     int          merge_frame;
     int          header_offset;
+    bit          epoch_known;
     int          last_header;
     logic [31:0] shadow_control;
     logic [31:0] shadow_seg_enable;
@@ -227,6 +228,7 @@ module epk_tb;
       started = 0;
       merge_frame = 0;
       header_offset = 0;
+      epoch_known = 0;
       last_header = 0;
       shadow_control = 32'h1;
       shadow_seg_enable = 32'hFFFF;
@@ -320,11 +322,19 @@ module epk_tb;
         return;
       end
       merge_frame = earliest + 1;
-      expected = (earliest & 63) + 1;
-      // A start at tag 63 may count on to 64 or wrap to 0, so we take either
-      if (number != expected && !((earliest & 63) == 63 && number == 0))
-        failure($sformatf("start header %0d, expected %0d (earliest marker tag %0d)", number, expected, earliest & 63));
-      header_offset = merge_frame - number;
+      // The first start after reset fixes the frame numbers' epoch, which we know only modulo 64. Later starts
+      // continue it.
+      if (!epoch_known) begin
+        expected = (earliest + 1) & 63;
+        if ((number & 63) != expected)
+          failure($sformatf("start header %0d, expected %0d modulo 64 (earliest marker tag %0d)", number, expected, earliest & 63));
+        header_offset = merge_frame - number;
+        epoch_known = 1;
+      end else begin
+        expected = (merge_frame - header_offset) & FRAME_MASK;
+        if (number != expected)
+          failure($sformatf("start header %0d, expected %0d (earliest marker of frame %0d)", number, expected, earliest - header_offset));
+      end
       for (int s = 0; s < SEGMENTS; s++) begin
         if (seg_state[s] != SEG_JOINING)
           continue;
@@ -370,12 +380,18 @@ module epk_tb;
 
     function void header(int number);
       bit joined;
+      bit leaving_empty;
       joined = 0;
-      for (int s = 0; s < SEGMENTS; s++)
+      leaving_empty = 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
         if (seg_state[s] == SEG_JOINED)
           joined = 1;
-      // With every joined segment disabled the merge stopped, and a header that is not the next close starts it again
-      if (started && !joined && number != ((merge_frame + 1 - header_offset) & FRAME_MASK))
+        if (seg_state[s] == SEG_LEAVING && items[s].size() != 0)
+          leaving_empty = 0;
+      end
+      // With every joined segment disabled the merge stopped, and a header that is not the next close starts it
+      // again. A restart can give the number of the next close too, but a close needs a marker at every joined head.
+      if (started && !joined && (leaving_empty || number != ((merge_frame + 1 - header_offset) & FRAME_MASK)))
         for (int s = 0; s < SEGMENTS; s++)
           if (seg_state[s] == SEG_LEAVING)
             commit_idle(s);
@@ -2111,7 +2127,7 @@ module epk_tb;
     reg_write_value(ADDR_SEG_ENABLE, 32'h4A52);
     for (int f = 176; f < 181; f++)
       m.send_frame(f, 120, 50, 200, 10);
-    wait_header((176 & 63) + 1, 5000);
+    wait_header(177 - m.header_offset, 5000);
     drain(40000);
     finish_checks(1);
   endtask
@@ -2211,7 +2227,7 @@ module epk_tb;
     m.silent[last] = 0;
     m.send_frame(frame + 1, 100, 50, 200, 10);
     drain(20000);
-    if (m.last_header != (frame & 63) + 2)
+    if (m.last_header != ((frame + 2 - m.header_offset) & FRAME_MASK))
       fail($sformatf("the last header after a restart at frame %0d is %0d", frame, m.last_header));
   endtask
 
