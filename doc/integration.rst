@@ -16,7 +16,8 @@ Rules for the chip
   Both clocks stop low while rst_n is low.
 * A receiver sends a word only against a credit and sends a marker for every
   frame, empty frames included.
-* The sixteen receivers must stay within 16 frames of each other.
+* The sixteen receivers must stay within 16 frames of each other in the
+  sensor's frames, whatever the block lets each deliver.
 * test_mode and scan_en must be 0 in functional operation. test_mode is static
   and must not change while clk_core runs in functional mode.
 * clk_spi must not exceed 10 MHz. The register handshake tolerates any phase
@@ -36,7 +37,8 @@ divided clocks stay low for two clk_core rising edges and rise together on
 the third, so they leave reset in phase with clk_core. spi_rst_n does the same
 for the clk_spi side of the register port.
 
-In functional operation test_mode and scan_en must both be 0. For scan:
+In functional operation test_mode and scan_en must both be 0. After scan
+shift, assert rst_n and spi_rst_n before functional operation. For scan:
 
 =================  ===========================================================
 signal             in scan shift

@@ -107,24 +107,27 @@ Registers
 Addresses are of 32-bit registers. A read of an unlisted address returns 0,
 and a write to it or to a read-only register changes nothing.
 
-=========  ============  ======  ===========  ===========================================================
+=========  ============= ======  ===========  ===========================================================
 address    name          access  reset        contents
-=========  ============  ======  ===========  ===========================================================
+=========  ============= ======  ===========  ===========================================================
 0x00       ID            r       0x45504B01   block identifier
 0x01       CONTROL       rw      0x00000001   [0] run: 0 treats every segment as disabled
 0x02       SEG_ENABLE    rw      0x0000FFFF   [15:0] segment enables
 0x03       WINDOW        rw      0x00000007   [2:0] window limit, 1 to 7 (see below)
-0x04       STATUS        r       0x00000000   [23:0] merge frame number, [24] merge started
+0x04       STATUS        r       0x00000000   [23:0] merge frame number, held while stopped,
+                                                [24] merge started
 0x05       FIFO_PEAK     rc      0x00000000   [9:0] highest output FIFO level since cleared
+                                                (specification, Output FIFO and port)
 0x08       FRAMES        rc      0x00000000   frame headers sent to the coder
 0x09       OUT_WORDS     rc      0x00000000   words transferred at the output port
 0x0A       STALLS        rc      0x00000000   clk_core cycles with merge_stall high
 0x10-0x1F  HITS[s]       rc      0x00000000   hits of segment s granted by the merge
 0x20-0x2F  TAG_ERRORS[s] rc      0x00000000   tag errors of segment s (see the specification)
-=========  ============  ======  ===========  ===========================================================
+=========  ============= ======  ===========  ===========================================================
 
 ``rc`` registers are counters that a write of any value clears. Counters are
-32 bits wide and wrap. A write to WINDOW takes the 32-bit value as unsigned and
+32 bits wide and wrap. Bits that a register does not list read 0, and writes
+to them change nothing. A write to WINDOW takes the 32-bit value as unsigned and
 saturates it: 0 becomes 1 and anything above 7 becomes 7.
 
 A segment is enabled when CONTROL[0] and its SEG_ENABLE bit are both 1.

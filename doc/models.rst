@@ -96,7 +96,7 @@ SKID_DEPTH above 2, more than two segments, a WINDOW write, and the clk_div4
 to clk_core timing (any interleaving is allowed, which covers it). The
 receiver-to-skid word wire has no delay, and a credit pulse reaches the
 receiver's count on the edge that sends it. Corruption is limited to one tag,
-one frame ahead or 16 behind, after synchronization (see open points).
+one frame ahead or 16 behind, after synchronization.
 
 Refill model
 ------------
@@ -329,14 +329,6 @@ Each counterexample becomes a directed testbench case.
 
 Open points
 -----------
-
-A corrupted tag further ahead than one frame moves the front end up to 31
-frames ahead, after which that segment's words are dropped as behind. Dropped
-words are not held, so ``fe_ahead`` stays low, the segment's head is missing,
-and the whole merge waits until the segment's stream catches up with the bad
-tag, up to 31 frames. The models do not cover this, because the scaled tags
-cannot hold it next to the drift bound. The plan should say whether this stall
-is accepted.
 
 A segment that loses 32 or more markers in a row sees its words as behind and
 drops them until its tags wrap, and then labels them 64 frames late. No rule

@@ -143,8 +143,9 @@ Markers are authoritative. A word ahead of the frame tag means lost markers,
 and the front end moves forward to it. A word behind is stale and is dropped.
 This covers up to 31 lost markers in a row. A longer loss cannot be told from
 a stale word, so the segment's words are dropped until its tags come round
-again. A tag corrupted to a frame ahead moves the front end forward too, and
-the segment's words are then dropped until its stream reaches that frame.
+again. A tag corrupted to a frame ahead moves the front end forward too. The
+segment's words are then dropped until its stream reaches that frame, and
+the merge waits for the segment meanwhile, up to 31 frames.
 
 A kept word leaves the skid buffer for its queue bank when all of these hold:
 
@@ -248,7 +249,8 @@ in one cycle (all pairs, 120 comparators), with ties to the lower segment. The
 offset saturates at 7. Only hits of offset 0 are granted, so the saturation
 cannot change the order.
 
-The receivers must stay within 16 frames of each other. A segment enabled
+The receivers must stay within 16 frames of each other in the sensor's
+frames, whatever the block lets each deliver. A segment enabled
 while more than 30 frames behind the others could otherwise restart a stopped
 merge at an old frame, with words in its queue that then seem to lie behind the
 merge.
@@ -270,7 +272,8 @@ Output FIFO and port
 The FIFO's write port runs on clk_core and writes the packer's words in the two
 clk_core cycles of a clk_div2 period. Its read port runs on clk_div2. When the
 FIFO holds more than 480 of its 512 words, ``merge_stall`` stops the merge; the
-32 words left cover every item in flight. An empty FIFO is bypassed.
+32 words left cover every item in flight. The level counts the words in the
+FIFO, not the word on out_data. An empty FIFO is bypassed.
 
 out_data and out_valid come from clk_div2 registers. A word transfers at each
 rising edge of out_clk at which out_valid and out_ready are both high. Once
@@ -288,9 +291,10 @@ absorbed by the FIFO. A close costs one cycle a frame. The workload run prints
 frames) and ``FIGURE token_bits_x100 N`` (100 times the token bits per hit,
 headers left out); the goals are at least 995 and 1500 to 1600.
 
-A hit whose row the other joined segments have passed (their heads are later
-rows or later frames) reaches out_data within 32 clk_core cycles of the
-clk_div4 edge that samples it, with the FIFO empty and out_ready high.
+For a hit whose row the other joined segments have passed (their heads are
+later rows or later frames), the word holding the last bit of its token is on
+out_data with out_valid high, within 32 clk_core cycles of the clk_div4 edge
+that samples the hit, with the FIFO empty and out_ready high.
 
 Clocks and resets
 -----------------
