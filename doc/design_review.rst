@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 who had only the requirements and the plan. A second reading of the plan and
-the requirements added the cases R1 to R6. Each row gives the failing case, its
+the requirements added the cases R1 to R6, and tests of the RTL at the block's
+ports against the specification added P1 to P3. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
 test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``).
@@ -180,4 +181,49 @@ Second reading
      - medium
      - The holding registers have no reset and load only after the previous
        acknowledge has been seen low.
+     - ``test=resets``
+
+RTL at the ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A segment enabled in a running merge while its receiver was level with
+       the joined receivers or behind them never joined. Each of its markers
+       reached the head just after the joined segments' markers had closed
+       that frame and was dropped as behind, so none of its hits came out.
+     - high
+     - A joining segment takes part in the wait. The merge waits for it until
+       a marker of the current frame or a later one reaches its head, and the
+       segment joins at that marker.
+     - ``test=joins``
+   * - P2
+     - The join, the start's search for the earliest marker and the window
+       compared 6-bit tags, while a long output stall or a stop lets the
+       deliveries of different segments part by 32 frames or more. A segment
+       then joined 64 frames off, a restart put hits 64 frames late or left a
+       joined head behind the merge, and the window passed words 32 or more
+       frames ahead as behind.
+     - high
+     - Front ends keep 24-bit frame numbers and markers carry them to the
+       merge. The join, the start and the window compare full frame numbers,
+       and a word 32 or more frames ahead of the merge is held.
+     - ``test=rejoins``
+   * - P3
+     - A read that clk_core carried out just before rst_n fell was
+       acknowledged while rst_n was low, or just after the release, with
+       reg_rdata at its reset value. A write caught in the same way was
+       acknowledged and then undone by the reset.
+     - high
+     - reg_ack never rises while rst_n is low. The acknowledge in flight is
+       discarded and the request is carried out after the release, on the
+       reset register values.
      - ``test=resets``

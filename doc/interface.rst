@@ -87,11 +87,14 @@ A four-phase handshake on clk_spi:
 
 An access takes about five clk_spi cycles. A request waits while rst_n holds
 clk_core in reset; one still high when rst_n ends is carried out then, on the
-reset register values. If spi_rst_n asserts in mid-handshake, reg_ack falls at
-once and the access is either done whole (its request had reached clk_core) or
-not at all. A request raised in the first clk_spi cycle after spi_rst_n ends
-waits until clk_core has dropped the acknowledge of the interrupted access, and
-is then carried out.
+reset register values. reg_ack never rises while rst_n is low. A request that
+clk_core had carried out just before rst_n fell, but whose reg_ack had not yet
+risen, is carried out again after the release (a read of ID then returns
+0x45504B01, and a write is applied after the reset). If spi_rst_n asserts in
+mid-handshake, reg_ack falls at once and the access is either done whole (its
+request had reached clk_core) or not at all. A request raised in the first
+clk_spi cycle after spi_rst_n ends waits until clk_core has dropped the
+acknowledge of the interrupted access, and is then carried out.
 
 The clk_spi side leaves reset on the second rising clk_spi edge at which
 spi_rst_n is high, through a two-flop reset synchronizer, and takes no request
@@ -132,8 +135,11 @@ saturates it: 0 becomes 1 and anything above 7 becomes 7.
 
 A segment is enabled when CONTROL[0] and its SEG_ENABLE bit are both 1.
 Enabling and disabling act as the specification says: a disable takes effect in
-the second clk_core cycle after the write, and an enabled segment joins at a
-marker.
+the second clk_core cycle after the write, and an enabled segment joins at its
+first marker of the merge's current frame or a later one, while the merge waits
+for it. When segments are enabled again after all were disabled, the merge
+starts at the frame after the earliest marker delivered, and STATUS and the
+frame headers keep the numbering of the frames before the stop.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -148,6 +154,7 @@ SEG_ENABLE write and a frame close in one cycle        the close uses the old en
 CONTROL or SEG_ENABLE disable while a word of the      the word is dropped with the rest of the queue
 segment is in flight to its queue
 WINDOW write while words are held by the window        the new limit applies from the next clk_div4 cycle
-register access while rst_n is low                     waits; carried out after rst_n ends
+register access while rst_n is low                     waits with reg_ack low; carried out after rst_n ends,
+                                                       also when clk_core had done it before rst_n fell
 register access and spi_rst_n                          done whole or not at all (see Register port)
 =====================================================  ======================================================

@@ -97,14 +97,28 @@ Frame numbers
 -------------
 
 The merge keeps the 24-bit number of the current frame. After a start (see
-below) it takes the tag of the earliest frame delivered, with its upper 18
-bits at zero, and it counts up by one at every frame close. Every front end
-keeps its segment's frame tag (the frame number modulo 64) and advances it on
-markers, in the way that the streaming readout in *Streaming data acquisition
-system for a silicon tracking system* (chapter 4, section 4.5) extends short
-time stamps from its epoch messages. A word's full frame number is the merge's
-frame plus the word's offset, ``(tag - merge frame) mod 64``, which the window
-keeps between 0 and 7 for every word held in the queues and the merge.
+below) it takes the frame that follows the earliest marker delivered, and it
+counts up by one at every frame close. Every front end keeps its segment's
+24-bit frame number and advances it on markers, in the way that the streaming
+readout in *Streaming data acquisition system for a silicon tracking system*
+(chapter 4, section 4.5) extends short time stamps from its epoch messages.
+
+The first marker that any front end takes after reset sets the numbering: its
+frame number is its tag with the upper 18 bits at zero. Every other front end
+numbers its own first marker as the frame nearest to that one, from 32 frames
+before it to 31 after it. When several front ends take their first marker in
+the same clk_div4 cycle and none has taken one before, the lowest-numbered
+segment among them sets the reference.
+
+A marker leaves its front end with frame[23:6] in its bits 24:7, which the
+segment port ignores, so the merge knows the full frame number of every
+marker. A hit keeps only its tag. Offsets between frame numbers are taken
+modulo 2^24, and an offset of 2^23 or more means behind. With the merge
+started, the window passes a word only when it is fewer frames ahead of the
+merge frame than the window limit, or behind it, and a joining segment drops
+every hit at its head. A hit at a joined head is therefore 0 to 6 frames ahead
+of the merge frame, and its full frame number is the merge's frame plus
+``(tag - merge frame) mod 64``.
 
 Segment link and front end
 --------------------------
@@ -125,21 +139,22 @@ above that rate, and sixteen segments together still offer eight words for
 every four that the merge can grant.
 
 The front end takes one word a clk_div4 cycle off the head of its skid buffer
-and classifies it against its frame tag ``f``, with ``d = (tag - f) mod 64``.
+and classifies it against its frame number ``f``, with
+``d = (tag - f[5:0]) mod 64``. A kept word's frame number is ``f + d``.
 
 =============================  =====================================  ===================================
-word                           action                                 frame tag afterwards
+word                           action                                 frame number afterwards
 =============================  =====================================  ===================================
-any word before the first      dropped, not counted                   marker: ``tag + 1``, synchronized
+any word before the first      dropped, not counted                   marker: its frame + 1, synchronized
 marker after reset             (the first marker itself is kept)
 hit, d = 0                     kept                                   unchanged
-hit, 1 <= d <= 31              kept, one tag error                    ``tag``
-marker, d = 0                  kept                                   ``tag + 1``
-marker, 1 <= d <= 31           kept, one tag error                    ``tag + 1``
+hit, 1 <= d <= 31              kept, one tag error                    ``f + d``
+marker, d = 0                  kept                                   ``f + 1``
+marker, 1 <= d <= 31           kept, one tag error                    ``f + d + 1``
 any word, 32 <= d <= 63        dropped, one tag error                 unchanged
 =============================  =====================================  ===================================
 
-Markers are authoritative. A word ahead of the frame tag means lost markers,
+Markers are authoritative. A word ahead of the frame number means lost markers,
 and the front end moves forward to it. A word behind is stale and is dropped.
 This covers up to 31 lost markers in a row. A longer loss cannot be told from
 a stale word, so the segment's words are dropped until its tags come round
@@ -153,23 +168,25 @@ A kept word leaves the skid buffer for its queue bank when all of these hold:
   bit),
 * the queue bank has room (``bank_ready``),
 * the window allows it: with the merge started, the word's offset
-  ``(tag - merge frame) mod 64`` is below the window limit or 32 or more
-  (behind the merge). While the merge is stopped, the front end forwards
+  ``(frame - merge frame) mod 2^24`` is below the window limit, or 2^23 or
+  more (behind the merge). While the merge is stopped, the front end forwards
   words up to and including one marker and then holds the rest. The flag
   that records this marker is cleared by reset, while the segment is
   disabled and whenever the merge is started.
 
 A kept word of a disabled segment is dropped at once and its credit returned.
 Tag errors are counted while a segment is disabled too, but words before the
-first marker after reset are not. The frame tag moves and the credit returns
+first marker after reset are not. The frame number moves and the credit returns
 when the word leaves the skid buffer.
 A word held by the window stops the skid buffer and its credits. While it is
 held and the front end's output register is empty, the front end raises
-``fe_ahead`` together with the held word's tag (``fe_ahead_tag``). The merge
-compares that tag with its own current frame in the cycle of use, because the
-merge can close two frames within one clk_div4 period and a flag judged
-against an older frame would let it pass a frame that the held word belongs
-to. fe_ahead is raised only while the merge is started.
+``fe_ahead`` together with the held word's tag (``fe_ahead_tag``), and also
+``fe_far`` when the held word is 32 or more frames ahead of the merge frame.
+The tag is compared with the merge's current frame in the cycle of use,
+because the merge can close two frames within one clk_div4 period and a flag
+judged against an older frame would let it pass a frame that the held word
+belongs to. fe_ahead and fe_far are raised only while the merge is
+started.
 
 The skid buffer, the output register and the tag logic run on a gated clock.
 The input registers for seg_word and seg_valid run on the free clk_div4, and
@@ -200,13 +217,21 @@ five clk_core cycles (release registered, read issued, read data registered,
 prefetch entry written, head loaded), so one segment can win every cycle.
 
 A segment is *idle* while disabled, *joining* after it is enabled, and
-*joined* once it takes part. A joining segment's head words are dropped without
-a grant, hits and markers behind the merge alike, until a marker arrives whose
-tag is the merge's current frame or ahead of it (offset 0 to 31). That marker
-stays at the head and the segment is joined. The offset is judged against the
-frame that follows this cycle's close, so a marker of frame F that reaches the
-head in the cycle that closes F does not join behind the merge. While the merge is stopped, a
-joining segment drops every hit and keeps its first marker at the head. A disable takes effect two clk_core cycles after the register write, because the
+*joined* once it takes part. A joining head's marker is judged on its full
+frame number against the merge's current frame before this cycle's close.
+While the merge is started, a joining segment drops, without a grant, the hits
+that reach its head and the markers behind the current frame. A marker of the
+current frame or up to 31 frames ahead joins the segment in the cycle in which
+it reaches the head, and it stays there as a joined head. If it is of the
+current frame and the merge closes that frame in the same cycle, it is dropped
+with the close, like the joined segments' markers of that frame. A marker 32 or
+more frames ahead stays at the head, and the segment joins once the merge has
+come within 31 frames of it. A segment enabled while the merge is at frame F
+therefore joins at its first marker of frame F or later, and every hit after
+that marker comes out in its own frame. While the merge is stopped, a joining
+segment drops every hit and keeps its first marker at the head.
+
+A disable takes effect two clk_core cycles after the register write, because the
 merge and the queue banks take the enables into local registers first:
 the segment is idle, its head, prefetch entries and queue are emptied, and it
 leaves the grant and close conditions.
@@ -214,31 +239,42 @@ leaves the grant and close conditions.
 The merge is *started* while at least one segment is joined. With no segment
 joined it is stopped, and it starts again when every enabled segment has a
 marker at its head (each front end forwards only up to its first marker while
-the merge is stopped). The merge then takes the earliest of those markers'
-frames plus one as its current frame, where the earliest is the one with the
-lowest signed offset (-32 to 31) from the lowest enabled segment's marker, drops the markers of earlier frames,
-joins every enabled segment and emits the header of that frame. The search
-for the earliest marker is a three-stage pipeline, so a start needs three
-cycles with unchanged enables. It waits while merge_stall is high, and grant
-and close wait one cycle after it while the heads' offsets are set. This happens
-after reset and whenever segments are enabled again after all were disabled.
+the merge is stopped). The earliest of those markers is the one whose full
+frame number has the lowest signed offset (-2^23 to 2^23 - 1) from the lowest
+enabled segment's marker. The merge takes the frame after it as its current
+frame and emits the header of that frame, and the markers of the earliest frame
+are dropped and their segments join. Every other enabled segment keeps its
+marker at the head and joins by the rule above, at once when the marker is at
+most 31 frames ahead. The search for the earliest marker is a three-stage
+pipeline, so a start needs three cycles with unchanged enables. It waits while
+merge_stall is high, and grant and close wait one cycle after it while the
+heads' offsets are set. This happens after reset and whenever segments are
+enabled again after all were disabled. At the first start after reset the
+frame number's low 6 bits are the earliest tag plus one, and its upper bits
+follow the numbering given under Frame numbers. A later start goes on from the
+frames before it. For example, a merge stopped at frame 57 whose earliest
+delivered marker is of frame 71 starts at frame 72.
 
-A joined segment's head is *later* when it is a marker of the current frame, a
-word of a later frame, or empty with ``fe_ahead`` raised, ``fe_ahead_tag`` 1 to
-31 frames ahead of the current frame, and no word of the
-segment in its bank, its prefetch entries or in flight between them. A head is
-*missing* when it is empty and not later. The merge does one of three things in
-a cycle, unless ``merge_stall`` is high:
+A segment's head is *later* when it is a marker of the current frame, a word
+of a later frame, or empty with ``fe_ahead`` raised and the held word of a
+later frame (``fe_far`` raised, or ``fe_ahead_tag`` 1 to 31 frames ahead of
+the current frame), and no word of the segment in its bank, its prefetch
+entries or in flight between them. A joined segment is *missing* when its head
+is empty and not later. A joining segment is missing when its head is empty and
+not later, or holds a word that it drops in this cycle, so the merge waits for
+a joining segment until a marker of the current frame or a later one reaches
+its head. The merge does one of three things in a cycle, unless
+``merge_stall`` is high:
 
-* **grant**: no joined head is missing and at least one joined head is a hit
+* **grant**: no segment is missing and at least one joined head is a hit
   of the current frame. The hit with the lowest (row, segment) among them is
   granted, sent to the gather and replaced from the prefetch entries in the
   same cycle.
-* **close**: no joined head is missing and no joined head is a hit of the
+* **close**: no segment is missing and no joined head is a hit of the
   current frame. The markers of the current frame are dropped from the heads,
   the frame number counts up, and the header of the new frame is sent to the
   gather.
-* **wait**: some joined head is missing. An empty segment thus blocks every
+* **wait**: some segment is missing. An empty segment thus blocks every
   grant until its next word arrives, and a silent segment blocks until it is
   disabled.
 
@@ -250,10 +286,10 @@ offset saturates at 7. Only hits of offset 0 are granted, so the saturation
 cannot change the order.
 
 The receivers must stay within 16 frames of each other in the sensor's
-frames, whatever the block lets each deliver. A segment enabled
-while more than 30 frames behind the others could otherwise restart a stopped
-merge at an old frame, with words in its queue that then seem to lie behind the
-merge.
+frames, whatever the block lets each deliver. The front ends number their
+first markers after reset against each other, which needs them within 32
+frames. The merge waits for a joining segment that is behind it, and this rule
+keeps that wait bounded.
 
 Gather, coder and packer
 ------------------------
@@ -345,7 +381,9 @@ Reset of one domain alone
   to their reset values, and after release each front end issues its
   SKID_DEPTH credits again, drops words up to its first marker and the merge
   starts as described above. A register request that is high when rst_n ends
-  is carried out after the release, on the reset register values.
+  is carried out after the release, on the reset register values. This
+  includes a request that clk_core had carried out before rst_n fell but whose
+  reg_ack had not yet risen, because that acknowledge is discarded.
 * spi_rst_n in mid-handshake: reg_ack falls and the clk_spi side becomes idle.
   An access whose request had reached clk_core is carried out whole, and one
   that had not is not carried out at all. The address, data and direction
