@@ -331,6 +331,8 @@ Open points
 -----------
 
 A segment that loses 32 or more markers in a row sees its words as behind and
-drops them until its tags wrap, and then labels them 64 frames late. No rule
-with 6-bit tags can tell this case apart, so the supported range is fewer than
-32 lost markers in a row, and only rst_n recovers from more.
+drops them until its tags wrap, and its frame number then stays 64 frames
+behind its stream. The window passes its words as behind from then on, and a
+later join or start judges its markers 64 frames behind. No rule with 6-bit
+tags can tell this case apart, so the supported range is fewer than 32 lost
+markers in a row, and only rst_n recovers from more.
