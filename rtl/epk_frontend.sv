@@ -16,11 +16,10 @@ module epk_frontend #(
   input  logic        merge_started,
   input  logic [23:0] merge_frame,
   input  logic [2:0]  window_limit,
-  input  logic [5:0]  epoch_now,
-  input  logic [5:0]  epoch_saved,
+  input  logic [5:0]  epoch_tag,
   input  logic        bank_ready,
-  output logic        first_marker,
-  output logic [5:0]  first_tag,
+  output logic        in_marker,
+  output logic [5:0]  in_tag,
   output logic        fe_valid,
   output logic [31:0] fe_word,
   output logic        fe_ahead,
@@ -60,9 +59,7 @@ module epk_frontend #(
   logic [5:0]    head_tag;
   logic [5:0]    tag_distance;
   logic [5:0]    epoch_distance;
-  logic [5:0]    window_distance;
   logic [23:0]   word_frame;
-  logic [23:0]   window_frame;
   logic [23:0]   merge_offset;
   logic          behind;
   logic          far;
@@ -84,6 +81,9 @@ module epk_frontend #(
       in_word  <= seg_word;
     end
   end
+
+  assign in_marker = in_valid & in_word[31];
+  assign in_tag    = in_word[30:25];
 
   // clock gate
   // A set stop flag waits for merge_started or a disable to clear it, so the gate
@@ -115,26 +115,16 @@ module epk_frontend #(
   assign tag_mismatch = synced & (tag_distance != 6'd0);
 
   // full frame number of the head word
-  // The first marker after reset is placed within -32 to 31 frames of the epoch,
-  // the first marker that any front end took.
-  assign epoch_distance = head_tag - epoch_now;
+  // The first marker after reset is placed within -32 to 31 frames of the epoch tag.
+  assign epoch_distance = head_tag - epoch_tag;
   assign word_frame     = synced ? frame + 24'(tag_distance)
-                                 : {18'd0, epoch_now} + {{18{epoch_distance[5]}}, epoch_distance};
-
-  // The window takes the first marker against the saved epoch alone, because
-  // epoch_now depends on the other front ends' decisions in this cycle. The
-  // merge starts only after some front end has taken a marker, so the saved
-  // epoch is set whenever the window is in use.
-  assign window_distance = head_tag - epoch_saved;
-  assign window_frame    = synced ? word_frame
-                                  : {18'd0, epoch_saved} + {{18{window_distance[5]}}, window_distance};
-
-  assign first_marker = !synced & leave & head_marker;
-  assign first_tag    = head_tag;
+                                 : {18'd0, epoch_tag} + {{18{epoch_distance[5]}}, epoch_distance};
 
   // window
-  // A word behind the merge goes on, and the merge drops it itself.
-  assign merge_offset = window_frame - merge_frame;
+  // merge_frame is a clk_div4 copy and can lag the merge by a few closes, which
+  // only holds a word longer. A word behind the merge goes on, and the merge
+  // drops it itself.
+  assign merge_offset = word_frame - merge_frame;
   assign behind       = merge_offset[23];
   assign far          = !behind & (merge_offset[22:5] != 18'd0);
   assign window_open  = merge_started ? (behind | ((merge_offset[23:3] == 21'd0) & (merge_offset[2:0] < window_limit)))

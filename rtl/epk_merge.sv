@@ -59,6 +59,7 @@ module epk_merge (
   logic [23:0]          quarter_min [4];
   logic [23:0]          relative [16];
   logic [23:0]          earliest_relative;
+  logic [23:0]          earliest_frame;
   logic                 ready_now;
 
   // per-cycle decisions
@@ -81,8 +82,13 @@ module epk_merge (
   logic [23:0]          next_frame;
 
   logic [23:0]          marker_distance [16];
-  logic [15:0]          marker_behind;
   logic [15:0]          marker_near;
+  logic [15:0]          marker_behind;
+  logic [15:0]          marker_near_close;
+  logic [15:0]          marker_behind_close;
+  logic [15:0]          head_judged;
+  logic [15:0]          head_near;
+  logic [15:0]          head_late;
   logic [15:0]          join_drop;
 
   logic [13:0]          key [16];
@@ -118,13 +124,30 @@ module epk_merge (
   assign running = |member;
 
   // head markers against the frame, on full frame numbers
-  // Joins and starts use these, so that a segment whose deliveries have parted from
-  // the merge by 32 frames or more is never placed by its 6-bit tag alone.
+  // Joins use these, so that a segment whose deliveries have parted from the merge
+  // by 32 frames or more is never placed by its 6-bit tag alone. The 24-bit compare
+  // is too slow for the grant loop, so its result is registered against the frame
+  // of the next cycle, and a marker that has just reached the head waits one cycle.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      marker_distance[s] = {head_word[s][21:4], head_tag[s]} - merge_frame;
-      marker_behind[s]   = marker_distance[s][23];
-      marker_near[s]     = (marker_distance[s][23:5] == 19'd0);
+      marker_distance[s]     = {head_word[s][21:4], head_tag[s]} - merge_frame;
+      marker_near[s]         = (marker_distance[s][23:5] == 19'd0);
+      marker_behind[s]       = marker_distance[s][23];
+      marker_near_close[s]   = (marker_near[s] & (marker_distance[s][4:0] != 5'd0))
+                             | (marker_distance[s] == 24'd32);
+      marker_behind_close[s] = marker_behind[s] | (marker_distance[s] == 24'd0);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      head_judged <= '0;
+      head_near   <= '0;
+      head_late   <= '0;
+    end else begin
+      head_judged <= ~load & {16{!start_enable}};
+      head_near   <= close_enable ? marker_near_close : marker_near;
+      head_late   <= close_enable ? marker_behind_close : marker_behind;
     end
   end
 
@@ -137,9 +160,10 @@ module epk_merge (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       later_empty[s] = queue_later[s] & !frame_step & (prefetch_count[s] == 3'd0);
-      join_drop[s]   = joining[s] & head_valid[s] & (!head_marker[s] | marker_behind[s]);
+      join_drop[s]   = joining[s] & head_valid[s] & !start_step & (!head_marker[s] | (head_judged[s] & head_late[s]));
       missing[s]     = (member[s] | (joining[s] & running)) & !head_valid[s] & !later_empty[s]
-                     | (running & join_drop[s]);
+                     | (running & join_drop[s])
+                     | (running & joining[s] & head_valid[s] & head_marker[s] & !head_judged[s]);
       candidate[s]   = member[s] & head_valid[s] & !head_marker[s];
       current_hit[s] = candidate[s] & head_current[s];
     end
@@ -203,7 +227,7 @@ module epk_merge (
     for (int s = 0; s < 16; s++) begin
       logic idle_drop;
       start_drop[s]  = enable[s] & head_valid[s] & (relative[s] == earliest_relative);
-      join_now[s]    = joining[s] & running & head_valid[s] & head_marker[s] & marker_near[s];
+      join_now[s]    = joining[s] & running & head_valid[s] & head_marker[s] & head_judged[s] & head_near[s] & !start_step;
       idle_drop      = running ? join_drop[s] : (joining[s] & head_valid[s] & !head_marker[s]);
       pop[s]         = grant[s]
                      | (close_enable & (member[s] | join_now[s]) & head_valid[s] & head_marker[s] & head_current[s])
@@ -288,10 +312,11 @@ module epk_merge (
   end
 
   // start: earliest enabled marker on full frame numbers
-  // The offsets from the stopped merge's frame are taken as signed, so the markers
-  // may lie up to 2^23 frames on either side of it. The heads and the frame stand
-  // still while the merge waits to start, so the search runs as a two-stage
-  // pipeline and a start needs three settled cycles with unchanged enables.
+  // Frame numbers are ordered from an eighth of the number range below the stopped
+  // merge's frame, so the markers may lie up to 2^23 - 2^21 frames on either side
+  // of it. The heads and the frame stand still while the merge waits to start, so
+  // the search runs as a three-stage pipeline and a start needs three settled
+  // cycles with unchanged enables.
   function automatic logic [23:0] smaller(input logic [23:0] a, input logic [23:0] b);
     return (a < b) ? a : b;
   endfunction
@@ -301,7 +326,7 @@ module epk_merge (
     all_markers = 1'b1;
     for (int s = 0; s < 16; s++) begin
       all_markers  = all_markers & (!enable[s] | (head_valid[s] & head_marker[s]));
-      relative[s]  = enable[s] ? marker_distance[s] ^ 24'h800000 : 24'hFFFFFF;
+      relative[s]  = enable[s] ? {(head_word[s][21:19] - merge_frame[23:21]) ^ 3'b100, head_word[s][18:4], head_tag[s]} : 24'hFFFFFF;
     end
     ready_now    = !running & (enable != 16'd0) & all_markers;
     start_ready  = ready_now & (enable == enable_seen) & (start_settle == 2'd3);
@@ -315,6 +340,7 @@ module epk_merge (
         quarter_min[q] <= '0;
       end
       earliest_relative <= '0;
+      earliest_frame    <= '0;
       start_frame       <= '0;
     end else begin
       logic [23:0] earliest;
@@ -324,7 +350,8 @@ module epk_merge (
       end
       earliest           = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
       earliest_relative <= earliest;
-      start_frame       <= merge_frame + (earliest ^ 24'h800000) + 24'd1;
+      earliest_frame    <= {(earliest[23:21] ^ 3'b100) + merge_frame[23:21], earliest[20:0]};
+      start_frame       <= earliest_frame + 24'd1;
       if (!ready_now | (enable != enable_seen)) begin
         start_settle <= 2'd0;
       end else if (start_settle != 2'd3) begin

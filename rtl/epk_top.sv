@@ -53,12 +53,14 @@ module epk_top #(
   logic [511:0] fe_word;
   logic [15:0]  fe_ahead;
   logic [15:0]  fe_far;
-  logic [15:0]  first_marker;
-  logic [5:0]   first_tag [16];
-  logic [5:0]   first_tag_now;
+  logic [15:0]  in_marker;
+  logic [5:0]   in_tag [16];
+  logic [5:0]   in_tag_first;
   logic         epoch_valid;
   logic [5:0]   epoch_saved;
-  logic [5:0]   epoch_now;
+  logic [5:0]   epoch_tag;
+  logic [23:0]  merge_frame_div4;
+  logic         merge_started_div4;
   logic [15:0]  tag_error;
   logic [15:0]  bank_ready;
 
@@ -131,14 +133,13 @@ module epk_top #(
       .seg_valid     (seg_valid[s]),
       .seg_credit    (seg_credit[s]),
       .enable        (seg_enable[s]),
-      .merge_started (merge_started),
-      .merge_frame   (merge_frame),
+      .merge_started (merge_started_div4),
+      .merge_frame   (merge_frame_div4),
       .window_limit  (window_limit),
-      .epoch_now     (epoch_now),
-      .epoch_saved   (epoch_saved),
+      .epoch_tag     (epoch_tag),
       .bank_ready    (bank_ready[s]),
-      .first_marker  (first_marker[s]),
-      .first_tag     (first_tag[s]),
+      .in_marker     (in_marker[s]),
+      .in_tag        (in_tag[s]),
       .fe_valid      (fe_valid[s]),
       .fe_word       (fe_word[32*s +: 32]),
       .fe_ahead      (fe_ahead[s]),
@@ -148,27 +149,43 @@ module epk_top #(
   end
 
   // epoch of the frame numbers
-  // The first marker that any front end takes after reset keeps its tag as its
-  // frame number, and the others place their first markers against it. Front ends
-  // that take their first marker in the same cycle follow the lowest-numbered one.
+  // The first marker in any front end's input register after reset keeps its tag
+  // as its frame number, and every front end places its own first marker against
+  // it. No front end can take a marker before one has reached its input register.
+  // Of markers that arrive in the same cycle, the lowest segment's counts.
   always_comb begin
-    first_tag_now = '0;
+    in_tag_first = '0;
     for (int s = 15; s >= 0; s--) begin
-      if (first_marker[s]) begin
-        first_tag_now = first_tag[s];
+      if (in_marker[s]) begin
+        in_tag_first = in_tag[s];
       end
     end
   end
 
-  assign epoch_now = epoch_valid ? epoch_saved : first_tag_now;
+  assign epoch_tag = epoch_valid ? epoch_saved : in_tag_first;
 
   always_ff @(posedge clk_div4 or negedge rst_core_n) begin
     if (!rst_core_n) begin
       epoch_valid <= 1'b0;
       epoch_saved <= '0;
-    end else if (!epoch_valid & (first_marker != 16'd0)) begin
+    end else if (!epoch_valid & (in_marker != 16'd0)) begin
       epoch_valid <= 1'b1;
-      epoch_saved <= first_tag_now;
+      epoch_saved <= in_tag_first;
+    end
+  end
+
+  // merge state for the front ends' windows
+  // A clk_div4 copy gives their 24-bit compare a whole clk_div4 period. The frame
+  // and the started flag are copied together, because a start moves the frame
+  // by any amount and a held word must never be judged against the frame from
+  // before it.
+  always_ff @(posedge clk_div4 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      merge_frame_div4   <= '0;
+      merge_started_div4 <= 1'b0;
+    end else begin
+      merge_frame_div4   <= merge_frame;
+      merge_started_div4 <= merge_started;
     end
   end
 
