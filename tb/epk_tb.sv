@@ -1693,6 +1693,65 @@ module epk_tb;
       $display("resets: spi_rst_n at point %0d, the write was not done", point);
   endtask
 
+  // Access whose acknowledge is in the clk_spi synchronizer when rst_n falls. The acknowledge must be dropped
+  // and the access carried out again after the release, so a read returns the value after reset.
+  task automatic caught_access(bit write, logic [31:0] data, int stage, real offset_ns, int low_cycles);
+    logic [31:0] value;
+    spi_step();
+    reg_setup(write, write ? ADDR_WINDOW : ADDR_ID, data);
+    fork
+      reg_handshake(value);
+      begin
+        repeat (stage + 1) @(posedge clk_spi);
+        #(offset_ns);
+        if (reg_ack !== 1'b0)
+          fail("reg_ack rose before rst_n fell, so the reset did not catch the acknowledge");
+        reset_block(real'(low_cycles) * core_period);
+      end
+    join
+    if (write)
+      expect_reg(ADDR_WINDOW, data);
+    else if (value !== ID_VALUE)
+      fail($sformatf("ID read caught by a %0d-cycle rst_n %0.1f ns after clk_spi edge %0d returned %08h",
+                     low_cycles, offset_ns, stage + 1, value));
+  endtask
+
+  task automatic caught_accesses();
+    int lengths [6];
+    int edges;
+    int count;
+    real offset;
+    lengths = '{4, 5, 8, 13, 30, 60};
+
+    // An undisturbed request raised after a clk_spi edge is acknowledged at the fourth edge, so core_ack is in
+    // the first synchronizer flop from the second edge and in the second from the third.
+    spi_step();
+    reg_setup(0, ADDR_ID, 0);
+    reg_req = 1;
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 12) begin
+      @(posedge clk_spi);
+      edges++;
+      #1.0;
+    end
+    if (edges != 4)
+      fail($sformatf("a read raised after a clk_spi edge was acknowledged at edge %0d, not 4", edges));
+    spi_step();
+    reg_req = 0;
+    wait_ack(0);
+
+    count = 0;
+    foreach (lengths[i])
+      for (int stage = 1; stage <= 2; stage++)
+        for (int k = 0; k < 4; k++) begin
+          offset = 4.0 + 29.0 * k + real'(rand_below(50)) / 10.0;
+          caught_access(0, 0, stage, offset, lengths[i]);
+          caught_access(1, 32'(1 + count % 6), stage, offset, lengths[i]);
+          count++;
+        end
+    $display("resets: %0d reads and %0d writes caught by rst_n in the acknowledge synchronizer", count, count);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1808,6 +1867,13 @@ module epk_tb;
     spi_step();
     reg_req = 0;
     wait_ack(0);
+
+    // rst_n with an acknowledge in the clk_spi synchronizer
+    caught_accesses();
+    for (int f = 87; f < 92; f++)
+      m.send_frame(f, 120, 40, 200, 10);
+    drain(40000);
+    finish_checks(1);
   endtask
 
   task automatic lone_hit(int s, int frame, int row, int column, int sub);
