@@ -92,8 +92,13 @@ set_output_delay {*}$outside -min 0.0 $reg_outputs
 # the two clocks, which keeps the held words ahead of the level that qualifies them.
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
 set_max_delay 8.51 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
-# Hold across the handshake is covered by the same synchronizers and held words.
+# spi_req enters a synchronizer. spi_write, spi_addr and spi_wdata change only while the
+# synchronized request in clk_core is low, and are read only while it is high.
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+# core_ack enters a synchronizer. core_rdata changes only while the synchronized acknowledge in
+# clk_spi is low, or under the core reset, which clears that synchronizer at once, and it is read
+# only while the acknowledge is high. The synchronizer leaves the core reset with core_ack still
+# low, so its removal needs no margin.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # Resets

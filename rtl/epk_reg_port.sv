@@ -2,9 +2,12 @@
 // A request is taken only when the port is idle and the synchronised acknowledge of the
 // previous one has been seen low. Its direction, address and data are then held, with no
 // reset, until the next request, and the clk_core side reads them only while spi_req is high.
+// The core reset clears the acknowledge synchronizer, so a request still waiting for its
+// acknowledge when rst_n falls keeps waiting and is carried out again after the release.
 module epk_reg_port (
   input  logic        clk_spi,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -28,12 +31,19 @@ module epk_reg_port (
 
   state_t     state;
   logic       ack_sync;
+  logic       ack_rst_n;
   logic [1:0] settled;
   logic       accept;
 
+  // We also clear the acknowledge synchronizer with the core reset, because that reset clears
+  // core_ack and core_rdata under an acknowledge that may already be in it. The flops leave
+  // that reset while core_ack is still low, since clk_core answers no request for at least
+  // three of its cycles after the release.
+  assign ack_rst_n = rst_n & core_rst_n;
+
   epk_sync u_ack_sync (
     .clk   (clk_spi),
-    .rst_n (rst_n),
+    .rst_n (ack_rst_n),
     .d     (core_ack),
     .q     (ack_sync)
   );

@@ -60,7 +60,14 @@ reason = "request level of the register handshake, taken into clk_core by a two-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.core_ack"]
-reason = "acknowledge level of the register handshake, taken into clk_spi by a two-flop synchronizer in epk_reg_port"
+gated_by = ["u_clock_gen.u_core_reset.held_n"]
+reason = "acknowledge level of the register handshake, taken into clk_spi by a two-flop synchronizer in epk_reg_port; the released core reset clears that synchronizer with core_ack, so an acknowledge in flight when rst_n falls is dropped"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_gen.u_core_reset.held_n"]
+to = ["u_reg_port.u_ack_sync.*"]
+reason = "released core reset; in clk_spi it reaches only the acknowledge synchronizer, which leaves reset while core_ack is still low because clk_core answers no request for three cycles after the release"
 
 [[crossing]]
 scheme = "qualified"
@@ -70,7 +77,7 @@ reason = "held stable from before spi_req rises until core_ack is seen low, and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata"]
-reason = "held stable while core_ack is high, and taken into reg_rdata only behind the synchronized acknowledge"
+reason = "loaded in the clk_core cycle that raises core_ack and held while it is high; taken into reg_rdata only while the synchronized acknowledge is high, which the core reset clears together with core_ack and core_rdata"
 
 # Lockup latches of the scan chains
 [[allow]]
