@@ -285,6 +285,7 @@ module epk_top #(
   epk_reg_port u_reg_port (
     .clk_spi    (clk_spi_mux),
     .rst_n      (rst_spi_n),
+    .core_rst_n (rst_core_n),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),
