@@ -38,10 +38,10 @@
       "+test=registers",
       "+test=resets",
       "+test=latency",
-      "+test=enables",
+      "+test=enables,joins",
       "+test=stalls",
       "+test=crosscheck",
-      "+test=starts",
+      "+test=starts,restarts",
       "+test=random +seed=2"
     ]
   },

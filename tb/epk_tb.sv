@@ -163,6 +163,7 @@ module epk_tb;
     item_t       items [SEGMENTS][$];
     seg_state_t  seg_state [SEGMENTS];
     int          join_frame [SEGMENTS];
+    int          joined_at [SEGMENTS];
     int          held_frame = -1;
     bit          push [SEGMENTS];
     bit          synced [SEGMENTS];
@@ -175,6 +176,8 @@ module epk_tb;
     int          merge_frame;
     int          header_offset;
     int          last_header;
+    int          epoch;
+    bit          epoch_set;
     logic [31:0] shadow_control;
     logic [31:0] shadow_seg_enable;
     logic [31:0] shadow_window;
@@ -215,6 +218,7 @@ module epk_tb;
         items[s].delete();
         seg_state[s] = SEG_JOINING;
         join_frame[s] = -1;
+        joined_at[s] = -1;
         push[s] = 1;
         synced[s] = 0;
         fe_frame[s] = 0;
@@ -228,6 +232,8 @@ module epk_tb;
       merge_frame = 0;
       header_offset = 0;
       last_header = 0;
+      epoch = 0;
+      epoch_set = 0;
       shadow_control = 32'h1;
       shadow_seg_enable = 32'hFFFF;
       shadow_window = 32'h7;
@@ -251,6 +257,11 @@ module epk_tb;
           return;
         synced[s] = 1;
         frame = intended - ((intended - int'(tag)) & 63);
+        // The block numbers frames from the first marker after reset, read as its bare tag
+        if (!epoch_set) begin
+          epoch = frame - int'(tag);
+          epoch_set = 1;
+        end
       end else begin
         offset = (int'(tag) - fe_frame[s]) & 63;
         if (offset >= 32) begin
@@ -269,6 +280,7 @@ module epk_tb;
           return;
         seg_state[s] = SEG_JOINED;
         join_frame[s] = -1;
+        joined_at[s] = frame;
       end
       item.marker = value[31];
       item.frame = frame;
@@ -320,14 +332,15 @@ module epk_tb;
         return;
       end
       merge_frame = earliest + 1;
-      expected = (earliest & 63) + 1;
-      // A start at tag 63 may count on to 64 or wrap to 0, so we take either
-      if (number != expected && !((earliest & 63) == 63 && number == 0))
-        failure($sformatf("start header %0d, expected %0d (earliest marker tag %0d)", number, expected, earliest & 63));
+      expected = (merge_frame - epoch) & FRAME_MASK;
+      if (number != expected)
+        failure($sformatf("start header %0d, expected %0d (earliest marker of frame %0d, tag %0d)",
+                          number, expected, (earliest - epoch) & FRAME_MASK, earliest & 63));
       header_offset = merge_frame - number;
       for (int s = 0; s < SEGMENTS; s++) begin
         if (seg_state[s] != SEG_JOINING)
           continue;
+        joined_at[s] = items[s][0].frame;
         if (int'(items[s][0].frame) < merge_frame)
           void'(items[s].pop_front());
         seg_state[s] = SEG_JOINED;
@@ -396,6 +409,7 @@ module epk_tb;
           continue;
         if (!items[s][i - 1].marker)
           break;
+        joined_at[s] = items[s][i - 1].frame;
         for (int k = 0; k < i; k++)
           void'(items[s].pop_front());
         seg_state[s] = SEG_JOINED;
@@ -510,6 +524,7 @@ module epk_tb;
           items[s].delete();
           seg_state[s] = SEG_JOINING;
           join_frame[s] = started ? held_frame : -1;
+          joined_at[s] = -1;
           push[s] = 1;
         end
       end
@@ -777,6 +792,7 @@ module epk_tb;
   // Run control
 
   string       test_name = "workload";
+  realtime     test_began = 0;
   int unsigned seed = 1;
   bit          reset_done = 0;
   bit          failed = 0;
@@ -813,6 +829,7 @@ module epk_tb;
   int     seg_cycles = 0;
   int     credit_first [SEGMENTS];
   int     credit_fourth [SEGMENTS];
+  int     rx_marker_frame [SEGMENTS];
 
   always @(negedge seg_clk) begin
     seg_cycles++;
@@ -842,6 +859,8 @@ module epk_tb;
         entry = m.queue[s].pop_front();
         rx_credits[s]--;
         rx_sent[s]++;
+        if (entry.word[31])
+          rx_marker_frame[s] = entry.frame;
         if (int'(entry.frame) >= watch_frame)
           rx_sent_from[s]++;
         seg_valid[s] = 1;
@@ -2111,7 +2130,7 @@ module epk_tb;
     reg_write_value(ADDR_SEG_ENABLE, 32'h4A52);
     for (int f = 176; f < 181; f++)
       m.send_frame(f, 120, 50, 200, 10);
-    wait_header((176 & 63) + 1, 5000);
+    wait_header((177 - m.epoch) & FRAME_MASK, 5000);
     drain(40000);
     finish_checks(1);
   endtask
@@ -2211,7 +2230,7 @@ module epk_tb;
     m.silent[last] = 0;
     m.send_frame(frame + 1, 100, 50, 200, 10);
     drain(20000);
-    if (m.last_header != (frame & 63) + 2)
+    if (m.last_header != ((frame + 2 - m.epoch) & FRAME_MASK))
       fail($sformatf("the last header after a restart at frame %0d is %0d", frame, m.last_header));
   endtask
 
@@ -2268,6 +2287,260 @@ module epk_tb;
     finish_checks(1);
     reg_write_value(ADDR_STALLS, 0);
     expect_reg(ADDR_STALLS, 0);
+  endtask
+
+  // Paced receivers
+
+  int sent_hits [SEGMENTS][1024];
+  int density [SEGMENTS];
+  int sensor_frame = 0;
+  int sensor_last = 0;
+
+  // One segment's hits of a frame, one a row, so that most of them take 32-bit tokens
+  function automatic void segment_hits(int s, int frame, int hits);
+    int row;
+    int stride;
+    stride = 2040 / (hits + 1);
+    row = 0;
+    for (int k = 0; k < hits; k++) begin
+      row += 1 + rand_below(stride);
+      m.send_hit(frame, row, s * 128 + rand_below(128), rand_below(16));
+    end
+    sent_hits[s][frame % 1024] += hits;
+  endfunction
+
+  function automatic int hits_after(int s, int frame, int last);
+    int total;
+    total = 0;
+    for (int f = frame + 1; f <= last; f++)
+      total += sent_hits[s][f % 1024];
+    return total;
+  endfunction
+
+  task automatic clear_sent();
+    for (int s = 0; s < SEGMENTS; s++)
+      for (int f = 0; f < 1024; f++)
+        sent_hits[s][f] = 0;
+  endtask
+
+  // Every frame's words reach the receivers at the frame's start, and each receiver sends them as its credits
+  // allow. A density of -1 gives zero or one hit a frame.
+  task automatic sensor(int first, int period);
+    for (int f = first; f <= sensor_last; f++) begin
+      for (int s = 0; s < SEGMENTS; s++)
+        if (density[s] != 0) begin
+          segment_hits(s, f, density[s] < 0 ? rand_below(2) : density[s]);
+          m.send_marker(s, f);
+        end
+      sensor_frame = f;
+      cycles(period);
+    end
+  endtask
+
+  // One to three hits at the frame's start and the marker 200 clk_core cycles later, a frame every 400
+  task automatic marker_stream(int s, int first, int last, int lag);
+    cycles(lag);
+    for (int f = first; f <= last; f++) begin
+      segment_hits(s, f, 1 + rand_below(3));
+      cycles(200);
+      m.send_marker(s, f);
+      cycles(200);
+    end
+  endtask
+
+  // The receivers of the segments in held pause while the write is on its way, so that none of their words
+  // meets the change of the enables and the model knows which of them the block saw enabled
+  task automatic fenced_write(logic [7:0] address, logic [31:0] data, logic [15:0] held);
+    bit was_silent [SEGMENTS];
+    for (int s = 0; s < SEGMENTS; s++) begin
+      was_silent[s] = m.silent[s];
+      if (held[s])
+        m.silent[s] = 1;
+    end
+    repeat (3) @(posedge seg_clk);
+    reg_write_value(address, data);
+    for (int s = 0; s < SEGMENTS; s++)
+      m.silent[s] = was_silent[s];
+  endtask
+
+  // Segment 10 runs alone, and segment 11's receiver streams the same frames, lagging by some clk_core cycles.
+  // Segment 11 is enabled with the merge at frame 6, after the close of frame 5 and before the markers of frame 6,
+  // so it must join at its marker of frame 6 and give every hit of frames 7 to 17 in its own frame.
+  task automatic late_join(int lag);
+    logic [31:0] status;
+    int hits_then;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h0400);
+    clear_sent();
+    hits_then = m.hits_of_segment[11];
+    fork
+      marker_stream(10, 2, 17, 0);
+      marker_stream(11, 2, 17, lag);
+      begin
+        cycles(3 * 400 + 260);
+        if (m.merge_frame != 6)
+          fail($sformatf("the merge is at frame %0d, not 6, when segment 11 is enabled", m.merge_frame));
+        m.held_frame = 6;
+        reg_write_value(ADDR_SEG_ENABLE, 32'h0C00);
+        m.held_frame = -1;
+        reg_read(ADDR_STATUS, status);
+        if (status !== {8'h01, 24'(6 - m.header_offset)})
+          fail($sformatf("STATUS reads %08h after segment 11 was enabled, expected the merge at frame %0d",
+                         status, 6 - m.header_offset));
+      end
+    join
+    drain(40000);
+    finish_checks(1);
+    owed = hits_after(11, 6, 17);
+    if (m.joined_at[11] != 6 || m.hits_of_segment[11] - hits_then != owed)
+      fail($sformatf("segment 11, lagging by %0d clk_core cycles, joined at frame %0d and gave %0d hits; it should join at frame 6 and give the %0d hits of frames 7 to 17",
+                     lag, m.joined_at[11], m.hits_of_segment[11] - hits_then, owed));
+    $display("joins: segment 11 lagging by %0d clk_core cycles joined at frame 6 and gave %0d hits", lag, owed);
+  endtask
+
+  // +part=N runs only part N of a test made of parts
+  int only_part = -1;
+
+  function automatic bit part_wanted(int number);
+    return only_part < 0 || only_part == number;
+  endfunction
+
+  task automatic test_joins();
+    int lags [5];
+    lags = '{0, 4, 300, 400, 1200};
+    foreach (lags[i])
+      if (part_wanted(i))
+        late_join(lags[i]);
+  endtask
+
+  // Segment 5 runs alone while the output stalls, and segment 2's receiver, disabled, keeps pace with the sensor.
+  // Segment 2 is enabled once it is 60 frames ahead of the stopped merge. It must join at its first marker of the
+  // merge's frame or later and then give every hit in its own frame.
+  task automatic join_after_stall();
+    logic [31:0] status;
+    logic [31:0] again;
+    int frame;
+    int hits_then;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h0020);
+    clear_sent();
+    sensor_last = 1000;
+    hits_then = m.hits_of_segment[2];
+    fork
+      sensor(2, 100);
+      begin
+        wait_header(7, 20000);
+        ready_stop = 1;
+        status = 0;
+        do begin
+          again = status;
+          cycles(300);
+          reg_read(ADDR_STATUS, status);
+        end while (status != again || rx_marker_frame[2] - (int'(status[23:0]) + m.header_offset) < 60);
+        frame = int'(status[23:0]) + m.header_offset;
+        m.held_frame = frame;
+        fenced_write(ADDR_SEG_ENABLE, 32'h0024, 16'h0004);
+        m.held_frame = -1;
+        reg_read(ADDR_STATUS, again);
+        if (again != status)
+          fail($sformatf("STATUS went from %08h to %08h while out_ready was low", status, again));
+        $display("restarts: segment 2 enabled with the merge stalled at frame %0d and its receiver at frame %0d",
+                 status[23:0], rx_marker_frame[2] - m.header_offset);
+        cycles(3000);
+        ready_stop = 0;
+        sensor_last = sensor_frame + 12;
+      end
+    join
+    drain(100000);
+    finish_checks(1);
+    owed = hits_after(2, m.joined_at[2], sensor_last);
+    if (m.joined_at[2] < frame || m.hits_of_segment[2] - hits_then != owed)
+      fail($sformatf("segment 2 joined at frame %0d and gave %0d hits; its receiver sent %0d after that marker",
+                     m.joined_at[2] - m.header_offset, m.hits_of_segment[2] - hits_then, owed));
+    $display("restarts: segment 2 joined at frame %0d and gave %0d hits", m.joined_at[2] - m.header_offset, owed);
+  endtask
+
+  // The enabled segments run at their own hit rates while the output stalls. CONTROL.run then goes to 0, and to
+  // 1 again once segment 7's sparse receiver is level with the sensor, while the dense ones still drain their
+  // backlogs. Each segment must join at its first marker after the restart and give every later hit in its own
+  // frame.
+  task automatic restart_after_stall(logic [15:0] enables, int period, int apart);
+    logic [31:0] status;
+    logic [31:0] again;
+    int hits_then [SEGMENTS];
+    int quiet;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'(enables));
+    clear_sent();
+    sensor_last = 1000;
+    fork
+      sensor(2, period);
+      begin
+        wait_header(7, 20000);
+        ready_stop = 1;
+        status = 0;
+        do begin
+          again = status;
+          cycles(period);
+          reg_read(ADDR_STATUS, status);
+        end while (status != again || sensor_frame - (int'(status[23:0]) + m.header_offset) < apart);
+        reg_write_value(ADDR_CONTROL, 0);
+        ready_stop = 0;
+
+        // Output drained and segment 7 level with the sensor
+        quiet = 0;
+        while (quiet < 50) begin
+          @(posedge clk_core);
+          quiet = m.queue[7].size() == 0 && !out_valid && !link_pending ? quiet + 1 : 0;
+        end
+        cycles(100 + rand_below(1400));
+        for (int s = 0; s < SEGMENTS; s++)
+          hits_then[s] = m.hits_of_segment[s];
+        $display("restarts: stopped at frame %0d, restarted with the sensor at frame %0d", status[23:0],
+                 sensor_frame - m.header_offset);
+        for (int s = 0; s < SEGMENTS; s++)
+          if (enables[s])
+            $display("restarts: segment %0d's receiver at frame %0d", s, rx_marker_frame[s] - m.header_offset);
+        fenced_write(ADDR_CONTROL, 1, enables);
+        sensor_last = sensor_frame + 6;
+      end
+    join
+    drain(100000);
+    finish_checks(1);
+    for (int s = 0; s < SEGMENTS; s++) begin
+      if (!enables[s])
+        continue;
+      owed = hits_after(s, m.joined_at[s], sensor_last);
+      if (m.joined_at[s] < 0 || m.hits_of_segment[s] - hits_then[s] != owed)
+        fail($sformatf("segment %0d joined at frame %0d after the restart and gave %0d hits; its receiver sent %0d after that marker",
+                       s, m.joined_at[s] - m.header_offset, m.hits_of_segment[s] - hits_then[s], owed));
+    end
+  endtask
+
+  task automatic test_restarts();
+    for (int s = 0; s < SEGMENTS; s++)
+      density[s] = 0;
+    density[5] = 30;
+    density[2] = 2;
+    if (part_wanted(0))
+      join_after_stall();
+
+    // Two segments, then three
+    density[5] = 0;
+    density[2] = 0;
+    density[7] = -1;
+    density[9] = 20;
+    if (part_wanted(1))
+      restart_after_stall(16'h0280, 200, 58);
+    density[3] = 10;
+    if (part_wanted(2))
+      restart_after_stall(16'h0288, 250, 87);
   endtask
 
   logic [39:0] case_words [0:8191];
@@ -2336,37 +2609,12 @@ module epk_tb;
     finish_checks(1);
   endtask
 
-  // Main
+  // Tests of one run, from the block as the previous one left it
 
-  initial begin
-    longint limit_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    m.state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
-    if (m.state == 0)
-      m.state = 1;
-    for (int s = 0; s < SEGMENTS; s++) begin
-      rx_credits[s] = 0;
-      rx_sent[s] = 0;
-      rx_sent_from[s] = 0;
-      rx_capture[s] = 0;
-      credit_first[s] = 0;
-      credit_fourth[s] = 0;
-      m.silent[s] = 0;
-      m.hits_of_segment[s] = 0;
-    end
-    m.reset();
-
-    limit_ns = 3_000_000;
-    fork
-      begin
-        #(real'(limit_ns));
-        fail($sformatf("watchdog: the test did not finish within %0d ns", limit_ns));
-      end
-    join_none
-
-    start_block();
-    case (test_name)
+  task automatic run_test(string name);
+    test_name = name;
+    test_began = $realtime;
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "window": test_window();
@@ -2378,11 +2626,72 @@ module epk_tb;
       "stalls": test_stalls();
       "crosscheck": test_crosscheck();
       "starts": test_starts();
-      default: fail($sformatf("unknown test %s", test_name));
+      "joins": test_joins();
+      "restarts": test_restarts();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+    for (int s = 0; s < SEGMENTS; s++)
+      m.silent[s] = 0;
+    ready_percent = 100;
+    ready_burst = 1;
+    ready_stop = 0;
+    m.held_frame = -1;
+    m.watch_row = -1;
+    m.keep_items = 0;
+    watch_frame = 32'h7FFF_FFFF;
+  endtask
+
+  // Main
+
+  initial begin
+    longint limit_ns;
+    string run_name;
+    string part;
+    string names [$];
+    run_name = test_name;
+    void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("part=%d", only_part));
+    m.state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+    if (m.state == 0)
+      m.state = 1;
+    for (int s = 0; s < SEGMENTS; s++) begin
+      rx_credits[s] = 0;
+      rx_sent[s] = 0;
+      rx_sent_from[s] = 0;
+      rx_capture[s] = 0;
+      credit_first[s] = 0;
+      credit_fourth[s] = 0;
+      rx_marker_frame[s] = -1;
+      m.silent[s] = 0;
+      m.hits_of_segment[s] = 0;
+    end
+    m.reset();
+
+    // A run may name several tests, comma-separated
+    part = "";
+    for (int i = 0; i <= run_name.len(); i++)
+      if (i == run_name.len() || run_name[i] == ",") begin
+        names.push_back(part);
+        part = "";
+      end else
+        part = {part, run_name.substr(i, i)};
+
+    limit_ns = 3_000_000;
+    fork
+      forever begin
+        #10000.0;
+        if ($realtime - test_began > real'(limit_ns))
+          fail($sformatf("watchdog: the test did not finish within %0d ns", limit_ns));
+      end
+    join_none
+
+    start_block();
+    foreach (names[i])
+      run_test(names[i]);
     if (!failed) begin
       $display("%s: %0d hits, %0d frame headers, %0d output words, %0d clk_core cycles",
-               test_name, m.token_hits, m.header_number.size(), transfers, core_cycles);
+               run_name, m.token_hits, m.header_number.size(), transfers, core_cycles);
       $display("BENCH PASS");
     end
     $finish;
