@@ -383,12 +383,18 @@ module epk_tb;
 
     function void header(int number);
       bit joined;
+      bit leaving_empty;
       joined = 0;
-      for (int s = 0; s < SEGMENTS; s++)
+      leaving_empty = 1;
+      for (int s = 0; s < SEGMENTS; s++) begin
         if (seg_state[s] == SEG_JOINED)
           joined = 1;
-      // With every joined segment disabled the merge stopped, and a header that is not the next close starts it again
-      if (started && !joined && number != ((merge_frame + 1 - header_offset) & FRAME_MASK))
+        if (seg_state[s] == SEG_LEAVING && items[s].size() != 0)
+          leaving_empty = 0;
+      end
+      // With every joined segment disabled the merge stopped, and a header that is not the next close starts it
+      // again. A restart can give the number of the next close too, but a close needs a marker at every joined head.
+      if (started && !joined && (leaving_empty || number != ((merge_frame + 1 - header_offset) & FRAME_MASK)))
         for (int s = 0; s < SEGMENTS; s++)
           if (seg_state[s] == SEG_LEAVING)
             commit_idle(s);
@@ -2130,7 +2136,7 @@ module epk_tb;
     reg_write_value(ADDR_SEG_ENABLE, 32'h4A52);
     for (int f = 176; f < 181; f++)
       m.send_frame(f, 120, 50, 200, 10);
-    wait_header((177 - m.epoch) & FRAME_MASK, 5000);
+    wait_header(177 - m.header_offset, 5000);
     drain(40000);
     finish_checks(1);
   endtask
@@ -2230,7 +2236,7 @@ module epk_tb;
     m.silent[last] = 0;
     m.send_frame(frame + 1, 100, 50, 200, 10);
     drain(20000);
-    if (m.last_header != ((frame + 2 - m.epoch) & FRAME_MASK))
+    if (m.last_header != ((frame + 2 - m.header_offset) & FRAME_MASK))
       fail($sformatf("the last header after a restart at frame %0d is %0d", frame, m.last_header));
   endtask
 
