@@ -6,8 +6,8 @@ who had only the requirements and the plan. A second reading of the plan and
 the requirements added the cases R1 to R6, and tests of the RTL at the block's
 ports against the specification added P1 to P3. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and the
-test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``).
+test or run that covers it. Bench tests are named by their plusarg
+(``test=NAME``), and one bench run can name several of them.
 
 Ordinary operation
 ------------------
@@ -216,7 +216,7 @@ RTL at the ports
      - Front ends keep 24-bit frame numbers and markers carry them to the
        merge. The join, the start and the window compare full frame numbers,
        and a word 32 or more frames ahead of the merge is held.
-     - ``test=rejoins``
+     - ``test=restarts``
    * - P3
      - A read that clk_core carried out just before rst_n fell was
        acknowledged while rst_n was low, or just after the release, with

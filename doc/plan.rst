@@ -103,12 +103,14 @@ counts up by one at every frame close. Every front end keeps its segment's
 readout in *Streaming data acquisition system for a silicon tracking system*
 (chapter 4, section 4.5) extends short time stamps from its epoch messages.
 
-The first marker that any front end takes after reset sets the numbering: its
-frame number is its tag with the upper 18 bits at zero. Every other front end
-numbers its own first marker as the frame nearest to that one, from 32 frames
-before it to 31 after it. When several front ends take their first marker in
-the same clk_div4 cycle and none has taken one before, the lowest-numbered
-segment among them sets the reference.
+The first marker that reaches any front end's input register after reset sets
+the numbering: its frame number is its tag with the upper 18 bits at zero.
+Every front end numbers its own first marker as the frame nearest to that one,
+from 32 frames before it to 31 after it. When markers reach several input
+registers in the same clk_div4 cycle and none has before, the lowest-numbered
+segment among them sets the reference. No front end can take a marker before
+one has reached its input register, so the reference is there when the first
+marker is taken.
 
 A marker leaves its front end with frame[23:6] in its bits 24:7, which the
 segment port ignores, so the merge knows the full frame number of every
@@ -169,7 +171,10 @@ A kept word leaves the skid buffer for its queue bank when all of these hold:
 * the queue bank has room (``bank_ready``),
 * the window allows it: with the merge started, the word's offset
   ``(frame - merge frame) mod 2^24`` is below the window limit, or 2^23 or
-  more (behind the merge). While the merge is stopped, the front end forwards
+  more (behind the merge). The front ends read a copy of the merge frame and
+  the started flag that is taken together on every clk_div4 edge. The copy can
+  lag the merge by a few closes, which only holds a word longer, and a start
+  is never seen with the frame from before it. While the merge is stopped, the front end forwards
   words up to and including one marker and then holds the rest. The flag
   that records this marker is cleared by reset, while the segment is
   disabled and whenever the merge is started.
@@ -218,7 +223,9 @@ prefetch entry written, head loaded), so one segment can win every cycle.
 
 A segment is *idle* while disabled, *joining* after it is enabled, and
 *joined* once it takes part. A joining head's marker is judged on its full
-frame number against the merge's current frame before this cycle's close.
+frame number against the merge's current frame before this cycle's close. The
+24-bit compare is registered, so a marker that has just reached a joining
+head waits one cycle before it joins or is dropped.
 While the merge is started, a joining segment drops, without a grant, the hits
 that reach its head and the markers behind the current frame. A marker of the
 current frame or up to 31 frames ahead joins the segment in the cycle in which
@@ -239,14 +246,15 @@ leaves the grant and close conditions.
 The merge is *started* while at least one segment is joined. With no segment
 joined it is stopped, and it starts again when every enabled segment has a
 marker at its head (each front end forwards only up to its first marker while
-the merge is stopped). The earliest of those markers is the one whose full
-frame number has the lowest signed offset (-2^23 to 2^23 - 1) from the lowest
-enabled segment's marker. The merge takes the frame after it as its current
+the merge is stopped). The earliest of those markers is the one with the
+lowest full frame number, counted from 2^23 frames below the stopped merge's
+frame rounded down to a multiple of 2^21, so the markers may lie up to
+2^23 - 2^21 frames on either side of that frame. The merge takes the frame after it as its current
 frame and emits the header of that frame, and the markers of the earliest frame
 are dropped and their segments join. Every other enabled segment keeps its
 marker at the head and joins by the rule above, at once when the marker is at
-most 31 frames ahead. The search for the earliest marker is a two-stage
-pipeline, and a start needs three cycles with unchanged enables. It waits while
+most 31 frames ahead. The search for the earliest marker is a three-stage
+pipeline, so a start needs three cycles with unchanged enables. It waits while
 merge_stall is high, and grant and close wait one cycle after it while the
 heads' offsets are set. This happens after reset and whenever segments are
 enabled again after all were disabled. At the first start after reset the
@@ -370,9 +378,13 @@ and is released on clk_core through a reset synchronizer; the divided domains
 take the released reset from clk_core. While it is low the divided clocks and
 the forwarded clocks stay low, seg_credit and out_valid are low and no register
 access completes. The segment receivers and the output link must be reset with
-it. ``spi_rst_n`` resets the clk_spi side of the register port alone, through
-its own synchronizer. In scan shift (test_mode high) the synchronizers' outputs
-are held inactive.
+it. ``spi_rst_n`` resets the clk_spi side of the register port, through its
+own synchronizer. The core reset also clears the acknowledge synchronizer on
+the clk_spi side, so an acknowledge in flight when rst_n falls is discarded and
+the waiting request is carried out again after the release. That synchronizer
+leaves the core reset while core_ack is still low, because clk_core takes no
+request for three of its cycles after the release. In scan shift (test_mode
+high) the synchronizers' outputs are held inactive.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
