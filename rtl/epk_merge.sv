@@ -156,14 +156,15 @@ module epk_merge (
   // nothing of the segment is on its way. The bank judged that against last cycle's
   // frame, so it is ignored right after a close or start.
   // A joining segment holds the merge like a joined one until a marker of the current
-  // frame or later stands at its head, so that it joins whatever its phase.
+  // frame or later stands at its head, so that it joins whatever its phase. Grant and
+  // close need a running merge anyway, so missing leaves that out.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       later_empty[s] = queue_later[s] & !frame_step & (prefetch_count[s] == 3'd0);
       join_drop[s]   = joining[s] & head_valid[s] & !start_step & (!head_marker[s] | (head_judged[s] & head_late[s]));
-      missing[s]     = (member[s] | (joining[s] & running)) & !head_valid[s] & !later_empty[s]
-                     | (running & join_drop[s])
-                     | (running & joining[s] & head_valid[s] & head_marker[s] & !head_judged[s]);
+      missing[s]     = enable[s] & !head_valid[s] & !later_empty[s]
+                     | join_drop[s]
+                     | (joining[s] & head_valid[s] & head_marker[s] & !head_judged[s]);
       candidate[s]   = member[s] & head_valid[s] & !head_marker[s];
       current_hit[s] = candidate[s] & head_current[s];
     end

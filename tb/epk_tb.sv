@@ -2316,6 +2316,9 @@ module epk_tb;
     for (int s = 0; s < SEGMENTS; s++)
       staggered_start(s, 10 + 4 * s, 1);
     staggered_start(0, 62, 0);
+    // The others' first markers have tag 0 and the holder's is one frame earlier, so its frame number lies just
+    // below zero and the start must order it across the wrap of the 24-bit numbers.
+    staggered_start(7, 64, 1);
     staggered_start(9, 33, 0);
     staggered_start(5, 40, 0, 1);
 
