@@ -52,6 +52,7 @@ module epk_merge (
   logic [15:0]          joining;
   logic                 frame_step;
   logic                 start_step;
+  logic [3:0]           later_settle;
 
   // start pipeline
   logic [15:0]          enable_seen;
@@ -154,13 +155,15 @@ module epk_merge (
   // head states
   // An empty head is later only when the front end holds a word of a later frame and
   // nothing of the segment is on its way. The bank judged that against last cycle's
-  // frame, so it is ignored right after a close or start.
+  // frame, so it is ignored right after a close. After a start it is ignored for 12
+  // cycles, because fe_far was judged against the front ends' copy of the frame
+  // from before the start until two clk_div4 edges and a capture have passed.
   // A joining segment holds the merge like a joined one until a marker of the current
   // frame or later stands at its head, so that it joins whatever its phase. Grant and
   // close need a running merge anyway, so missing leaves that out.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      later_empty[s] = queue_later[s] & !frame_step & (prefetch_count[s] == 3'd0);
+      later_empty[s] = queue_later[s] & !frame_step & (later_settle == 4'd0) & (prefetch_count[s] == 3'd0);
       join_drop[s]   = joining[s] & head_valid[s] & !start_step & (!head_marker[s] | (head_judged[s] & head_late[s]));
       missing[s]     = enable[s] & !head_valid[s] & !later_empty[s]
                      | join_drop[s]
@@ -303,12 +306,18 @@ module epk_merge (
       merge_started <= 1'b0;
       frame_step    <= 1'b0;
       start_step    <= 1'b0;
+      later_settle  <= '0;
     end else begin
       joined        <= joined_next;
       merge_frame   <= next_frame;
       merge_started <= |joined_next;
       frame_step    <= start_enable | close_enable;
       start_step    <= start_enable;
+      if (start_enable) begin
+        later_settle <= 4'd12;
+      end else if (later_settle != 4'd0) begin
+        later_settle <= later_settle - 4'd1;
+      end
     end
   end
 
