@@ -7,6 +7,7 @@ const
   TAGS: 32;
   HALF: 16;
   TRUTHS: 64;
+  BEHIND: 32;
   ROWS: 2;
   DRIFT: 2;
   STALL_DRIFT: 4;
@@ -24,6 +25,11 @@ const
   -- stale fe_ahead from a slower clock cannot close a frame twice.
   AHEAD_TAGGED: true;
 
+  -- Frame numbers stand for the design's 24-bit ones, and FAR for its 32
+  -- frames (half the tag range), where fe_far is raised and a joining
+  -- segment's marker waits at its head.
+  FAR: 16;
+
 type
   Seg: 0..SEGS-1;
   Tag: 0..TAGS-1;
@@ -39,6 +45,7 @@ type
   Word: record
     marker: boolean;
     tag: Tag;
+    number: Truth;
     truth: Truth;
     row: Row;
     bad: boolean;
@@ -61,10 +68,11 @@ type
     held_full: boolean;
     held: Word;
     synced: boolean;
-    tag: Tag;
+    number: Truth;
     stop_marker: boolean;
     ahead: boolean;
     ahead_tag: Tag;
+    far: boolean;
     out_full: boolean;
     out: Word;
 
@@ -72,13 +80,17 @@ type
     queue: Buffer;
     enabled: boolean;
     mode: Mode;
+
+    -- enabled in a running merge and not joined yet, for the checks only
+    enabled_running: boolean;
   end;
 
 var
   seg: array [Seg] of Segment;
   started: boolean;
-  frame: Tag;
+  frame: Truth;
   window: Window;
+  epoch: Truth;
 
   -- checker state
   truth_known: boolean;
@@ -121,13 +133,16 @@ end;
 
 -- frame numbers
 
--- Every rule uses only differences of tags and of true frames, so all of
--- them are shifted to put receiver 0 at true frame 0.
+-- Every rule uses only differences of tags, frame numbers and true frames,
+-- so all of them are shifted to put receiver 0 at true frame 0.
 procedure shift_word(var w: Word; k: Truth);
 begin
   if !isundefined(w.tag) then
     w.tag := (w.tag + TAGS - k % TAGS) % TAGS;
     w.truth := (w.truth + TRUTHS - k) % TRUTHS;
+  end;
+  if !isundefined(w.number) then
+    w.number := (w.number + TRUTHS - k) % TRUTHS;
   end;
 end;
 
@@ -149,14 +164,17 @@ begin
       g.frame := (g.frame + TRUTHS - k) % TRUTHS;
       shift_buffer(g.skid, k);
       if g.held_full then shift_word(g.held, k); end;
-      if g.synced then g.tag := (g.tag + TAGS - k % TAGS) % TAGS; end;
+      if g.synced then g.number := (g.number + TRUTHS - k) % TRUTHS; end;
       if g.ahead then g.ahead_tag := (g.ahead_tag + TAGS - k % TAGS) % TAGS; end;
       if g.out_full then shift_word(g.out, k); end;
       shift_buffer(g.queue, k);
     end;
   end;
   if started then
-    frame := (frame + TAGS - k % TAGS) % TAGS;
+    frame := (frame + TRUTHS - k) % TRUTHS;
+  end;
+  if !isundefined(epoch) then
+    epoch := (epoch + TRUTHS - k) % TRUTHS;
   end;
   if truth_known then
     truth := (truth + TRUTHS - k) % TRUTHS;
@@ -165,7 +183,12 @@ end;
 
 function offset(t: Tag): Tag;
 begin
-  return (t + TAGS - frame) % TAGS;
+  return (t + TAGS - frame % TAGS) % TAGS;
+end;
+
+function distance(n: Truth): Truth;
+begin
+  return (n + TRUTHS - frame) % TRUTHS;
 end;
 
 -- A corrupted tag is one frame ahead or half the range behind, and only
@@ -180,13 +203,13 @@ end;
 -- front end
 
 function window_ok(s: Seg; w: Word): boolean;
-var o: Tag;
+var o: Truth;
 begin
   if !started then
     return !seg[s].stop_marker;
   end;
-  o := offset(w.tag);
-  return o < window | o >= HALF;
+  o := distance(w.number);
+  return o < window | o >= BEHIND;
 end;
 
 -- Receivers run at one sensor frame rate. One may run DRIFT frames ahead of
@@ -234,8 +257,33 @@ begin
     if g.ahead != (g.held_full & started & !g.out_full & !window_ok(s, g.held)) then
       return true;
     end;
-    if g.ahead & g.ahead_tag != g.held.tag then return true; end;
+    if g.ahead & (g.ahead_tag != g.held.tag | g.far != (distance(g.held.number) >= FAR)) then
+      return true;
+    end;
     return false;
+  end;
+end;
+
+-- The first marker after reset sets the epoch. The model numbers it with its
+-- true frame, which differs from the design's numbering by a constant.
+procedure first_marker(s: Seg; var w: Word);
+var d: Tag;
+begin
+  if exists o: Seg do seg[o].synced end then
+    d := (w.tag + TAGS - epoch % TAGS) % TAGS;
+    if d >= HALF then
+      w.number := (epoch + TRUTHS + d - TAGS) % TRUTHS;
+    else
+      w.number := (epoch + d) % TRUTHS;
+    end;
+  else
+    w.number := w.truth;
+    epoch := w.truth;
+  end;
+  seg[s].synced := true;
+  seg[s].number := (w.number + 1) % TRUTHS;
+  if forall o: Seg do seg[o].synced end then
+    undefine epoch;
   end;
 end;
 
@@ -256,22 +304,22 @@ begin
       pop(g.skid);
       if !g.synced then
         if w.marker then
-          g.synced := true;
-          g.tag := (w.tag + 1) % TAGS;
+          first_marker(s, w);
           g.held := w;
           g.held_full := true;
         else
           g.credits_due := g.credits_due + 1;
         end;
       else
-        d := (w.tag + TAGS - g.tag) % TAGS;
+        d := (w.tag + TAGS - g.number % TAGS) % TAGS;
         if d >= HALF then
           g.credits_due := g.credits_due + 1;
         else
+          w.number := (g.number + d) % TRUTHS;
           if w.marker then
-            g.tag := (w.tag + 1) % TAGS;
+            g.number := (w.number + 1) % TRUTHS;
           else
-            g.tag := w.tag;
+            g.number := w.number;
           end;
           g.held := w;
           g.held_full := true;
@@ -300,12 +348,14 @@ begin
       g.stop_marker := false;
     end;
 
-    -- fe_ahead
+    -- fe_ahead and fe_far
     g.ahead := g.held_full & started & !g.out_full & !window_ok(s, g.held);
     if g.ahead then
       g.ahead_tag := g.held.tag;
+      g.far := distance(g.held.number) >= FAR;
     else
       undefine g.ahead_tag;
+      g.far := false;
     end;
   end;
 end;
@@ -318,7 +368,7 @@ begin
   alias g: seg[s] do
     if g.queue.count = 0 then
       if g.ahead & !g.out_full then
-        if !AHEAD_TAGGED then
+        if !AHEAD_TAGGED | g.far then
           return later;
         end;
         o := offset(g.ahead_tag);
@@ -337,9 +387,54 @@ begin
   end;
 end;
 
+-- A joining segment blocks the merge like a missing joined head while its
+-- head is empty and not later, or holds a word that it drops.
+function joining_missing(s: Seg): boolean;
+begin
+  alias g: seg[s] do
+    if g.queue.count = 0 then
+      return head_state(s) = missing;
+    end;
+    return !g.queue.word[0].marker | distance(g.queue.word[0].number) >= BEHIND;
+  end;
+end;
+
+function joins(s: Seg): boolean;
+begin
+  alias g: seg[s] do
+    return g.mode = joining & g.queue.count > 0 & g.queue.word[0].marker
+      & distance(g.queue.word[0].number) < FAR;
+  end;
+end;
+
+function mark_of(w: Word): boolean;
+begin
+  return w.marker & !w.bad & w.truth = frame;
+end;
+
+-- The segment's receiver has not sent its marker of the merge frame yet, or
+-- the marker is on its way to the merge.
+function marker_pending(s: Seg): boolean;
+var sent: Truth;
+begin
+  alias g: seg[s] do
+    sent := (g.frame + TRUTHS - frame) % TRUTHS;
+    if sent = 0 | sent >= BEHIND then
+      return true;
+    end;
+    return (exists i: 0..1 do i < g.skid.count & mark_of(g.skid.word[i]) end)
+      | (g.held_full & mark_of(g.held))
+      | (g.out_full & mark_of(g.out))
+      | (exists i: 0..1 do i < g.queue.count & mark_of(g.queue.word[i]) end);
+  end;
+end;
+
 function none_missing(): boolean;
 begin
-  return forall s: Seg do seg[s].mode != joined | head_state(s) != missing end;
+  return forall s: Seg do
+    (seg[s].mode != joined | head_state(s) != missing)
+    & (seg[s].mode != joining | !joining_missing(s))
+  end;
 end;
 
 function any_hit(): boolean;
@@ -367,6 +462,9 @@ end;
 procedure stop_if_none_joined();
 begin
   if !exists s: Seg do seg[s].mode = joined end then
+    for s: Seg do
+      seg[s].enabled_running := false;
+    end;
     started := false;
     undefine frame;
     truth_known := false;
@@ -390,19 +488,22 @@ begin
       g.held_full := false;
       undefine g.held;
       g.synced := false;
-      undefine g.tag;
+      undefine g.number;
       g.stop_marker := false;
       g.ahead := false;
       undefine g.ahead_tag;
+      g.far := false;
       g.out_full := false;
       undefine g.out;
       empty(g.queue);
       g.enabled := true;
       g.mode := joining;
+      g.enabled_running := false;
     end;
   end;
   started := false;
   undefine frame;
+  undefine epoch;
   truth_known := false;
   undefine truth;
   last_valid := false;
@@ -464,6 +565,7 @@ ruleset s: Seg do
     ==>
     var w: Word;
     begin
+      undefine w;
       w.marker := false;
       w.tag := seg[s].frame % TAGS;
       w.truth := seg[s].frame;
@@ -508,6 +610,7 @@ ruleset s: Seg do
     var w: Word;
     begin
       corrupt_left := corrupt_left - 1;
+      undefine w;
       w.marker := false;
       w.tag := t;
       w.truth := seg[s].frame;
@@ -560,14 +663,15 @@ ruleset s: Seg do
 
   rule "joining head dropped or joined"
     started & seg[s].mode = joining & seg[s].queue.count > 0
+    & (joins(s) | joining_missing(s))
   ==>
   begin
-    alias w: seg[s].queue.word[0] do
-      if w.marker & offset(w.tag) < HALF then
-        seg[s].mode := joined;
-      else
-        pop(seg[s].queue);
-      end;
+    if joins(s) then
+      cover "segment enabled in a running merge joins" seg[s].enabled_running;
+      seg[s].mode := joined;
+      seg[s].enabled_running := false;
+    else
+      pop(seg[s].queue);
     end;
   end;
 
@@ -592,6 +696,7 @@ ruleset s: Seg do
     seg[s].out_full := false;
     undefine seg[s].out;
     seg[s].stop_marker := false;
+    seg[s].enabled_running := false;
     stop_if_none_joined();
   end;
 
@@ -602,6 +707,7 @@ ruleset s: Seg do
     enable_left := enable_left - 1;
     seg[s].enabled := true;
     seg[s].mode := joining;
+    seg[s].enabled_running := started;
   end;
 
 end;
@@ -649,16 +755,28 @@ rule "close"
 ==>
 begin
   for s: Seg do
+    if joins(s) then
+      if distance(seg[s].queue.word[0].number) = 0 then
+        cover "segment enabled in a running merge joins at the close of its marker's frame"
+          seg[s].enabled_running;
+      end;
+      seg[s].mode := joined;
+      seg[s].enabled_running := false;
+    end;
+    if seg[s].mode = joining then
+      assert !marker_pending(s)
+        "merge closes a frame whose marker a joining segment has still to deliver";
+    end;
     if seg[s].mode = joined & seg[s].queue.count > 0 then
       alias w: seg[s].queue.word[0] do
-        if w.marker & offset(w.tag) = 0 then
+        if w.marker & distance(w.number) = 0 then
           check_marker(w);
           pop(seg[s].queue);
         end;
       end;
     end;
   end;
-  frame := (frame + 1) % TAGS;
+  frame := (frame + 1) % TRUTHS;
   if truth_known then
     truth := (truth + 1) % TRUTHS;
   end;
@@ -674,7 +792,7 @@ rule "start"
   & (forall s: Seg do !seg[s].enabled
        | (seg[s].queue.count > 0 & seg[s].queue.word[0].marker) end)
 ==>
-var reference: Seg; found: boolean; earliest: -HALF..HALF; o: -HALF..HALF; d: Tag;
+var reference: Seg; found: boolean; earliest: -BEHIND..BEHIND; o: -BEHIND..BEHIND; d: Truth;
 begin
   -- earliest marker, counted from the lowest enabled segment
   found := false;
@@ -687,9 +805,9 @@ begin
   earliest := 0;
   for s: Seg do
     if seg[s].enabled then
-      d := (seg[s].queue.word[0].tag + TAGS - seg[reference].queue.word[0].tag) % TAGS;
-      if d >= HALF then
-        o := d - TAGS;
+      d := (seg[s].queue.word[0].number + TRUTHS - seg[reference].queue.word[0].number) % TRUTHS;
+      if d >= BEHIND then
+        o := d - TRUTHS;
       else
         o := d;
       end;
@@ -698,18 +816,19 @@ begin
       end;
     end;
   end;
-  frame := (seg[reference].queue.word[0].tag + TAGS + earliest + 1) % TAGS;
+  frame := (seg[reference].queue.word[0].number + TRUTHS + earliest + 1) % TRUTHS;
   started := true;
   truth_known := false;
   undefine truth;
   last_valid := false;
   tainted := false;
 
+  -- segments at the earliest marker join, the others go on joining
   for s: Seg do
     if seg[s].enabled then
-      seg[s].mode := joined;
       alias w: seg[s].queue.word[0] do
-        if offset(w.tag) >= HALF then
+        if distance(w.number) = TRUTHS - 1 then
+          seg[s].mode := joined;
           if !w.bad then
             if truth_known then
               assert (w.truth + 1) % TRUTHS = truth "start markers disagree";
@@ -719,6 +838,8 @@ begin
             end;
           end;
           pop(seg[s].queue);
+        else
+          cover "start leaves a segment joining" true;
         end;
       end;
     end;
@@ -754,7 +875,8 @@ invariant "credits owned once"
 invariant "joined head never behind the merge"
   forall s: Seg do
     seg[s].mode != joined | seg[s].queue.count = 0
-    | offset(seg[s].queue.word[0].tag) < HALF
+    | (seg[s].queue.word[0].marker & distance(seg[s].queue.word[0].number) < BEHIND)
+    | (!seg[s].queue.word[0].marker & offset(seg[s].queue.word[0].tag) < HALF)
   end;
 
 invariant "enable and mode agree"
@@ -763,14 +885,15 @@ invariant "enable and mode agree"
 invariant "started while a segment is joined"
   started = (exists s: Seg do seg[s].mode = joined end);
 
-invariant "frame number matches the tags"
-  !started | !truth_known | truth % TAGS = frame;
+invariant "merge frame is the true frame"
+  !started | !truth_known | truth = frame;
 
 invariant "queue within bank room"
   forall s: Seg do
     seg[s].queue.count + (seg[s].out_full ? 1 : 0) <= QUEUE_DEPTH
   end;
 
-liveness "merge keeps moving once the environment is quiet"
+liveness "merge keeps moving and joining segments join once the environment is quiet"
   lost_left = 0 & corrupt_left = 0 & enable_left = 0 & resets_left = 0
-  & (merge_moves() | !exists s: Seg do seg[s].enabled end);
+  & ((merge_moves() & !exists s: Seg do seg[s].mode = joining end)
+     | !exists s: Seg do seg[s].enabled end);
