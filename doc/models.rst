@@ -25,10 +25,11 @@ Link model
 
 Two segments run end to end. Each receiver sends hits and markers against
 credits. Each front end has its skid buffer, the classified word at its head,
-the frame tag, the stopped-merge marker flag, ``fe_ahead`` and the output
-register. The bank write takes the output register into the segment's queue.
-The merge has the idle, joining and joined states, the start, grant and close
-rules, and the join rule. Every step of a unit is one rule, and the rules
+its full frame number, the stopped-merge marker flag, ``fe_ahead`` with
+``fe_far``, and the output register. The bank write takes the output register
+into the segment's queue. The merge has the idle, joining and joined states,
+the start, grant and close rules, and the join rule, in which a joining
+segment takes part in the wait. Every step of a unit is one rule, and the rules
 interleave freely, so the merge can run any number of cycles between two
 front-end cycles.
 
@@ -42,6 +43,8 @@ front-end cycles.
    queue                 2        words per segment, head included, bank output
                                   register counted in ``bank_ready``
    frame tags            32       ahead 1 to 15, behind 16 to 31
+   frame numbers         64       behind at 32 to 63, standing for the 24-bit numbers
+   far limit             16       stands for the design's 32 frames
    window limit          2        1 in the lost-marker profile
    rows                  2        at most one hit per row and frame
    receiver drift        2        4 while the other receiver is stalled by the block
@@ -60,7 +63,9 @@ four frames ahead while the other is stalled (no credit held or due, and its
 classified word held by the window or the queue). Every rule uses only tag and
 frame differences, so after each marker all frame numbers are shifted to put
 receiver 0 at frame 0, which removes up to a factor of 64 from the state
-count.
+count. The model numbers frames from the true frame of the first marker after
+reset, which differs from the design's epoch by a constant, and every other
+front end takes the number nearest to it.
 
 The environment has five profiles, chosen in the start state, each with its
 own budget: two lost markers on segment 1 at window limit 1, one corrupted tag
@@ -78,25 +83,40 @@ Checks:
   head would be lost, and the plan gives no rule for it.
 * hits are granted in (row, segment) order within a frame, and every hit and
   every marker closed by the merge has the true frame of the merge's frame
-  number (tracked modulo 64 beside the tags). Hits with corrupted tags are
+  number (the merge frame must equal the true frame). Hits with corrupted tags are
   exempt, and so is the rest of a frame in which one was granted.
-* ``frame number matches the tags``, ``enable and mode agree``,
+* ``merge frame is the true frame``, ``enable and mode agree``,
   ``started while a segment is joined``, ``queue within bank room``.
+* A close asserts that no joining segment still has to deliver its marker of
+  the frame being closed, that is, its receiver has not sent it or it is still
+  in the skid buffer, the held or output register, or the queue.
 * Liveness: from every state, with the environment quiet, a state is reachable
-  in which the merge can grant or close, or no segment is enabled. Rumur's
-  ``stuck`` deadlock detection is on as well.
+  in which no segment is joining and the merge can grant or close, or no
+  segment is enabled. Rumur's ``stuck`` deadlock detection is on as well.
+* Cover properties: a segment enabled in a running merge joins, also at the
+  close of its marker's frame with the receivers in the same phase, and a
+  start leaves a segment joining.
 
 Words move and are never copied, and the merge drops a joined segment's hit
 only through a disable, a reset or the behind-head case above. With the order
 and frame checks this gives the data property: every hit kept by the front end
-of a joined segment is granted exactly once, in its own frame.
+of a joined segment is granted exactly once, in its own frame. With the close
+assertion, a segment enabled in a running merge joins at its first marker of
+the merge's frame or a later one.
 
 Left out: the register port, merge_stall and the coder, tag error counters,
 SKID_DEPTH above 2, more than two segments, a WINDOW write, and the clk_div4
 to clk_core timing (any interleaving is allowed, which covers it). The
 receiver-to-skid word wire has no delay, and a credit pulse reaches the
 receiver's count on the edge that sends it. Corruption is limited to one tag,
-one frame ahead or 16 behind, after synchronization.
+one frame ahead or 16 behind, after synchronization. Within the drift bounds,
+markers and held words come at most 5 and 6 frames ahead of the merge, so
+``fe_far`` and the wait of a joining marker 16 or more frames ahead are in the
+model but never reached, and neither are deliveries 32 or more frames apart.
+The front ends take their first markers in separate rules, so the tie rule of
+the epoch is not modelled. The merge's 12-cycle hold of the later flags after a
+start rests on clk_div4 timing, which the model does not have; testbench case
+15 covers it.
 
 Refill model
 ------------
@@ -214,7 +234,8 @@ complete the *Event packer specification*.
 1. **fe_ahead carries its tag.** The front end sends ``fe_ahead`` with the tag
    of its held word (``fe_ahead_tag``), and an empty joined head is later only
    when ``(fe_ahead_tag - merge frame) mod 64`` is 1 to 31, compared by the
-   merge in the current cycle. As written in "Segment link and front end" and
+   merge in the current cycle. A held word 32 or more frames ahead is later
+   through ``fe_far``. As written in "Segment link and front end" and
    "Merge", ``fe_ahead`` is computed in clk_div4 against the merge frame of
    that edge. The merge can close two frames within one clk_div4 period, so
    the second close trusts a stale ``fe_ahead`` and leaves the front end's word
@@ -230,11 +251,15 @@ complete the *Event packer specification*.
    disabled, by reset, and whenever the merge is started. Without the clear on
    disable, a segment disabled and enabled again while the merge is stopped
    holds every word and the merge never starts (testbench case 5).
-4. The earliest marker at a start is found from signed offsets, in -32 to 31,
-   of every enabled head's marker against the marker of the lowest enabled
-   segment. Markers at offset 32 to 63 from the new current frame are dropped.
-5. A joining segment joins at a marker whose offset from the current frame is
-   0 to 31. Hits at a joining head are dropped whatever their frame.
+4. The earliest marker at a start is found on full frame numbers. The
+   segments at the earliest marker join, and the others stay joining with
+   their markers at their heads.
+5. A joining segment takes part in the wait. It is missing while its head is
+   empty and not later, or while its head holds a word that it drops (a hit,
+   or a marker behind the merge). It joins at a marker 0 to 31 frames ahead of
+   the current frame, also in the cycle of a close, where a marker of the
+   closed frame is dropped with the close. A marker 32 or more frames ahead
+   waits at its head.
 6. A word behind the merge never reaches a joined head with rules 1 to 3 in
    place, and the RTL must assert it. The plan has no action for such a word
    (it is neither missing nor a hit of the current frame, so the merge would
@@ -253,12 +278,13 @@ Results
    ===========  ==========  ======  =======
    model        states      time    verdict
    ===========  ==========  ======  =======
-   epk_link     13,644,555  225 s   pass
-   epk_refill   867,876     49 s    pass
+   epk_link     14,511,325  251 s   pass
+   epk_refill   867,876     41 s    pass
    ===========  ==========  ======  =======
 
 The times include rumur's liveness pass, which runs on one thread after the
-search.
+search (about 160 s of the link model's time). The link model's 251 s leaves
+little room under the 300 s limit on a slower or busier machine.
 
 Planted bugs
 ~~~~~~~~~~~~
@@ -277,8 +303,13 @@ gives a counterexample.
    first marker (the first-cut plan)
    link: no ``fe_ahead``                      liveness: lost marker at window limit 1    18 steps
                                               waits for ever
-   link: join at any marker                   joined head behind the merge after a       14 steps
+   link: join at any marker (earlier model)   joined head behind the merge after a       14 steps
                                               lagging segment is enabled
+   link: joining segments outside the wait,   close passes a frame whose marker a        11 steps
+   judged against the frame after the close   joining segment has still to deliver
+   link: far limit 4 instead of 16            joined head behind the merge: the first    26 steps
+                                              close after an immediate restart trusts a
+                                              stale ``fe_far``
    link: stopped merge keeps hits at heads    deadlock, enabled in mid-frame while the   22 steps
                                               other segment is disabled
    link: marker flag kept over a disable      deadlock, disabled and enabled while       17 steps
@@ -326,6 +357,14 @@ Each counterexample becomes a directed testbench case.
     read. It must not bypass that word.
 13. Prefetch entries full with words in the queue. No read is issued until a
     release.
+14. Enable a segment while the merge runs, with its receiver in the same phase
+    as the joined segments (each marker on the same seg_clk edge). It joins at
+    a marker of the merge's frame or a later one, and its hits of the frames
+    after it come out in their own frames.
+15. A joining segment waits with a marker 32 or more frames ahead at its head
+    and a held word with ``fe_far``. Every joined segment is disabled, and the
+    merge starts again at once from that marker. The first close must not
+    trust ``fe_far`` from before the start.
 
 Open points
 -----------

@@ -267,7 +267,10 @@ A segment's head is *later* when it is a marker of the current frame, a word
 of a later frame, or empty with ``fe_ahead`` raised and the held word of a
 later frame (``fe_far`` raised, or ``fe_ahead_tag`` 1 to 31 frames ahead of
 the current frame), and no word of the segment in its bank, its prefetch
-entries or in flight between them. A joined segment is *missing* when its head
+entries or in flight between them. For 12 cycles after a start an empty head
+is never later, because ``fe_far`` may still be judged against the front
+ends' copy of the frame from before the start until two clk_div4 edges and a
+bank capture have passed. A joined segment is *missing* when its head
 is empty and not later. A joining segment is missing when its head is empty and
 not later, or holds a word that it drops in this cycle, so the merge waits for
 a joining segment until a marker of the current frame or a later one reaches
