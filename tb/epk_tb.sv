@@ -2211,6 +2211,33 @@ module epk_tb;
   // and each front end must hold after its first marker. Then the holder's first marker comes, one frame earlier
   // or two frames later than the others'. A later first marker stays at the holder's head through the start, so
   // the merge must close the two frames up to it even while the holder pauses there.
+  // The leader's first marker, of frame 64 (tag 0), reaches its input register alone and sets the epoch. Every
+  // other segment's first marker is of frame 63, so their frame numbers lie just below zero, and the start must
+  // order them across the wrap of the 24-bit numbers for every segment but the leader.
+  task automatic start_below_zero(int leader);
+    int sent_at;
+    reset_block(200.0);
+    cycles(80);
+    for (int s = 0; s < SEGMENTS; s++)
+      m.silent[s] = s != leader;
+    sent_at = rx_sent[leader];
+    m.send_marker(leader, 64);
+    wait (rx_sent[leader] == sent_at + 1);
+    cycles(40);
+    for (int s = 0; s < SEGMENTS; s++)
+      if (s != leader)
+        m.send_marker(s, 63);
+    for (int f = 64; f < 68; f++)
+      m.send_frame(f, 80, 50, 200, 10);
+    while (m.queue[leader].size() > 0 && !(m.queue[leader][0].word[31] && int'(m.queue[leader][0].frame) == 64))
+      void'(m.queue[leader].pop_front());
+    void'(m.queue[leader].pop_front());
+    for (int s = 0; s < SEGMENTS; s++)
+      m.silent[s] = 0;
+    drain(40000);
+    finish_checks(1);
+  endtask
+
   task automatic staggered_start(int holder, int first, bit holder_earlier, bit holder_pauses = 0);
     logic [31:0] status;
     longint words_at;
@@ -2319,6 +2346,8 @@ module epk_tb;
     // The others' first markers have tag 0 and the holder's is one frame earlier, so its frame number lies just
     // below zero and the start must order it across the wrap of the 24-bit numbers.
     staggered_start(7, 64, 1);
+    start_below_zero(0);
+    start_below_zero(9);
     staggered_start(9, 33, 0);
     staggered_start(5, 40, 0, 1);
 
