@@ -523,10 +523,13 @@ see the same skew as in function.
 Merge size
 ~~~~~~~~~~
 
-The first-cut budget gave the merge about 14,000 cells, and it synthesizes to
-26,380. The figures here come from the synthesis with the module hierarchy
-kept (``make -f flow/Makefile units``) of the RTL at commit a2e5416, which the
-later commits leave unchanged. Of its cells, 2,564 are buffers from ABC that
+The first-cut budget gave the merge about 14,000 cells, and it synthesized to
+26,380 at commit a2e5416. The figures here come from the synthesis with the
+module hierarchy kept (``make -f flow/Makefile units``) of that commit. The
+joins and starts on full frame numbers bring the merge to 36,839 cells in the
+same synthesis at commit cc5ae3d, most of them in the judgement of each head's
+marker and in the start search on 24-bit numbers, and each front end from 595
+to 1,079 cells. Of its cells, 2,564 are buffers from ABC that
 the flow removes before placement, so the merge places with about 23,800 cells.
 Each cell is counted under the registers that it feeds and reads.
 
