@@ -381,23 +381,35 @@ module epk_tb;
         failure($sformatf("frame header %0d, expected %0d", number, expected));
     endfunction
 
+    // A start joins every segment here at once, but the block keeps one whose marker is 32 or more frames ahead
+    // joining until the merge comes within 31 frames of it. The output is the same, except that the merge stops
+    // when every other segment is disabled.
+    function bit joins_later(int s);
+      return items[s].size() > 0 && items[s][0].marker && int'(items[s][0].frame) - merge_frame >= 32;
+    endfunction
+
     function void header(int number);
       bit joined;
       bit leaving_empty;
       joined = 0;
       leaving_empty = 1;
       for (int s = 0; s < SEGMENTS; s++) begin
-        if (seg_state[s] == SEG_JOINED)
+        if (seg_state[s] == SEG_JOINED && !joins_later(s))
           joined = 1;
         if (seg_state[s] == SEG_LEAVING && items[s].size() != 0)
           leaving_empty = 0;
       end
       // With every joined segment disabled the merge stopped, and a header that is not the next close starts it
       // again. A restart can give the number of the next close too, but a close needs a marker at every joined head.
-      if (started && !joined && (leaving_empty || number != ((merge_frame + 1 - header_offset) & FRAME_MASK)))
-        for (int s = 0; s < SEGMENTS; s++)
+      if (started && !joined && (leaving_empty || number != ((merge_frame + 1 - header_offset) & FRAME_MASK))) begin
+        for (int s = 0; s < SEGMENTS; s++) begin
           if (seg_state[s] == SEG_LEAVING)
             commit_idle(s);
+          if (seg_state[s] == SEG_JOINED)
+            seg_state[s] = SEG_JOINING;
+        end
+        update_started();
+      end
       if (!started)
         start(number);
       else
@@ -2539,15 +2551,37 @@ module epk_tb;
     $display("restarts: segment 2 joined at frame %0d and gave %0d hits", m.joined_at[2] - m.header_offset, owed);
   endtask
 
+  // Output stalled until the sensor is apart frames ahead of the merge, then the run bit off
+  task automatic stop_apart(int period, int apart, output logic [31:0] status);
+    logic [31:0] again;
+    int quiet;
+    wait_header(7, 20000);
+    ready_stop = 1;
+    status = 0;
+    do begin
+      again = status;
+      cycles(period);
+      reg_read(ADDR_STATUS, status);
+    end while (status != again || sensor_frame - (int'(status[23:0]) + m.header_offset) < apart);
+    reg_write_value(ADDR_CONTROL, 0);
+    ready_stop = 0;
+
+    // Output drained and segment 7 level with the sensor
+    quiet = 0;
+    while (quiet < 50) begin
+      @(posedge clk_core);
+      quiet = m.queue[7].size() == 0 && !out_valid && !link_pending ? quiet + 1 : 0;
+    end
+    cycles(100 + rand_below(1400));
+  endtask
+
   // The enabled segments run at their own hit rates while the output stalls. CONTROL.run then goes to 0, and to
   // 1 again once segment 7's sparse receiver is level with the sensor, while the dense ones still drain their
   // backlogs. Each segment must join at its first marker after the restart and give every later hit in its own
   // frame.
   task automatic restart_after_stall(logic [15:0] enables, int period, int apart);
     logic [31:0] status;
-    logic [31:0] again;
     int hits_then [SEGMENTS];
-    int quiet;
     int owed;
     reset_block(200.0);
     cycles(80);
@@ -2557,24 +2591,7 @@ module epk_tb;
     fork
       sensor(2, period);
       begin
-        wait_header(7, 20000);
-        ready_stop = 1;
-        status = 0;
-        do begin
-          again = status;
-          cycles(period);
-          reg_read(ADDR_STATUS, status);
-        end while (status != again || sensor_frame - (int'(status[23:0]) + m.header_offset) < apart);
-        reg_write_value(ADDR_CONTROL, 0);
-        ready_stop = 0;
-
-        // Output drained and segment 7 level with the sensor
-        quiet = 0;
-        while (quiet < 50) begin
-          @(posedge clk_core);
-          quiet = m.queue[7].size() == 0 && !out_valid && !link_pending ? quiet + 1 : 0;
-        end
-        cycles(100 + rand_below(1400));
+        stop_apart(period, apart, status);
         for (int s = 0; s < SEGMENTS; s++)
           hits_then[s] = m.hits_of_segment[s];
         $display("restarts: stopped at frame %0d, restarted with the sensor at frame %0d", status[23:0],
@@ -2598,6 +2615,69 @@ module epk_tb;
     end
   endtask
 
+  // A restart as in the two-segment case above leaves segment 7 joining, with a marker 32 or more frames ahead of
+  // the merge at its head and its next hit held in the front end. Disabling segment 9, the only joined segment,
+  // stops the merge, and it starts again a few cycles later at the frame after segment 7's marker. The front end
+  // judged the held hit against the frame from before that start, so the merge must not yet take segment 7's
+  // empty head as later. Every hit of segment 7 from the start on must come out in its own frame.
+  task automatic restart_from_joining(int delay);
+    logic [31:0] status;
+    logic [31:0] again;
+    int far_frame;
+    int hits_then;
+    int headers_at;
+    int waited;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h0280);
+    clear_sent();
+    sensor_last = 1000;
+    fork
+      sensor(2, 200);
+      begin
+        stop_apart(200, 58, status);
+        hits_then = m.hits_of_segment[7];
+        fenced_write(ADDR_CONTROL, 1, 16'h0280);
+        sensor_last = sensor_frame + 8;
+
+        // Merge held below segment 7's marker by a silent segment 9
+        waited = 0;
+        while (!m.started || rx_marker_frame[7] != m.joined_at[7] || rx_credits[7] != 0) begin
+          @(posedge clk_core);
+          if (++waited > 5000)
+            fail("segment 7 sent no hit after its marker within 5000 clk_core cycles of the restart");
+        end
+        m.silent[9] = 1;
+        far_frame = m.joined_at[7];
+        status = 0;
+        do begin
+          again = status;
+          cycles(300);
+          reg_read(ADDR_STATUS, status);
+        end while (status != again);
+        if (far_frame - (int'(status[23:0]) + m.header_offset) < 32)
+          fail($sformatf("segment 7's marker of frame %0d is less than 32 frames ahead of the merge at frame %0d",
+                         far_frame - m.header_offset, status[23:0]));
+        $display("restarts: segment 7 waits with its marker of frame %0d, the merge at frame %0d",
+                 far_frame - m.header_offset, status[23:0]);
+        cycles(delay);
+        headers_at = m.header_number.size();
+        fenced_write(ADDR_SEG_ENABLE, 32'h0080, 16'h0200);
+        m.silent[9] = 0;
+      end
+    join
+    drain(100000);
+    finish_checks(1);
+    if (m.header_number.size() <= headers_at || m.header_number[headers_at] != ((far_frame + 1 - m.header_offset) & FRAME_MASK))
+      fail($sformatf("the first header after segment 9 was disabled is not the start at frame %0d", far_frame + 1 - m.header_offset));
+    owed = hits_after(7, far_frame, sensor_last);
+    if (m.joined_at[7] != far_frame || m.hits_of_segment[7] - hits_then != owed)
+      fail($sformatf("segment 7 restarted the merge at frame %0d and gave %0d hits; its receiver sent %0d after its marker of frame %0d",
+                     m.joined_at[7] + 1 - m.header_offset, m.hits_of_segment[7] - hits_then, owed, far_frame - m.header_offset));
+    $display("restarts: segment 7 restarted the merge at frame %0d and gave %0d hits", far_frame + 1 - m.header_offset, owed);
+  endtask
+
   task automatic test_restarts();
     for (int s = 0; s < SEGMENTS; s++)
       density[s] = 0;
@@ -2616,6 +2696,16 @@ module epk_tb;
     density[3] = 10;
     if (part_wanted(2))
       restart_after_stall(16'h0288, 250, 87);
+
+    // Segment 9 disabled while segment 7 waits to join, the write at three points in time
+    density[3] = 0;
+    density[7] = 2;
+    if (part_wanted(3))
+      restart_from_joining(0);
+    if (part_wanted(4))
+      restart_from_joining(100);
+    if (part_wanted(5))
+      restart_from_joining(150);
   endtask
 
   logic [39:0] case_words [0:8191];
