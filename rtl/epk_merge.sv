@@ -82,11 +82,16 @@ module epk_merge (
   logic [5:0]           frame_tag;
   logic [23:0]          next_frame;
 
-  logic [23:0]          marker_distance [16];
+  logic [23:0]          frame_after;
+  logic [17:0]          frame_upper_after;
+  logic [17:0]          frame_upper_before;
+  logic [17:0]          upper_distance [16];
+  logic [15:0]          upper_negative;
   logic [15:0]          marker_near;
   logic [15:0]          marker_behind;
   logic [15:0]          marker_near_close;
   logic [15:0]          marker_behind_close;
+  logic [15:0]          head_steady;
   logic [15:0]          head_judged;
   logic [15:0]          head_near;
   logic [15:0]          head_late;
@@ -126,27 +131,49 @@ module epk_merge (
 
   // head markers against the frame, on full frame numbers
   // Joins use these, so that a segment whose deliveries have parted from the merge
-  // by 32 frames or more is never placed by its 6-bit tag alone. The 24-bit compare
-  // is too slow for the grant loop, so its result is registered against the frame
-  // of the next cycle, and a marker that has just reached the head waits one cycle.
+  // by 32 frames or more is never placed by its 6-bit tag alone. A 24-bit subtract
+  // is too slow for the grant loop, so the marker's upper 18 bits are compared for
+  // equality with the frame's upper bits and with those plus and minus one, which
+  // with the 6-bit tags places every marker within 127 frames. Farther ones only
+  // need the sign of the upper difference, which a register takes a cycle late: the
+  // frame's upper bits move by one at most in a cycle, so that sign stays right. The
+  // result is registered against the frame of the next cycle, and a marker that has
+  // just reached the head waits two cycles.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      marker_distance[s]     = {head_word[s][21:4], head_tag[s]} - merge_frame;
-      marker_near[s]         = (marker_distance[s][23:5] == 19'd0);
-      marker_behind[s]       = marker_distance[s][23];
-      marker_near_close[s]   = (marker_near[s] & (marker_distance[s][4:0] != 5'd0))
-                             | (marker_distance[s] == 24'd32);
-      marker_behind_close[s] = marker_behind[s] | (marker_distance[s] == 24'd0);
+      logic [5:0] tag_distance;
+      logic       borrow;
+      logic       equal;
+      logic       above;
+      logic       below;
+      logic       exact;
+      tag_distance = head_tag[s] - frame_tag;
+      borrow       = head_tag[s] < frame_tag;
+      equal        = head_word[s][21:4] == merge_frame[23:6];
+      above        = head_word[s][21:4] == frame_upper_after;
+      below        = head_word[s][21:4] == frame_upper_before;
+      exact        = (equal & !borrow) | (above & borrow);
+      marker_near[s]         = exact & !tag_distance[5];
+      marker_behind[s]       = (equal & borrow) | below | (!equal & !above & !below & upper_negative[s]);
+      marker_near_close[s]   = (marker_near[s] & (tag_distance != 6'd0)) | (exact & (tag_distance == 6'd32));
+      marker_behind_close[s] = marker_behind[s] | (exact & (tag_distance == 6'd0));
+      upper_distance[s]      = head_word[s][21:4] - merge_frame[23:6];
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      head_judged <= '0;
-      head_near   <= '0;
-      head_late   <= '0;
+      upper_negative <= '0;
+      head_steady    <= '0;
+      head_judged    <= '0;
+      head_near      <= '0;
+      head_late      <= '0;
     end else begin
-      head_judged <= ~load & {16{!start_enable}};
+      for (int s = 0; s < 16; s++) begin
+        upper_negative[s] <= upper_distance[s][17];
+      end
+      head_steady <= ~load & {16{!start_enable}};
+      head_judged <= ~load & {16{!start_enable}} & head_steady;
       head_near   <= close_enable ? marker_near_close : marker_near;
       head_late   <= close_enable ? marker_behind_close : marker_behind;
     end
@@ -208,7 +235,7 @@ module epk_merge (
 
   // frame after this cycle
   assign frame_tag  = merge_frame[5:0];
-  assign next_frame = start_enable ? start_frame : (close_enable ? merge_frame + 24'd1 : merge_frame);
+  assign next_frame = start_enable ? start_frame : (close_enable ? frame_after : merge_frame);
 
   // distances from the frame, before and after a close
   // Both are formed from registers, so the late close decision only selects.
@@ -318,6 +345,24 @@ module epk_merge (
       end else if (later_settle != 4'd0) begin
         later_settle <= later_settle - 4'd1;
       end
+    end
+  end
+
+  // neighbours of the frame number, kept in registers
+  // A close selects them ready-made, so that its late decision meets no carry chain.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_after        <= 24'd1;
+      frame_upper_after  <= 18'd1;
+      frame_upper_before <= 18'h3FFFF;
+    end else if (start_enable) begin
+      frame_after        <= start_frame + 24'd1;
+      frame_upper_after  <= start_frame[23:6] + 18'd1;
+      frame_upper_before <= start_frame[23:6] - 18'd1;
+    end else if (close_enable) begin
+      frame_after        <= frame_after + 24'd1;
+      frame_upper_after  <= frame_after[23:6] + 18'd1;
+      frame_upper_before <= frame_after[23:6] - 18'd1;
     end
   end
 
