@@ -224,8 +224,8 @@ prefetch entry written, head loaded), so one segment can win every cycle.
 A segment is *idle* while disabled, *joining* after it is enabled, and
 *joined* once it takes part. A joining head's marker is judged on its full
 frame number against the merge's current frame before this cycle's close. The
-24-bit compare is registered, so a marker that has just reached a joining
-head waits one cycle before it joins or is dropped.
+judgement is registered, so a marker that has just reached a joining head
+waits two cycles before it joins or is dropped.
 While the merge is started, a joining segment drops, without a grant, the hits
 that reach its head and the markers behind the current frame. A marker of the
 current frame or up to 31 frames ahead joins the segment in the cycle in which
