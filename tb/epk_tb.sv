@@ -2580,6 +2580,71 @@ module epk_tb;
     $display("restarts: segment 2 joined at frame %0d and gave %0d hits", m.joined_at[2] - m.header_offset, owed);
   endtask
 
+  // Segments 7 (sparse) and 9 (dense) run while the output stalls, so segment 9's receiver builds a backlog of
+  // about 100 frames. Segment 9 is disabled as the output resumes, and the merge runs on with segment 7 up to the
+  // sensor while segment 9's backlog is dropped at its credit rate. Segment 9 is enabled again with its receiver
+  // still 33 or more frames behind the merge, held at a frame by a pause of segment 7. Its markers from there to
+  // the merge frame are behind and must be dropped, although many of their tags lie 0 to 31 ahead of the merge's,
+  // and it must join at its marker of the merge's frame.
+  task automatic rejoin_behind();
+    logic [31:0] status;
+    logic [31:0] again;
+    int frame;
+    int hits_then;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h0280);
+    clear_sent();
+    sensor_last = 1000;
+    fork
+      sensor(2, 200);
+      begin
+        wait_header(7, 20000);
+        ready_stop = 1;
+        status = 0;
+        do begin
+          again = status;
+          cycles(300);
+          reg_read(ADDR_STATUS, status);
+        end while (status != again || sensor_frame - (int'(status[23:0]) + m.header_offset) < 100);
+        fenced_write(ADDR_SEG_ENABLE, 32'h0080, 16'h0200);
+        ready_stop = 0;
+
+        // Merge level with the sensor on segment 7 alone, then held by a pause of segment 7
+        do begin
+          cycles(300);
+          reg_read(ADDR_STATUS, status);
+        end while (sensor_frame - (int'(status[23:0]) + m.header_offset) > 3);
+        m.silent[7] = 1;
+        status = 0;
+        do begin
+          again = status;
+          cycles(300);
+          reg_read(ADDR_STATUS, status);
+        end while (status != again);
+        frame = int'(status[23:0]) + m.header_offset;
+        if (frame - rx_marker_frame[9] < 33)
+          fail($sformatf("segment 9's receiver is at frame %0d, only %0d frames behind the merge", rx_marker_frame[9] - m.header_offset, frame - rx_marker_frame[9]));
+        hits_then = m.hits_of_segment[9];
+        m.held_frame = frame;
+        fenced_write(ADDR_SEG_ENABLE, 32'h0280, 16'h0200);
+        m.held_frame = -1;
+        $display("restarts: segment 9 enabled with the merge at frame %0d and its receiver at frame %0d",
+                 status[23:0], rx_marker_frame[9] - m.header_offset);
+        m.silent[7] = 0;
+        sensor_last = sensor_frame + 100;
+      end
+    join
+    drain(100000);
+    finish_checks(1);
+    owed = hits_after(9, m.joined_at[9], sensor_last);
+    if (m.joined_at[9] != frame || m.hits_of_segment[9] - hits_then != owed)
+      fail($sformatf("segment 9 joined at frame %0d and gave %0d hits; its receiver sent %0d after that marker",
+                     m.joined_at[9] - m.header_offset, m.hits_of_segment[9] - hits_then, owed));
+    $display("restarts: segment 9 joined at frame %0d and gave %0d hits", m.joined_at[9] - m.header_offset, owed);
+  endtask
+
   // Output stalled until the sensor is apart frames ahead of the merge, then the run bit off
   task automatic stop_apart(int period, int apart, output logic [31:0] status);
     logic [31:0] again;
@@ -2735,6 +2800,17 @@ module epk_tb;
       restart_from_joining(100);
     if (part_wanted(5))
       restart_from_joining(150);
+
+    // Segment 7 more than 64 frames ahead of segment 9 at the restart, so that its marker's tag alone would place
+    // it within 31 frames of the merge
+    density[7] = -1;
+    if (part_wanted(6))
+      restart_after_stall(16'h0280, 200, 100);
+
+    // Segment 9 enabled again while its receiver is far behind the merge
+    density[9] = 10;
+    if (part_wanted(7))
+      rejoin_behind();
   endtask
 
   logic [39:0] case_words [0:8191];
