@@ -57,7 +57,10 @@ module epk_merge (
   // start pipeline
   logic [15:0]          enable_seen;
   logic [1:0]           start_settle;
-  logic [23:0]          quarter_min [4];
+  logic [3:0]           scan_index;
+  logic                 scan_done;
+  logic [23:0]          scan_relative;
+  logic [23:0]          scan_min;
   logic [23:0]          relative [16];
   logic [23:0]          earliest_relative;
   logic [23:0]          earliest_frame;
@@ -370,12 +373,9 @@ module epk_merge (
   // Frame numbers are ordered from an eighth of the number range below the stopped
   // merge's frame, so the markers may lie up to 2^23 - 2^21 frames on either side
   // of it. The heads and the frame stand still while the merge waits to start, so
-  // the search runs as a three-stage pipeline and a start needs three settled
-  // cycles with unchanged enables.
-  function automatic logic [23:0] smaller(input logic [23:0] a, input logic [23:0] b);
-    return (a < b) ? a : b;
-  endfunction
-
+  // one comparator scans the sixteen heads, one a cycle, and the earliest frame and
+  // the start frame follow in two register stages. A start thus needs 19 cycles with
+  // unchanged enables, and any change starts the scan again.
   always_comb begin
     logic all_markers;
     all_markers = 1'b1;
@@ -383,32 +383,36 @@ module epk_merge (
       all_markers  = all_markers & (!enable[s] | (head_valid[s] & head_marker[s]));
       relative[s]  = enable[s] ? {(head_word[s][21:19] - merge_frame[23:21]) ^ 3'b100, head_word[s][18:4], head_tag[s]} : 24'hFFFFFF;
     end
-    ready_now    = !running & (enable != 16'd0) & all_markers;
-    start_ready  = ready_now & (enable == enable_seen) & (start_settle == 2'd3);
+    scan_relative = relative[scan_index];
+    ready_now     = !running & (enable != 16'd0) & all_markers;
+    start_ready   = ready_now & (enable == enable_seen) & scan_done & (start_settle == 2'd3);
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       enable_seen       <= '0;
       start_settle      <= '0;
-      for (int q = 0; q < 4; q++) begin
-        quarter_min[q] <= '0;
-      end
+      scan_index        <= '0;
+      scan_done         <= 1'b0;
+      scan_min          <= '0;
       earliest_relative <= '0;
       earliest_frame    <= '0;
       start_frame       <= '0;
     end else begin
-      logic [23:0] earliest;
-      enable_seen <= enable;
-      for (int q = 0; q < 4; q++) begin
-        quarter_min[q] <= smaller(smaller(relative[4*q], relative[4*q+1]), smaller(relative[4*q+2], relative[4*q+3]));
-      end
-      earliest           = smaller(smaller(quarter_min[0], quarter_min[1]), smaller(quarter_min[2], quarter_min[3]));
-      earliest_relative <= earliest;
-      earliest_frame    <= {(earliest[23:21] ^ 3'b100) + merge_frame[23:21], earliest[20:0]};
+      enable_seen       <= enable;
+      earliest_relative <= scan_min;
+      earliest_frame    <= {(scan_min[23:21] ^ 3'b100) + merge_frame[23:21], scan_min[20:0]};
       start_frame       <= earliest_frame + 24'd1;
       if (!ready_now | (enable != enable_seen)) begin
+        scan_index   <= '0;
+        scan_done    <= 1'b0;
         start_settle <= 2'd0;
+      end else if (!scan_done) begin
+        if ((scan_index == 4'd0) | (scan_relative < scan_min)) begin
+          scan_min <= scan_relative;
+        end
+        scan_index <= scan_index + 4'd1;
+        scan_done  <= (scan_index == 4'd15);
       end else if (start_settle != 2'd3) begin
         start_settle <= start_settle + 2'd1;
       end
