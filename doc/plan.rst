@@ -253,8 +253,9 @@ frame rounded down to a multiple of 2^21, so the markers may lie up to
 frame and emits the header of that frame, and the markers of the earliest frame
 are dropped and their segments join. Every other enabled segment keeps its
 marker at the head and joins by the rule above, at once when the marker is at
-most 31 frames ahead. The search for the earliest marker is a three-stage
-pipeline, so a start needs three cycles with unchanged enables. It waits while
+most 31 frames ahead. The search for the earliest marker scans the sixteen
+heads with one comparator, one head a cycle, and two register stages follow,
+so a start needs 19 cycles with unchanged enables. It waits while
 merge_stall is high, and grant and close wait one cycle after it while the
 heads' offsets are set. This happens after reset and whenever segments are
 enabled again after all were disabled. At the first start after reset the
