@@ -642,14 +642,24 @@ if {[dict size $changed] == 0} {
 # resized cell, the router left a short at the access via that it did not
 # mend. Every net with such a wire routes again along its own guides.
 proc unroute_nets_over {insts} {
+  set rects [lmap inst $insts {
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  return [unroute_nets_in $rects {Metal1 Metal2}]
+}
+
+# Signal nets with a wire shape on one of the layers inside one of the
+# rectangles (database units) lose their wires.
+proc unroute_nets_in {rects layers} {
   set block [ord::get_db_block]
   set step 20000
   set boxes [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $step}]} {$x <= [$box xMax] / $step} {incr x} {
-      for {set y [expr {[$box yMin] / $step}]} {$y <= [$box yMax] / $step} {incr y} {
-        dict lappend boxes $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach rect $rects {
+    lassign $rect bx1 by1 bx2 by2
+    for {set x [expr {$bx1 / $step}]} {$x <= $bx2 / $step} {incr x} {
+      for {set y [expr {$by1 / $step}]} {$y <= $by2 / $step} {incr y} {
+        dict lappend boxes $x,$y $rect
       }
     }
   }
@@ -666,7 +676,7 @@ proc unroute_nets_over {insts} {
     $paths begin $wire
     while {!$hit && [$paths getNextPath $path]} {
       while {!$hit && [$paths getNextShape $path_shape]} {
-        if {[[$path_shape cget -layer] getName] ni {Metal1 Metal2}} {
+        if {[[$path_shape cget -layer] getName] ni $layers} {
           continue
         }
         set rect [$path_shape cget -shape]
@@ -781,6 +791,20 @@ for {set attempt 1} {1} {incr attempt} {
       lappend nets [$block findNet $name]
     }
     set what "left $errors violations"
+    # A short that survives a reroute of its own nets is given room: every
+    # net on its layer within 10 um of it routes again too.
+    if {$attempt >= 2} {
+      set micron [[$block getTech] getLefUnits]
+      set margin [expr {10 * $micron}]
+      set layers {}
+      set rects {}
+      foreach {match x1 y1 x2 y2 layer} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} [read_file $drc_report]] {
+        lappend rects [list [expr {round($x1 * $micron) - $margin}] [expr {round($y1 * $micron) - $margin}] \
+                           [expr {round($x2 * $micron) + $margin}] [expr {round($y2 * $micron) + $margin}]]
+        lappend layers $layer
+      }
+      set what "$what, and [unroute_nets_in $rects [lsort -unique $layers]] nets within 10 um of them on their layers"
+    }
   }
   if {$attempt == 3} {
     give_up "detailed route attempt $attempt $what"
