@@ -792,18 +792,24 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set what "left $errors violations"
     # A short that survives a reroute of its own nets is given room: every
-    # net on its layer within 10 um of it routes again too.
-    if {$attempt >= 2} {
+    # net on its layer or the layers next to it within 25 um routes again too.
+    if {$attempt == 2} {
       set micron [[$block getTech] getLefUnits]
-      set margin [expr {10 * $micron}]
+      set margin [expr {25 * $micron}]
       set layers {}
       set rects {}
       foreach {match x1 y1 x2 y2 layer} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} [read_file $drc_report]] {
         lappend rects [list [expr {round($x1 * $micron) - $margin}] [expr {round($y1 * $micron) - $margin}] \
                            [expr {round($x2 * $micron) + $margin}] [expr {round($y2 * $micron) + $margin}]]
-        lappend layers $layer
+        set level [[[$block getTech] findLayer $layer] getRoutingLevel]
+        foreach next [list [expr {$level - 1}] $level [expr {$level + 1}]] {
+          set near [[$block getTech] findRoutingLayer $next]
+          if {$near ne "NULL"} {
+            lappend layers [$near getName]
+          }
+        }
       }
-      set what "$what, and [unroute_nets_in $rects [lsort -unique $layers]] nets within 10 um of them on their layers"
+      set what "$what, and [unroute_nets_in $rects [lsort -unique $layers]] nets within 25 um of them on their layers and the layers next to them"
     }
   }
   if {$attempt == 3} {

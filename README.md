@@ -111,8 +111,14 @@ tag, gave `SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels,
 faults`. Its clock report missed four insertion figures at slow and met
 every skew.
 
-RTL freeze: commit a2e5416. The RTL has not changed since, and from here an
-RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: commit a2e5416. The RTL changed after it for three defects that
+bench tests at the ports found against the specification (runs/signoff-11.rst):
+a segment enabled in a running merge never joined when its receiver was level
+with the joined ones or behind them; joins, restarts and the window judged
+6-bit tags while deliveries can part by 32 frames or more; and a register read
+answered just before rst_n fell was acknowledged while rst_n was low with a
+reset value. The RTL of this layout is a564856; later commits change the
+bench and the documents only.
 
 Closed: the specification, the protocol models, the RTL (frozen), the
 testbench with coverage and mutants, the constraints of both modes, the flow
@@ -154,6 +160,19 @@ Open (signoff/pending has a row for the first):
 
 Weaknesses found and not settled:
 
+* The register port's mend leaves a timing-level race: if rst_n falls
+  within a few ns of the clk_spi edge at which the port takes the
+  acknowledge, that edge's flops can see the clears of the core reset arrive
+  unevenly. Sign-off does not judge reset-domain crossings, and the bench
+  does not reach it.
+* The link model takes 251 s of its 300 s limit (doc/models.rst), so a
+  slower or busier machine can time it out. It does not reach the far
+  cases (32 or more frames apart) of the mended rules; the bench's
+  restarts test covers those.
+* `make lint` stops on the cell library's models with the Verilator of this
+  machine (MODMISSING on the kit cells and the SRAM); the same lint with the
+  library files given with `-v` stops on errors in the kit's own models and
+  reports nothing in rtl/. Sign-off's design and bench checks ran.
 * The ECO repairs setup without the unbuffer move, because with it the
   router stopped with GRT-0703 after a buffer removal (signoff-6a, 7d); the
   cause named in flow/eco.tcl is assumed, not shown.
@@ -194,14 +213,16 @@ DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
 in signoff/epk.toml). Density was not checked.
 
-The size is 1.6 times the requirements' estimate of 31,000 cells. SKID_DEPTH
-is 2, the smallest accepted depth, and the front ends are then 9,522 of the
-cells; the merge (about 26,000) and the register file's 35 counters (about
-7,600) make up most of the rest. Function was not cut to reach the estimate.
-The specification's Merge size section breaks the merge down by function and
-names two parts that the function does not need (about 5,200 cells in trial
-syntheses); they stay, because the RTL is frozen and no report has yet made
-them a reason to change it.
+The size is 2.0 times the requirements' estimate of 31,000 cells: sign-off's
+size check counts 60,491 logic cells at c0e1fbd (51,145 before the RTL mend).
+SKID_DEPTH is 2, the smallest accepted depth. In the synthesis with the
+hierarchy kept (cc5ae3d) each front end has 1,079 cells (595 before the mend)
+and the merge 36,839 (26,380 before); the 24-bit frame numbers, the joins'
+judgement on them and the start search make the difference, and the register
+file's 35 counters (about 7,600) most of the rest. The specification's Merge
+size section names two parts of the merge that the function does not need
+(about 5,200 cells in trial syntheses); they stay, and removing them is the
+next step for the utilization row in signoff/pending.
 
 Two mutants survive the mutant run: front end 14's clock gate with its test
 enable inverted, and front end 0's gate enable with the stop flag stuck at 1
