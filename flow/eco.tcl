@@ -753,9 +753,10 @@ proc read_file {name} {
   close $channel
   return $text
 }
-proc route {} {
+# From the second attempt on the router gets its full 64 iterations.
+proc route {iterations} {
   file delete -force $::drc_report
-  detailed_route -output_drc $::drc_report -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $::drc_report -droute_end_iter $iterations -verbose 1
   return [regexp -all {violation type} [read_file $::drc_report]]
 }
 proc give_up {message} {
@@ -766,7 +767,7 @@ for {set attempt 1} {1} {incr attempt} {
   check_time "detailed route attempt $attempt" 25
   set seen [regexp -all {DRT-1231} [read_file $log_file]]
   set nets {}
-  if {[catch route errors]} {
+  if {[catch {route [expr {$attempt == 1 ? 20 : 64}]} errors]} {
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read_file $log_file]] {set pin}]
     set pins [lrange $pins $seen end]
     if {[llength $pins] == 0} {
