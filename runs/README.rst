@@ -48,6 +48,11 @@ signoff-9   a2e5416      release, 9d         +0.034    0.0         +0.052    0  
 signoff-10  a2e5416      release, 10a        +0.034    0.0         +0.052    0         0          1,179,380
 signoff-10  a2e5416      sign-off, 10b       +0.034    0.0         +0.052    0         0          1,179,380
 signoff-10  a2e5416      release, 10c        +0.034    0.0         +0.052    0         0          1,179,380
+place-3     464373f      placement           -11.151   not read    n/a       n/a       not run    n/a
+place-3     c0e1fbd      placement           -1.06     not read    n/a       n/a       not run    n/a
+signoff-11  a405142      global route        -0.607    -157.6      n/a       0         not run    n/a
+signoff-11  2f38120      global route        -0.560    -48.6       n/a       n/a       not run    n/a
+signoff-11  a564856      ECO func, 11e       -0.345    -1.01       -0.286    0         not run    1,329,000
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -129,4 +134,9 @@ with the ECO fix that correlation-2 found (the same layout), and 10c
 ``make release`` at c15a93f, with that fix (the same layout, SIGNOFF PASS
 and the release bars pass). Rows give
 sign-off's figures (hold at fast).
-The records end with signoff-10.
+place-3 places the RTL on full frame numbers (flow's figures with placement
+parasitics; the RTL commit column names the RTL placed). signoff-11 lays out
+the mended RTL: two attempts stopped after global routing (flow's figures),
+and 11a at a564856 reached the ECO, whose scan_shift round stopped on one
+Metal5 short; the row gives sign-off's figures on the func round's result
+(11e, hold at slow). The records end with signoff-11.

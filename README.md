@@ -19,25 +19,26 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of main's layout (signoff-9d, `make release` from an empty
-build folder at 95e4d15, the same layout as signoff-9c; the routed block after its timing
-ECO), with the wiring hidden, coloured by unit: front ends green, queue
-banks yellow, merge cyan, coder and packer magenta, output FIFO red, clock
-generation dark green, registers and register port blue. Clock tree and
-repair buffers are grey. Logic whose name carries no unit is shown in the
-unit of the named flops it connects to. The boxes are the nine SRAMs (banks
-0 to 7 and the output FIFO); the notch in the north-east corner is empty.*
+*Placed cells of the layout of the mended RTL (signoff-11a, `make release` at
+a564856 from an empty build folder; the ECO's func round result, whose
+scan_shift round did not finish), with the wiring hidden, coloured by unit:
+front ends green, queue banks yellow, merge cyan, coder and packer magenta,
+output FIFO red, clock generation dark green, registers and register port
+blue. Clock tree and repair buffers are grey. Logic whose name carries no unit
+is shown in the unit of the named flops it connects to. The boxes are the nine
+SRAMs (banks 0 to 7 and the output FIFO); the notch in the north-east corner is
+empty.*
 
 ## Targets and results
 
-Rows that name signoff-9d or signoff-10a are main's layout. signoff-10a
-was `make release JOBS=12` in a clean clone of commit 98d62d0 with an
-empty build folder: the whole flow, the timing ECO, the views,
-`signoff run --record` and the project's own scripts, then `signoff run
---release` (runs/signoff-10.rst). signoff-9d (`make release` at 95e4d15,
-runs/signoff-9.rst) built the same layout, and every figure of the two
-runs is equal. Rows that name an older run (signoff-8a, route-5,
-signoff-3) are of an earlier layout or of the RTL alone, as the row says.
+**The table below is of the previous layout** (signoff-9d and signoff-10a,
+RTL 0d6b04a, before the RTL mend of signoff-11), which passed the sign-off
+command. The mended RTL (a564856) has been laid out once (signoff-11a) and is
+**not signed off**; its figures are in Status and runs/signoff-11.rst. Rows
+that name an older run are of an earlier layout or of the RTL alone, as the
+row says. Function figures of the mended RTL, at 3004390 (same RTL as
+a564856): bench 16 of 16, coverage 100% lines (766 of 766) and branches (296
+of 296), mutants 29 of 30 and 19 of 20 caught.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -73,43 +74,49 @@ signoff-3) are of an earlier layout or of the RTL alone, as the row says.
 
 ## Status
 
-**Main** (this branch): signoff-10 (runs/signoff-10.rst). signoff-10a,
-`make release JOBS=12` in a clean clone of commit 98d62d0 with an empty
-build folder, printed:
+**Main** (this branch) holds the RTL mend of three defects found at the ports
+(runs/signoff-11.rst): joins that never happened for a receiver level with
+the joined ones or behind them; joins, restarts and the window judged on
+6-bit tags while deliveries can part by 32 frames or more (front ends now keep
+24-bit frame numbers); and a register read acknowledged across rst_n with a
+reset value. Each has a bench test that failed before the mend and passes
+after it.
 
-    SIGNOFF PASS epk: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
+Its layout is **open**. signoff-11a, `make release JOBS=12` in a clean clone
+of a564856 with an empty build folder, ran the flow to the ECO: global
+routing's repair ended at -0.037 ns, the ECO's func round reached +0.101 ns
+by its own figure, and the scan_shift round stopped on one Metal5 short that
+three detailed routes could not remove (between the bank 5 reset fanout net
+and `g_bank[5].u_bank.capture_word[41]` at 1649.80, 675.68 um). Three ECO
+changes (63e9c57, 7a61e0e, 5ee08c7: reroute the nets near the short, a wider
+window with the next layers, the router's full iterations) left the same
+short. Sign-off on the func round's result (signoff-11e,
+`signoff run -D variant=eco_func`, runs/signoff-11/verdict_11e.txt):
 
-Setup +0.034 ns, hold +0.052 ns, the views rebuilt equal to those
-committed (at 70779e3) and `runs/signoff.csv` unchanged. signoff-10b
-(`make signoff` at 3aee8bb, which holds the ECO fix of correlation-2, on
-the same routed block) gave the same layout and the same figures, and
-signoff-10c, `make release` from an empty build folder at c15a93f (with
-that fix), printed the same two lines with the same figures. The
-block passes the sign-off command; it is **not signed off in full**,
-since the clock report's insertion figures at slow stay missed (Open, and
-the row in signoff/pending).
+    SIGNOFF FAIL epk (not signed off): 25 passed; failed: drc, lvs, slack, clocks, rebuilt, record
 
-The project's own checks on that layout (signoff-10a): scan shift through
-all 8 chains (8,123 flops), the four-state check on the RTL and the routed
-netlist, EM and the views read-back at both modes and corners pass; the
-port windows pass at both corners (seg_credit, out_data and out_valid
-change 0.19 to 1.58 ns after their clock's edge at the pin; inputs need
-2.082 ns setup, -1.465 ns hold at seg_clk at slow); the clock report
-passes at fast and at slow misses only insertion (five figures), so
-`make release` ends with status 2. Every skew target is met at both
-corners.
+* setup, func, slow: -0.345 ns on 17 of 17,832 endpoints, worst from
+  `u_reg_port.spi_addr[0]` to `u_regs.hits[419]` (the register port's max-delay paths);
+* hold: -0.286 ns (func and scan_shift, slow) on 8 to 12 endpoints, all at
+  bank 5's SRAM data inputs, which the scan_shift round repairs;
+* clocks: 384 ps of slew at `merge_started_div4`'s clock pin (150), which
+  the scan_shift round buffers, and the scan_shift port skew of clk_scan
+  (1.818 ns against 1.2) that its register port chain sets;
+* DRC and LVS could not run, since the func round writes no GDS; rebuilt
+  fails because the committed views are the previous layout's;
+* passed: structure, crossings (with the register port's new entries),
+  equivalence, gatesim, routing, antennas, power (73.7 mW), IR, the grid,
+  macros, corners, SDC checks and the goals; size 60,491 logic cells at the
+  placement of c0e1fbd.
 
-The previous layout (signoff-8c, commit 3d5bf06) printed SIGNOFF PASS and
-passed the release bars; its clock report missed clk_core's skew within
-the domain (0.733 ns) as well as insertion.
+Utilization at the floorplan is 54.7% against the 52% starting target (row
+in signoff/pending; the die is held by the specification's die-area limit).
+The views in views/ and the table above are of the previous layout. Next
+steps: clear the scan_shift round's short (for example by a placement change
+of bank 5's reset fanout before routing), then `make signoff` and the views.
 
 **Release 1.0** (tag v1.0) is release-1's layout, an older one (records in
-runs/release-1.rst): its `make release` in a clean clone of f4b964e, then
-its views committed and the release bars run again at 4825620 and at the
-tag, gave `SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels,
-faults`. Its clock report missed four insertion figures at slow and met
-every skew.
+runs/release-1.rst), which passed the release bars.
 
 RTL freeze: commit a2e5416. The RTL changed after it for three defects that
 bench tests at the ports found against the specification (runs/signoff-11.rst):
@@ -120,25 +127,21 @@ answered just before rst_n fell was acknowledged while rst_n was low with a
 reset value. The RTL of this layout is a564856; later commits change the
 bench and the documents only.
 
-Closed: the specification, the protocol models, the RTL (frozen), the
-testbench with coverage and mutants, the constraints of both modes, the flow
-from an empty build folder to a GDS with a clean DRC and LVS without a stop
-or a hand (signoff-9d and signoff-10a), the timing ECO on the routed
-database (signoff-10a: func round 14.3 minutes, scan_shift 5.2), every
-check of the sign-off command (signoff-10a's bars: setup and hold at every
-mode and corner, slew, load and fanout, the clock checks, DRC, LVS, IR,
-power), scan, the four-state check on the routed netlist, EM, the
-forwarded-clock windows at both corners, the hand-off views built from
-the signed-off layout, held equal to the committed ones by sign-off's
-rebuilt check and read back, a flow that repeats its layout (signoff-9d
-and signoff-10a gave signoff-9c's layout from empty build folders, every
-figure equal, as signoff-8a and 8c did before), the correlation of the
-flow's and the ECO's figures with sign-off's (correlation-1 and
-correlation-2), and CI (`.ci/run` with an empty HOME passed at the
-previous landing; this landing's run is made by the landing itself).
+Closed on the previous layout (signoff-10a, RTL 0d6b04a), and still to be
+repeated on the mended RTL: the flow from an empty build folder to a GDS with
+a clean DRC and LVS, the timing ECO, every check of the sign-off command,
+scan, the four-state check, EM, the forwarded-clock windows, the hand-off
+views and the correlation of the flow's figures with sign-off's. Closed on
+main: the specification and interface with the mended rules, the protocol
+models (link model on the mended rules, 251 s), the testbench with its new
+tests, coverage and mutants, and CI (`.ci/run`; this landing's run is made by
+the landing itself).
 
-Open (signoff/pending has a row for the first):
+Open (signoff/pending has rows for the clock insertion and the utilization):
 
+* The layout of the mended RTL (Status): the ECO's scan_shift round stops on
+  one Metal5 short, so the block has no signed-off layout of its RTL.
+* Utilization at the floorplan, 54.7% against 52% (signoff-11a).
 * Clock insertion at slow, the project's clock report (signoff-9d):
   clk_core registers up to 3.012 ns and SRAM clock pins up to 2.963 ns
   (target 2.7), clk_div2 up to 3.084 and clk_div4 up to 3.095 ns (target
