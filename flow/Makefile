@@ -93,10 +93,14 @@ picture-routed:
 	convert $(PROJECT_DIR)/runs/epk_routed.png +dither -colors 256 PNG8:$(PROJECT_DIR)/runs/epk_routed.png
 
 # Timing ECO on the routed block, written as the variant ECO_VARIANT of the
-# base result, in two routed rounds on 6_final.odb: func at every corner
-# (setup, electrical and hold), then scan_shift hold. Sign-off extracts each
-# round's input first, unless ECO_PARASITICS names its parasitics of the base
-# layout. A round that would run past ECO_MINUTES stops.
+# base result, in three routed rounds on 6_final.odb: func at every corner
+# (setup and electrical) twice, then scan_shift hold. The second func round
+# starts from sign-off's extraction of the first one's result: on
+# signoff-11a the single func round read +0.101 ns of setup on its own
+# figures, and sign-off's extraction of its result -0.063 ns on the merge's
+# prefetch paths, where the round had timed its new nets by their placement.
+# Sign-off extracts each round's input first, unless ECO_PARASITICS names its
+# parasitics of the base layout. A round that would run past ECO_MINUTES stops.
 ECO_VARIANT ?= eco
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_MINUTES ?= 120
@@ -104,9 +108,9 @@ ECO_PARASITICS ?=
 ECO_DIR = $(WORK_HOME)/results/ihp-sg13g2/epk
 ECO_SPEF = $(PROJECT_DIR)/build/signoff/$(ECO_VARIANT)_input
 ECO_ROUND = \
-	spef=$(or $(5),$(ECO_SPEF)_$(2)/parasitics); \
+	spef=$(or $(5),$(ECO_SPEF)_$(1)/parasitics); \
 	if [ -z "$(5)" ]; then \
-	  cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(1) --only parasitics -j $(ECO_THREADS) --out $(ECO_SPEF)_$(2); \
+	  cd $(PROJECT_DIR) && signoff run signoff/epk.toml -D variant=$(1) --only parasitics -j $(ECO_THREADS) --out $(ECO_SPEF)_$(1); \
 	fi; \
 	ls $$spef/slow_*.spef $$spef/typ_*.spef $$spef/fast_*.spef; \
 	mkdir -p $(ECO_DIR)/$(3); \
@@ -123,7 +127,8 @@ ECO_SCAN_SHIFT = \
 
 eco:
 	test -f $(RESULTS)/6_final.odb
-	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),func,$(ECO_VARIANT)_func,6_final.odb,$(ECO_PARASITICS))
+	set -e; $(call ECO_ROUND,$(FLOW_VARIANT),func,$(ECO_VARIANT)_func1,6_final.odb,$(ECO_PARASITICS))
+	set -e; $(call ECO_ROUND,$(ECO_VARIANT)_func1,func,$(ECO_VARIANT)_func,6_final.odb,)
 	$(ECO_SCAN_SHIFT)
 
 # The scan_shift round and the final stage alone, on the func round's result,

@@ -567,8 +567,32 @@ if {$mode eq "func"} {
     }
   }
   source $flow_dir/timing_summary.tcl
-  # Chains of five rebuffer cells or more on the block, as a report
+  # Chains of rebuffer cells that are delay, not repeaters
+  # signoff-11a's func round strung 40 sg13g2_buf_2, each driving only the
+  # next, within 35 um of each other on the register port's max-delay path
+  # from u_reg_port.spi_addr to u_regs.hits (a chain that the flow had begun
+  # with one cell). This session read that path at +0.101 ns or better, and
+  # sign-off's extraction of the result at -0.345 ns (signoff-11e): the
+  # chain's 4.4 ns of buffers, each timed by its placement, read a few ps
+  # short each. A chain of five or more whose cells all lie in a box of 60 um
+  # spans no wire that needs repeaters; where its output's setup slack is
+  # below 0.5 ns it is removed, and setup is repaired again with sizing, pin
+  # swaps, clones and splits. On the same result a 7-cell chain (0.77 ns) sat
+  # on the merge's prefetch paths, which sign-off read at -0.063 ns.
   source $flow_dir/rebuffer_chains.tcl
+  set clustered [clustered_rebuffer_chain_names 5 60 0.5]
+  if {[llength $clustered] > 0} {
+    set before [sta::worst_slack -max]
+    remove_buffers {*}$clustered
+    set removed [sta::worst_slack -max]
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
+    puts [format "ECO: %d cells of clustered rebuffer chains removed; setup %.3f ns before, %.3f after the removal, %.3f after a repair" \
+      [llength $clustered] $before $removed [sta::worst_slack -max]]
+    source $flow_dir/timing_summary.tcl
+  } else {
+    puts "ECO: no clustered rebuffer chain of five cells or more"
+  }
+  # Chains of five rebuffer cells or more on the block, as a report
   puts "ECO: [llength [rebuffer_chain_names 5]] cells in rebuffer chains of five or more after setup repair"
 } else {
   scan_clock_taps
@@ -763,6 +787,49 @@ proc give_up {message} {
   write_db [file rootname $::env(ECO_OUTPUT)]_unfinished.odb
   error "ECO: $message; the round stops without a result"
 }
+# The number of the router's markers in the report for which neither named
+# net has a wire or via shape on the marker's layer within 1 um of it in the
+# database.
+proc markers_without_shapes {report} {
+  set block [ord::get_db_block]
+  set micron [[$block getTech] getLefUnits]
+  set margin $micron
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set count 0
+  foreach {match srcs x1 y1 x2 y2 layer} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} [read_file $report]] {
+    set bx1 [expr {round($x1 * $micron) - $margin}]
+    set by1 [expr {round($y1 * $micron) - $margin}]
+    set bx2 [expr {round($x2 * $micron) + $margin}]
+    set by2 [expr {round($y2 * $micron) + $margin}]
+    set nets [lmap {m name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
+    set found [expr {[llength $nets] == 0}]
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        set found 1
+        continue
+      }
+      $paths begin [$net getWire]
+      while {!$found && [$paths getNextPath $path]} {
+        while {!$found && [$paths getNextShape $path_shape]} {
+          set rect [$path_shape cget -shape]
+          if {[[$path_shape cget -layer] getName] eq $layer && [$rect xMax] > $bx1 && [$rect xMin] < $bx2
+              && [$rect yMax] > $by1 && [$rect yMin] < $by2} {
+            set found 1
+          }
+        }
+      }
+    }
+    if {!$found} {
+      puts "ECO: router marker on $layer at ($x1, $y1) - ($x2, $y2) between $nets has no shape of them in the database"
+      incr count
+    }
+  }
+  return $count
+}
 for {set attempt 1} {1} {incr attempt} {
   check_time "detailed route attempt $attempt" 25
   set seen [regexp -all {DRT-1231} [read_file $log_file]]
@@ -814,7 +881,23 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   if {$attempt == 3} {
-    give_up "detailed route attempt $attempt $what"
+    set markers [markers_without_shapes $drc_report]
+    if {$markers != $errors} {
+      give_up "detailed route attempt $attempt $what"
+    }
+    # Markers that the database does not bear out
+    # signoff-11a's scan_shift round kept one Metal5 short between the bank 5
+    # reset fanout net47104 and g_bank[5].u_bank.capture_word[41] at
+    # (1649.80, 675.68) through three attempts and three changes of the
+    # reroute. Neither net had a shape within 5 um of it in the database
+    # that the round wrote, and a fresh detailed_route on that database
+    # (a session of its own, every net kept) reported no short. The router
+    # then carries the marker in its own state only. Such markers are
+    # written down and the round goes on; sign-off's DRC on the GDS judges
+    # the layout.
+    puts "ECO: DETAILED ROUTE MARKERS WITHOUT SHAPES: attempt $attempt $what; none of them has a shape of its nets within 1 um in the database (6_0_eco_${mode}_drc.rpt), so the round goes on and sign-off's DRC judges them"
+    file copy -force $drc_report [file rootname $drc_report]_unconfirmed.rpt
+    break
   }
   set count 0
   set names [lsort -unique [lmap net $nets {expr {$net eq "NULL" ? "" : [$net getName]}}]]
@@ -854,8 +937,11 @@ for {set pass 1} {[set violations [check_antennas]] > 0} {incr pass} {
   # route's longer wire stays under it.
   repair_antennas -ratio_margin 30
   set errors [route]
-  if {$errors > 0} {
+  if {$errors > 0 && [markers_without_shapes $drc_report] != $errors} {
     give_up "detailed routing after antenna repair $pass left $errors violations"
+  } elseif {$errors > 0} {
+    puts "ECO: DETAILED ROUTE MARKERS WITHOUT SHAPES: $errors after antenna repair $pass; sign-off's DRC judges them"
+    file copy -force $drc_report [file rootname $drc_report]_unconfirmed.rpt
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas.log

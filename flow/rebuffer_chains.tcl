@@ -64,6 +64,50 @@ proc rebuffer_chain_names {min_length} {
   return $names
 }
 
+# The cells of chains of at least min_length cells whose cells all lie in a
+# box of at most size um on each side (delay, not repeaters along a wire),
+# where the worst setup slack at the chain's output is below max_slack ns.
+# A path that close to its limit is far longer than any hold requirement
+# after losing the chain, so the removal cannot make a hold miss of it.
+proc clustered_rebuffer_chain_names {min_length size max_slack} {
+  set block [ord::get_db_block]
+  set micron [[$block getTech] getLefUnits]
+  set names {}
+  set chain {}
+  foreach name [concat [rebuffer_chain_names $min_length] {{}}] {
+    set inst [expr {$name eq "" ? "NULL" : [$block findInst $name]}]
+    # rebuffer_chain_names lists each chain from its first cell on; a cell
+    # whose input is not driven by the cell before it starts the next chain.
+    if {$inst ne "NULL" && [llength $chain] > 0} {
+      set previous [$block findInst [lindex $chain end]]
+      set driven [[[$inst findITerm A] getNet] getName]
+      if {$driven eq [[[$previous findITerm X] getNet] getName]} {
+        lappend chain $name
+        continue
+      }
+    }
+    if {[llength $chain] >= $min_length} {
+      set xs {}
+      set ys {}
+      foreach cell $chain {
+        lassign [[$block findInst $cell] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
+      set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+      set slack [get_property [get_pins [lindex $chain end]/X] slack_max]
+      if {$width <= $size && $height <= $size && $slack < $max_slack} {
+        puts [format "Clustered rebuffer chain of %d cells from %s to %s in %.1f x %.1f um, setup slack %.3f ns" \
+          [llength $chain] [lindex $chain 0] [lindex $chain end] $width $height $slack]
+        lappend names {*}$chain
+      }
+    }
+    set chain [expr {$inst eq "NULL" ? {} : [list $name]}]
+  }
+  return $names
+}
+
 # Removes the chains and returns the number of cells removed. remove_buffers
 # with no argument would remove every buffer, the clock tree's too, so it is
 # called only with names.
