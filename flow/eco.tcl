@@ -540,7 +540,15 @@ if {$mode eq "func"} {
   # position; signoff-6a's ECO stopped with the same error). The cause
   # assumed: a removal joins two routed nets whose wires meet at a pin
   # that is gone.
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer,clone,split" -verbose
+  # No buffer move either: on signoff-11a's routed block the first call's
+  # buffer move strung 40 sg13g2_buf_2, each driving only the next, within
+  # 31 um of each other, on the register port's max-delay path from
+  # u_reg_port.spi_addr to u_regs.hits, and 7 at one spot on the merge's
+  # prefetch paths. This session read that path at +0.101 ns or better, and
+  # sign-off's extraction -0.345 ns (signoff-11e): each buffer timed by its
+  # placement read a few ps short. Removing such chains here stopped with
+  # GRT-0703 (7b7f6d4 on signoff-11a's base), as the unbuffer move did.
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
   source $flow_dir/timing_summary.tcl
   # A call ends after one walk over the violating endpoints. On signoff-8b's
   # routed block the first left -0.203 ns on one endpoint, and further calls
@@ -567,31 +575,11 @@ if {$mode eq "func"} {
     }
   }
   source $flow_dir/timing_summary.tcl
-  # Chains of rebuffer cells that are delay, not repeaters
-  # signoff-11a's func round strung 40 sg13g2_buf_2, each driving only the
-  # next, within 35 um of each other on the register port's max-delay path
-  # from u_reg_port.spi_addr to u_regs.hits (a chain that the flow had begun
-  # with one cell). This session read that path at +0.101 ns or better, and
-  # sign-off's extraction of the result at -0.345 ns (signoff-11e): the
-  # chain's 4.4 ns of buffers, each timed by its placement, read a few ps
-  # short each. A chain of five or more whose cells all lie in a box of 60 um
-  # spans no wire that needs repeaters; where its output's setup slack is
-  # below 0.5 ns it is removed, and setup is repaired again with sizing, pin
-  # swaps, clones and splits. On the same result a 7-cell chain (0.77 ns) sat
-  # on the merge's prefetch paths, which sign-off read at -0.063 ns.
+  # Chains of rebuffer cells that are delay, not repeaters, as a report
+  # (flow/rebuffer_chains.tcl: five cells or more in a box of 60 um, with
+  # the setup slack at the chain's output)
   source $flow_dir/rebuffer_chains.tcl
-  set clustered [clustered_rebuffer_chain_names 5 60 0.5]
-  if {[llength $clustered] > 0} {
-    set before [sta::worst_slack -max]
-    remove_buffers {*}$clustered
-    set removed [sta::worst_slack -max]
-    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,clone,split" -verbose
-    puts [format "ECO: %d cells of clustered rebuffer chains removed; setup %.3f ns before, %.3f after the removal, %.3f after a repair" \
-      [llength $clustered] $before $removed [sta::worst_slack -max]]
-    source $flow_dir/timing_summary.tcl
-  } else {
-    puts "ECO: no clustered rebuffer chain of five cells or more"
-  }
+  puts "ECO: [llength [clustered_rebuffer_chain_names 5 60 1000]] cells in clustered rebuffer chains"
   # Chains of five rebuffer cells or more on the block, as a report
   puts "ECO: [llength [rebuffer_chain_names 5]] cells in rebuffer chains of five or more after setup repair"
 } else {

@@ -66,9 +66,8 @@ proc rebuffer_chain_names {min_length} {
 
 # The cells of chains of at least min_length cells whose cells all lie in a
 # box of at most size um on each side (delay, not repeaters along a wire),
-# where the worst setup slack at the chain's output is below max_slack ns.
-# A path that close to its limit is far longer than any hold requirement
-# after losing the chain, so the removal cannot make a hold miss of it.
+# where the worst setup slack at the chain's output is below max_slack ns,
+# with the slack of each chain printed. The ECO reports them.
 proc clustered_rebuffer_chain_names {min_length size max_slack} {
   set block [ord::get_db_block]
   set micron [[$block getTech] getLefUnits]
