@@ -924,7 +924,7 @@ for {set pass 1} {[set violations [check_antennas]] > 0} {incr pass} {
   # To 30% below the limit, as at global routing, so that a detailed
   # route's longer wire stays under it.
   repair_antennas -ratio_margin 30
-  set errors [route]
+  set errors [route 20]
   if {$errors > 0 && [markers_without_shapes $drc_report] != $errors} {
     give_up "detailed routing after antenna repair $pass left $errors violations"
   } elseif {$errors > 0} {
