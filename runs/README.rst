@@ -139,4 +139,9 @@ parasitics; the RTL commit column names the RTL placed). signoff-11 lays out
 the mended RTL: two attempts stopped after global routing (flow's figures),
 and 11a at a564856 reached the ECO, whose scan_shift round stopped on one
 Metal5 short; the row gives sign-off's figures on the func round's result
-(11e, hold at slow). The records end with signoff-11.
+(11e, hold at slow). signoff-12 signs off the mended RTL with the ECO
+changed (no buffer move, a second func round on sign-off's extraction): 12a
+the ECO and ``make signoff`` at f26915a on 11a's base, 12b sign-off with the
+committed views of da0fe1d, 12c ``make release`` from an empty build folder
+(the same layout; it read the views from before da0fe1d). The records end
+with signoff-12.

@@ -82,32 +82,32 @@ the joined ones or behind them; joins, restarts and the window judged on
 reset value. Each has a bench test that failed before the mend and passes
 after it.
 
-Its layout is **open**. signoff-11a, `make release JOBS=12` in a clean clone
-of a564856 with an empty build folder, ran the flow to the ECO: global
-routing's repair ended at -0.037 ns, the ECO's func round reached +0.101 ns
-by its own figure, and the scan_shift round stopped on one Metal5 short that
-three detailed routes could not remove (between the bank 5 reset fanout net
-and `g_bank[5].u_bank.capture_word[41]` at 1649.80, 675.68 um). Three ECO
-changes (63e9c57, 7a61e0e, 5ee08c7: reroute the nets near the short, a wider
-window with the next layers, the router's full iterations) left the same
-short. Sign-off on the func round's result (signoff-11e,
-`signoff run -D variant=eco_func`, runs/signoff-11/verdict_11e.txt):
+Its layout is **signed off by the sign-off command** (runs/signoff-12.rst):
+signoff-11a's base stages (`make release` at a564856 from an empty build
+folder) with the ECO of f26915a, which makes no buffer move in setup repair,
+repairs setup in a second func round on sign-off's extraction of the first,
+and lists router markers that the database does not bear out. On that
+layout, with the committed views of da0fe1d (signoff-12b, `signoff run
+signoff/epk.toml -D variant=eco`):
 
-    SIGNOFF FAIL epk (not signed off): 25 passed; failed: drc, lvs, slack, clocks, rebuilt, record
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-* setup, func, slow: -0.345 ns on 17 of 17,832 endpoints, worst from
-  `u_reg_port.spi_addr[0]` to `u_regs.hits[419]` (the register port's max-delay paths);
-* hold: -0.286 ns (func and scan_shift, slow) on 8 to 12 endpoints, all at
-  bank 5's SRAM data inputs, which the scan_shift round repairs;
-* clocks: 384 ps of slew at `merge_started_div4`'s clock pin (150), which
-  the scan_shift round buffers, and the scan_shift port skew of clk_scan
-  (1.818 ns against 1.2) that its register port chain sets;
-* DRC and LVS could not run, since the func round writes no GDS; rebuilt
-  fails because the committed views are the previous layout's;
-* passed: structure, crossings (with the register port's new entries),
-  equivalence, gatesim, routing, antennas, power (73.7 mW), IR, the grid,
-  macros, corners, SDC checks and the goals; size 60,491 logic cells at the
-  placement of c0e1fbd.
+* setup, func, slow: +0.035 ns; hold, worst over modes and corners: +0.036 ns;
+* DRC (main rules), LVS and antennas clean; power 73.7 mW; cell area
+  1,329,840 um2, wire 5.51 m (signoff-12a);
+* project checks on signoff-12a: scan shift through 8 chains (8,656 scan
+  flops), four-state check on RTL and netlist, EM: pass; clock report: MISS
+  on the insertion at slow (row in signoff/pending, figures below in Open);
+* `make release JOBS=12` from an empty build folder (signoff-12c, started at
+  c76b417 with f26915a pulled in before its ECO) rebuilt the same layout: its
+  Liberty differs from the previous committed views in exactly the entries
+  that signoff-12a's does; it read the committed views before da0fe1d, so
+  both of its verdicts failed rebuilt alone (30 checks and the release bars
+  otherwise passed). A from-empty release after da0fe1d was not run.
+
+The table above is still the previous layout's; signoff-12's figures are in
+runs/signoff-12.rst. The layout picture is of signoff-11a's func round result
+(the same placement before the last two ECO rounds).
 
 Utilization at the floorplan is 54.7% against the 52% starting target (row
 in signoff/pending; the die is held by the specification's die-area limit).
@@ -139,14 +139,13 @@ the landing itself).
 
 Open (signoff/pending has rows for the clock insertion and the utilization):
 
-* The layout of the mended RTL (Status): the ECO's scan_shift round stops on
-  one Metal5 short, so the block has no signed-off layout of its RTL.
 * Utilization at the floorplan, 54.7% against 52% (signoff-11a).
-* Clock insertion at slow, the project's clock report (signoff-9d):
-  clk_core registers up to 3.012 ns and SRAM clock pins up to 2.963 ns
-  (target 2.7), clk_div2 up to 3.084 and clk_div4 up to 3.095 ns (target
-  3.0). The skews now pass (within clk_core 0.428 ns, clk_core/clk_div2 and
-  clk_core/clk_div4 about 0.50 ns at slow), and the fast corner passes.
+* Clock insertion at slow, the project's clock report (signoff-12a):
+  clk_core registers 3.257 to 3.601 ns and SRAM clock pins up to 3.598 ns
+  (target 2.7), clk_div2 up to 3.561 and clk_div4 up to 3.396 ns (target
+  3.0); signoff-9d, before the RTL mend, had 3.012, 3.084 and 3.095 ns.
+  The skews pass (clk_core 0.344 ns within, clk_core/clk_div4 0.600 ns
+  against 0.60 at slow), and the fast corner passes.
   Three attempts have missed the insertion: route-5's tree, route-6's and
   tree-3 (runs/tree-3.rst); the branch balance of signoff-8b, 8u and 9
   lowered it (3.285 to 3.012 ns on clk_core). What limits it: the divided
@@ -201,16 +200,18 @@ Weaknesses found and not settled:
   percentile, no bias in sum), and nets routed again after the ECO can
   come out longer (one from 64.9 to 103.4 fF). Sign-off's worst endpoint
   read +0.164 ns in the ECO, above its 0.1 ns margin, so the repair never
-  took it. The ECO does not yet extract its own routed result and repair
-  again on it.
+  took it. Since c76b417 a second func round repairs on sign-off's
+  extraction of the first round's routed result (signoff-12).
 * Until 3aee8bb the ECO timed the nets that its own port, SRAM slew and
   long-wire buffers drive with no wire, since reading the SPEF took their
   estimate away (correlation-2; 15 nets on signoff-9d, none on its 35
   worst endpoints).
 * On signoff-9a the ECO's later repair calls strung chains of 10 and 21
   buffers that the ECO read as gains and sign-off timed at 1.2 and 2.3 ns;
-  the calls after the first no longer take the buffer move, but why the
-  ECO misread the chains was not found.
+  since c76b417 no call takes the buffer move (signoff-11a's first call
+  strung 40 buffers within 31 um on a max-delay path that sign-off then
+  read at -0.345 ns). Each chain buffer timed by its placement reads a few
+  ps short; why the repair builds such chains was not found.
 
 DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
 had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
