@@ -38,9 +38,8 @@ Runs
   committed (da0fe1d).
 * **12b**: ``signoff run signoff/epk.toml -D variant=eco -j 8`` on 12a's
   build at da0fe1d, with the committed views: ``SIGNOFF PASS epk: 31 passed; not applicable:
-  frozen, levels, faults`` (``signoff-12/verdict_12b.txt``). views-check on
-  the committed views was started after it and had not ended at this
-  record.
+  frozen, levels, faults`` (``signoff-12/verdict_12b.txt``). ``make views-check``
+  on the committed views then passed (``read_views: PASS``).
 * **12c**: ``make release JOBS=12`` in a clean clone with an empty build
   folder, started at c76b417; f26915a (the antenna loop's argument) was
   pulled in before its ECO began, and da0fe1d (the views) only after its
@@ -65,4 +64,4 @@ Figures (12a, sign-off)
   clk_div4 up to 3.396 ns against 3.0; skews pass, clk_core/clk_div4 at
   0.600 ns against 0.60; fast corner passes); views-check failed on 12a
   only because the committed Liberty was the previous layout's (1226
-  misses), and was run again after 12b.
+  misses); run again after 12b, it passed.
