@@ -10,8 +10,9 @@ Rules for the chip
 ------------------
 
 * The segment receivers and the output link must be reset by the same rst_n as
-  the block. The receivers then restart with zero credits, and the block's
-  first credits after reset are theirs.
+  the block. The receivers then restart with zero credits and without the
+  words they held, from the sensor's next frame, and the block's first credits
+  after reset are theirs.
 * The receivers must be clocked by seg_clk and the output link by out_clk.
   Both clocks stop low while rst_n is low.
 * A receiver sends a word only against a credit and sends a marker for every
