@@ -201,8 +201,8 @@ RTL at the ports
        reached the head just after the joined segments' markers had closed
        that frame and was dropped as behind, so none of its hits came out.
      - high
-     - A joining segment takes part in the wait. The merge waits for it until
-       a marker of the current frame or a later one reaches its head, and the
+     - A joining segment holds the close. The current frame stays open until
+       a marker of that frame or a later one reaches the joining head, and the
        segment joins at that marker.
      - ``test=joins``
    * - P2

@@ -254,9 +254,9 @@ complete the *Event packer specification*.
 4. The earliest marker at a start is found on full frame numbers. The
    segments at the earliest marker join, and the others stay joining with
    their markers at their heads.
-5. A joining segment takes part in the wait. It is missing while its head is
-   empty and not later, or while its head holds a word that it drops (a hit,
-   or a marker behind the merge). It joins at a marker 0 to 31 frames ahead of
+5. A joining segment holds the close but not the grant. It is missing while
+   its head is empty and not later, or while its head holds a word that it
+   drops (a hit, or a marker behind the merge). It joins at a marker 0 to 31 frames ahead of
    the current frame, also in the cycle of a close, where a marker of the
    closed frame is dropped with the close. A marker 32 or more frames ahead
    waits at its head.

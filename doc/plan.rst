@@ -273,22 +273,24 @@ is never later, because ``fe_far`` may still be judged against the front
 ends' copy of the frame from before the start until two clk_div4 edges and a
 bank capture have passed. A joined segment is *missing* when its head
 is empty and not later. A joining segment is missing when its head is empty and
-not later, or holds a word that it drops in this cycle, so the merge waits for
-a joining segment until a marker of the current frame or a later one reaches
-its head. The merge does one of three things in a cycle, unless
-``merge_stall`` is high:
+not later, or holds a word that it drops in this cycle. A missing joining
+segment holds the close but not the grant, so the current frame stays open
+until a marker of that frame or a later one reaches the joining head, while
+the joined segments' hits go on. The merge does one of three things in a
+cycle, unless ``merge_stall`` is high:
 
-* **grant**: no segment is missing and at least one joined head is a hit
-  of the current frame. The hit with the lowest (row, segment) among them is
-  granted, sent to the gather and replaced from the prefetch entries in the
+* **grant**: no joined segment is missing and at least one joined head is a
+  hit of the current frame. The hit with the lowest (row, segment) among them
+  is granted, sent to the gather and replaced from the prefetch entries in the
   same cycle.
 * **close**: no segment is missing and no joined head is a hit of the
   current frame. The markers of the current frame are dropped from the heads,
   the frame number counts up, and the header of the new frame is sent to the
   gather.
-* **wait**: some segment is missing. An empty segment thus blocks every
-  grant until its next word arrives, and a silent segment blocks until it is
-  disabled.
+* **wait**: a joined segment is missing, or no joined head is a hit of the
+  current frame and a joining segment is missing. An empty joined segment thus
+  blocks every grant until its next word arrives, and a silent one blocks until
+  it is disabled.
 
 A word behind the merge cannot reach a joined head, and the RTL asserts this.
 

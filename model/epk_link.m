@@ -387,7 +387,7 @@ begin
   end;
 end;
 
--- A joining segment blocks the merge like a missing joined head while its
+-- A joining segment holds the close like a missing joined head while its
 -- head is empty and not later, or holds a word that it drops.
 function joining_missing(s: Seg): boolean;
 begin
@@ -434,6 +434,15 @@ begin
   return forall s: Seg do
     (seg[s].mode != joined | head_state(s) != missing)
     & (seg[s].mode != joining | !joining_missing(s))
+  end;
+end;
+
+-- The grant waits for the joined heads alone; a joining segment holds the
+-- close.
+function joined_none_missing(): boolean;
+begin
+  return forall s: Seg do
+    seg[s].mode != joined | head_state(s) != missing
   end;
 end;
 
@@ -715,7 +724,7 @@ end;
 -- merge
 
 rule "grant"
-  merge_moves() & any_hit()
+  started & joined_none_missing() & any_hit()
 ==>
 var best: Seg; found: boolean; w: Word;
 begin

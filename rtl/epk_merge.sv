@@ -73,9 +73,11 @@ module epk_merge (
   logic                 running;
   logic [15:0]          later_empty;
   logic [15:0]          missing;
+  logic [15:0]          join_missing;
   logic [15:0]          candidate;
   logic [15:0]          current_hit;
   logic                 any_missing;
+  logic                 any_join_missing;
   logic                 any_current;
   logic                 grant_enable;
   logic                 close_enable;
@@ -188,25 +190,27 @@ module epk_merge (
   // frame, so it is ignored right after a close. After a start it is ignored for 12
   // cycles, because fe_far was judged against the front ends' copy of the frame
   // from before the start until two clk_div4 edges and a capture have passed.
-  // A joining segment holds the merge like a joined one until a marker of the current
+  // A joining segment holds the close, but not the grant, until a marker of the current
   // frame or later stands at its head, so that it joins whatever its phase. Grant and
-  // close need a running merge anyway, so missing leaves that out.
+  // close need a running merge anyway, so the missing terms leave that out.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       later_empty[s] = queue_later[s] & !frame_step & (later_settle == 4'd0) & (prefetch_count[s] == 3'd0);
       join_drop[s]   = joining[s] & head_valid[s] & !start_step & (!head_marker[s] | (head_judged[s] & head_late[s]));
-      missing[s]     = enable[s] & !head_valid[s] & !later_empty[s]
-                     | join_drop[s]
-                     | (joining[s] & head_valid[s] & head_marker[s] & !head_judged[s]);
+      missing[s]     = member[s] & !head_valid[s] & !later_empty[s];
+      join_missing[s] = joining[s] & !head_valid[s] & !later_empty[s]
+                      | join_drop[s]
+                      | (joining[s] & head_valid[s] & head_marker[s] & !head_judged[s]);
       candidate[s]   = member[s] & head_valid[s] & !head_marker[s];
       current_hit[s] = candidate[s] & head_current[s];
     end
   end
 
   assign any_missing  = |missing;
+  assign any_join_missing = |join_missing;
   assign any_current  = |current_hit;
   assign grant_enable = running & !any_missing & any_current & !merge_stall & !start_step;
-  assign close_enable = running & !any_missing & !any_current & !merge_stall & !start_step;
+  assign close_enable = running & !any_missing & !any_join_missing & !any_current & !merge_stall & !start_step;
   assign start_enable = start_ready & !merge_stall;
 
   // grant: all pairs of {offset, row} keys, ties to the lower segment
