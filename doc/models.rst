@@ -278,13 +278,14 @@ Results
    ===========  ==========  ======  =======
    model        states      time    verdict
    ===========  ==========  ======  =======
-   epk_link     14,511,325  251 s   pass
-   epk_refill   867,876     41 s    pass
+   epk_link     14,527,374  279 s   pass
+   epk_refill   867,876     45 s    pass
    ===========  ==========  ======  =======
 
 The times include rumur's liveness pass, which runs on one thread after the
-search (about 160 s of the link model's time). The link model's 251 s leaves
-little room under the 300 s limit on a slower or busier machine.
+search (about 160 s of the link model's time). The runs shared the machine
+with a layout run, and the link model's 279 s leaves little room under the
+300 s limit on a slower or busier machine.
 
 Planted bugs
 ~~~~~~~~~~~~
