@@ -37,7 +37,7 @@
       "+test=faults",
       "+test=registers",
       "+test=resets",
-      "+test=latency",
+      "+test=latency,join_latency",
       "+test=enables,joins",
       "+test=stalls",
       "+test=crosscheck",

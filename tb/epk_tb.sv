@@ -2531,6 +2531,89 @@ module epk_tb;
         late_join(lags[i]);
   endtask
 
+  // Segment 9 runs alone from frame 61, and segment 12 is enabled with the merge at frame 61. Segment 12's receiver
+  // sends a hit of frame 61, which its joining head drops, and then nothing until its marker of frame 61, pause
+  // clk_core cycles after segment 9's lone hit of frame 61. A joining segment holds the close but not the grant, so
+  // that hit must reach out_data within 32 clk_core cycles, frame 61 must stay open until segment 12's marker, and
+  // segment 12 must join there and give every later hit in its own frame.
+  task automatic join_latency_case(int pause);
+    int sent_then;
+    int hits_then;
+    int owed;
+    reset_block(200.0);
+    cycles(80);
+    reg_write_value(ADDR_SEG_ENABLE, 32'h0200);
+    clear_sent();
+    hits_then = m.hits_of_segment[12];
+
+    // Markers of frame 60 on one seg_clk edge
+    sent_then = rx_sent[12];
+    m.send_marker(9, 60);
+    m.send_marker(12, 60);
+    wait (rx_sent[12] != sent_then);
+    @(posedge seg_clk);
+    #1.0;
+    if (m.queue[9].size() != 0 || rx_capture[9] != now_ps() - 1000 || rx_capture[12] != now_ps() - 1000)
+      fail("the markers of frame 60 of segments 9 and 12 were not sent on the same seg_clk edge");
+    wait_header(61, 2000);
+
+    // Segment 12 enabled while the merge waits at frame 61
+    if (m.merge_frame != 61)
+      fail($sformatf("the merge is at frame %0d, not 61, when segment 12 is enabled", m.merge_frame));
+    m.held_frame = 61;
+    reg_write_value(ADDR_SEG_ENABLE, 32'h1200);
+    m.held_frame = -1;
+
+    // Hit that the joining head drops
+    #900.0;
+    sent_then = rx_sent[12];
+    m.send_hit(61, 1305, 12 * 128 + 77, 6);
+    #850.0;
+    if (rx_sent[12] != sent_then + 1)
+      fail("segment 12's receiver did not send its hit of frame 61");
+
+    // Lone hit of segment 9 while segment 12 joins
+    sent_then = rx_sent[9];
+    fork
+      begin
+        lone_hit(9, 61, 404, 9 * 128 + 31, 11);
+        m.send_marker(9, 61);
+      end
+      begin
+        wait (rx_sent[9] != sent_then);
+        cycles(pause);
+        if (m.last_header != 61)
+          fail($sformatf("frame 61 closed %0d clk_core cycles after segment 9's hit, before segment 12's marker of frame 61",
+                         pause));
+        m.send_marker(12, 61);
+      end
+    join
+
+    // Later frames of both
+    for (int f = 62; f < 66; f++) begin
+      segment_hits(9, f, 2 + rand_below(6));
+      segment_hits(12, f, 2 + rand_below(6));
+      m.send_marker(9, f);
+      m.send_marker(12, f);
+    end
+    drain(40000);
+    finish_checks(1);
+    owed = hits_after(12, 61, 65);
+    if (m.joined_at[12] != 61 || m.hits_of_segment[12] - hits_then != owed)
+      fail($sformatf("segment 12 joined at frame %0d and gave %0d hits; it should join at frame 61 and give the %0d hits of frames 62 to 65",
+                     m.joined_at[12], m.hits_of_segment[12] - hits_then, owed));
+    $display("join_latency: segment 12's marker %0d clk_core cycles after the hit, joined at frame 61 and gave %0d hits",
+             pause, owed);
+  endtask
+
+  task automatic test_join_latency();
+    int pauses [4];
+    pauses = '{100, 350, 800, 1500};
+    foreach (pauses[i])
+      if (part_wanted(i))
+        join_latency_case(pauses[i]);
+  endtask
+
   // Segment 5 runs alone while the output stalls, and segment 2's receiver, disabled, keeps pace with the sensor.
   // Segment 2 is enabled once it is 60 frames ahead of the stopped merge. It must join at its first marker of the
   // merge's frame or later and then give every hit in its own frame.
@@ -2897,6 +2980,7 @@ module epk_tb;
       "crosscheck": test_crosscheck();
       "starts": test_starts();
       "joins": test_joins();
+      "join_latency": test_join_latency();
       "restarts": test_restarts();
       default: fail($sformatf("unknown test %s", name));
     endcase
