@@ -227,3 +227,11 @@ RTL at the ports
        discarded and the request is carried out after the release, on the
        reset register values.
      - ``test=resets``
+   * - P4
+     - While a segment joined a running merge, every joined segment's hit
+       waited until the joining segment's marker of the merge frame reached
+       its head, up to a frame, so a lone hit missed its 32-cycle latency.
+     - high
+     - A joining segment holds the close but not the grant. The grant waits
+       only for missing joined heads.
+     - ``test=join_latency``
