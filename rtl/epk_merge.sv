@@ -44,10 +44,11 @@ module epk_merge (
   // heads and prefetch entries
   logic [15:0]          head_valid;
   logic [WORD_BITS-1:0] head_word   [16];
-  logic [2:0]           head_offset [16];
   logic [15:0]          head_current;
   logic [WORD_BITS-1:0] prefetch    [16][4];
+  logic [1:0]           prefetch_pointer [16];
   logic [2:0]           prefetch_count [16];
+  logic [WORD_BITS-1:0] prefetch_oldest [16];
   logic [15:0]          joined;
   logic [15:0]          joining;
   logic                 frame_step;
@@ -102,7 +103,7 @@ module epk_merge (
   logic [15:0]          head_late;
   logic [15:0]          join_drop;
 
-  logic [13:0]          key [16];
+  logic [10:0]          key [16];
   logic                 lower [16][16];
   logic [15:0]          winner;
   logic [15:0]          grant;
@@ -213,10 +214,10 @@ module epk_merge (
   assign close_enable = running & !any_missing & !any_join_missing & !any_current & !merge_stall & !start_step;
   assign start_enable = start_ready & !merge_stall;
 
-  // grant: all pairs of {offset, row} keys, ties to the lower segment
+  // grant: all pairs of current rows, ties to the lower segment
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      key[s] = {head_offset[s], head_word[s][ROW +: 11]};
+      key[s] = head_word[s][ROW +: 11];
     end
     for (int s = 0; s < 16; s++) begin
       for (int t = 0; t < 16; t++) begin
@@ -229,12 +230,12 @@ module epk_merge (
       end
     end
     for (int s = 0; s < 16; s++) begin
-      winner[s] = candidate[s];
+      winner[s] = current_hit[s];
       for (int t = 0; t < s; t++) begin
-        winner[s] = winner[s] & !(candidate[t] & lower[t][s]);
+        winner[s] = winner[s] & !(current_hit[t] & lower[t][s]);
       end
       for (int t = s + 1; t < 16; t++) begin
-        winner[s] = winner[s] & !(candidate[t] & !lower[s][t]);
+        winner[s] = winner[s] & !(current_hit[t] & !lower[s][t]);
       end
       grant[s] = winner[s] & grant_enable;
     end
@@ -249,7 +250,7 @@ module epk_merge (
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       head_distance[s]     = head_tag[s] - frame_tag;
-      prefetch_distance[s] = prefetch[s][0][TAG +: 6] - frame_tag;
+      prefetch_distance[s] = prefetch_oldest[s][TAG +: 6] - frame_tag;
       head_after[s]        = close_enable ? head_distance[s] - 6'd1 : head_distance[s];
       prefetch_after[s]    = close_enable ? prefetch_distance[s] - 6'd1 : prefetch_distance[s];
     end
@@ -284,12 +285,18 @@ module epk_merge (
     end
   end
 
+  // oldest prefetch entry, at the pointer
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      prefetch_oldest[s] = prefetch[s][prefetch_pointer[s]];
+    end
+  end
+
   // heads
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 16; s++) begin
-        head_word[s]   <= '0;
-        head_offset[s] <= '0;
+        head_word[s] <= '0;
       end
       head_valid   <= '0;
       head_current <= '0;
@@ -297,36 +304,38 @@ module epk_merge (
       for (int s = 0; s < 16; s++) begin
         logic [5:0] distance;
         distance         = load[s] ? prefetch_after[s] : head_after[s];
-        head_word[s]    <= load[s] ? prefetch[s][0] : head_word[s];
-        head_offset[s]  <= (distance[5:3] == 3'd0) ? distance[2:0] : 3'd7;
+        head_word[s]    <= load[s] ? prefetch_oldest[s] : head_word[s];
         head_current[s] <= (distance == 6'd0);
         head_valid[s]   <= enable[s] & (load[s] | (head_valid[s] & !pop[s]));
       end
     end
   end
 
-  // prefetch entries, filled after the move into the head
+  // prefetch entries
+  // Entries stay where they are written, and the pointer names the oldest one. A fill
+  // takes the entry after those held at the start of the cycle, so its write does not
+  // wait for the head load. The bank's credits keep a fill from meeting four held entries.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 16; s++) begin
         for (int i = 0; i < 4; i++) begin
           prefetch[s][i] <= '0;
         end
-        prefetch_count[s] <= '0;
+        prefetch_pointer[s] <= '0;
+        prefetch_count[s]   <= '0;
       end
       prefetch_release <= '0;
     end else begin
       for (int s = 0; s < 16; s++) begin
-        logic [2:0] kept;
-        kept = prefetch_count[s] - 3'(load[s]);
+        logic [1:0] free;
+        free = prefetch_pointer[s] + prefetch_count[s][1:0];
         for (int i = 0; i < 4; i++) begin
-          if (fill_here[s] & (kept == 3'(i))) begin
+          if (fill_here[s] & (free == 2'(i))) begin
             prefetch[s][i] <= fill_of[s];
-          end else if (load[s] & (i < 3)) begin
-            prefetch[s][i] <= prefetch[s][(i + 1) % 4];
           end
         end
-        prefetch_count[s] <= enable[s] ? kept + 3'(fill_here[s]) : 3'd0;
+        prefetch_pointer[s] <= prefetch_pointer[s] + 2'(load[s]);
+        prefetch_count[s]   <= enable[s] ? prefetch_count[s] - 3'(load[s]) + 3'(fill_here[s]) : 3'd0;
       end
       prefetch_release <= load;
     end
