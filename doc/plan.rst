@@ -294,10 +294,11 @@ cycle, unless ``merge_stall`` is high:
 
 A word behind the merge cannot reach a joined head, and the RTL asserts this.
 
-The grant compares 14-bit keys, ``{offset[2:0], row[10:0]}``, over all heads
-in one cycle (all pairs, 120 comparators), with ties to the lower segment. The
-offset saturates at 7. Only hits of offset 0 are granted, so the saturation
-cannot change the order.
+The grant compares the 11-bit rows of the joined heads that hold a hit of the
+current frame, all pairs in one cycle (120 comparators), with ties to the lower
+segment. Each head has a current flag, registered from the distance between
+its tag and the next cycle's frame, so the compare waits for no tag arithmetic
+and a hit of a later frame never takes part, however low its row.
 
 The receivers must stay within 16 frames of each other in the sensor's
 frames, whatever the block lets each deliver. The front ends number their
@@ -528,15 +529,15 @@ Merge size
 
 The first-cut budget gave the merge about 14,000 cells, and it synthesized to
 26,380 at commit a2e5416. The figures here come from the synthesis with the
-module hierarchy kept (``make -f flow/Makefile units``) of that commit. The
-joins and starts on full frame numbers bring the merge to 36,839 cells in the
-same synthesis at commit cc5ae3d, most of them in the judgement of each head's
-marker and in the start search on 24-bit numbers, and each front end from 595
-to 1,079 cells. Of its cells, 2,564 are buffers from ABC that
-the flow removes before placement, so the merge places with about 23,800 cells.
-Each cell is counted under the registers that it feeds and reads.
+module hierarchy kept (``make -f flow/Makefile units``). The joins and starts
+on full frame numbers brought the merge to 36,839 cells in the same synthesis
+at commit cc5ae3d, most of them in the judgement of each head's marker and in
+the start search on 24-bit numbers, and each front end from 595 to 1,079
+cells. The table breaks down a2e5416's merge. Of its cells, 2,564 were buffers
+from ABC that the flow removes before placement, so it placed with about
+23,800 cells. Each cell is counted under the registers that it feeds and reads.
 
-.. table:: Merge cells by function (units synthesis)
+.. table:: Merge cells by function at commit a2e5416 (units synthesis)
 
    ====================================  =====  ======  ======
    function                              flops  logic   total
@@ -554,26 +555,42 @@ Each cell is counted under the registers that it feeds and reads.
    ====================================  =====  ======  ======
 
 Most of the difference is storage. The kit has no flop with an enable, so
-every register bit that holds its value has a multiplexer in front of it, and
-the prefetch entries move toward the head at every head load. Entries 0 to 2
-choose between their own value, the next entry and the fill word, at about 5.4
-cells a bit besides the flop, and entry 3 chooses between its own value and the
-fill word at 2.4 cells a bit. The prefetch entries alone take 10,983 cells,
-more than three quarters of the first-cut budget. The comparators take 53 cells
-each, about 3.8 a key bit. The first cut names the heads, the prefetch entries,
-the comparators and the grant, and the start search, the heads' frame offsets
-and the output item add 3,486 cells to those. Scan and reset add no cells. Scan
+every register bit that holds its value has a multiplexer in front of it. The
+prefetch entries then also moved toward the head at every head load. Entries 0
+to 2 chose between their own value, the next entry and the fill word, at about
+5.4 cells a bit besides the flop, and entry 3 chose between its own value and
+the fill word at 2.4 cells a bit. The comparators took 53 cells each, about 3.8
+a key bit. The first cut names the heads, the prefetch entries, the
+comparators and the grant, and the start search, the heads' frame offsets and
+the output item add 3,486 cells to those. Scan and reset add no cells. Scan
 flops replace the flops one for one after the floorplan (63.50 instead of
 48.99 um2 each), every flop resets on rst_n, and the merge has no tie cell.
 
-Two parts of the merge are more than the function needs. The offset bits of
-the keys only keep heads of later frames from winning, and the current flag of
-each head does the same, because only hits of offset 0 are granted. Candidates
-qualified by that flag and compared on their 11-bit rows get the same grant,
-without the 48 offset flops and with 3 fewer bits in each comparator. The
-prefetch shift is not needed either. Entries that are written in place and read
-through a pointer per segment keep the same order, and a head load then
-reaches only the pointer and the head. A trial synthesis of the merge alone
-with the same Yosys and ABC settings, outside the flow, gave 2,088 fewer cells
-(without synthesis buffers) for the first change, 2,458 fewer for the second
-and 5,196 fewer for both. The RTL is frozen, so neither change is made.
+Two parts of that merge were more than the function needs, and commit 6045324
+removes both. The offset bits of the keys only kept heads of later frames from
+winning, which the current flag of each head does as well, because only hits of
+the current frame are granted. The 48 offset flops are gone, and each of the
+120 comparators is 3 bits narrower. The prefetch entries no longer move. A fill
+is written in place, behind the entries held at the start of the cycle, and a
+2-bit pointer per segment names the oldest entry, which a 4-way multiplexer
+passes to the head. A head load thus reaches only the pointer, the count and
+the head, and the fill write does not wait for it.
+
+.. table:: Merge and block size before and after commit 6045324
+
+   ==========================================  =========  =========
+   figure                                      eafb14e    6045324
+   ==========================================  =========  =========
+   merge cells, units synthesis                   35,671     24,885
+   of which buffers from ABC                       7,787      2,481
+   merge flops                                     2,807      2,791
+   merge area, units synthesis (um2)             448,918    327,980
+   block cells at the floorplan                   60,176     55,977
+   cells and SRAMs at the floorplan (um2)      2,353,485  2,328,221
+   utilization at the floorplan                    54.7%      54.1%
+   ==========================================  =========  =========
+
+Without the buffers, the merge has 5,480 cells fewer in the units synthesis.
+The flow's flat synthesis gains less. The floorplan holds 4,199 cells and
+25,264 um2 fewer, which leaves the utilization at the floorplan above the
+specification's 52%.
