@@ -117,6 +117,7 @@ module epk_merge (
   logic [15:0]          pop;
   logic [15:0]          load;
   logic [15:0]          fill_here;
+  logic [15:0]          fill_over;
   logic [WORD_BITS-1:0] fill_of [16];
   logic [15:0]          joined_next;
   logic [21:0]          hit_fields;
@@ -464,5 +465,14 @@ module epk_merge (
   end
 
   joined_head_behind : assert property (@(posedge clk_core) disable iff (!rst_n) joined_behind == 16'd0);
+
+  // A fill into four held entries would overwrite the oldest; the bank's credits rule it out.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      fill_over[s] = fill_here[s] & prefetch_count[s][2] & !load[s];
+    end
+  end
+
+  prefetch_overflow : assert property (@(posedge clk_core) disable iff (!rst_n) fill_over == 16'd0);
 
 endmodule
