@@ -203,9 +203,11 @@ register values at the start of the cycle.
 5. ``prefetch_credit[s]`` becomes ``prefetch_credit[s] + release[s]``, minus
    one for a read of s, minus one for a bypass of s.
 6. In the merge, a granted head is cleared. A head that is empty (or was just
-   granted) loads prefetch entry 0 when there is one, the other entries move
-   up, and ``release[s]`` is set for the next cycle. The fill word is written
-   after this move.
+   granted) loads the oldest prefetch entry when there is one, and
+   ``release[s]`` is set for the next cycle. The fill word goes in behind the
+   entries held at the start of the cycle. The model keeps the entries as a
+   queue, and the RTL writes them in place and reads the oldest through a
+   pointer, which gives the same order.
 7. ``read_data`` takes ``read_issue``, ``read_issue`` takes this cycle's read,
    and the capture registers load in the ``div4_first`` cycle.
 

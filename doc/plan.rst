@@ -257,7 +257,7 @@ most 31 frames ahead. The search for the earliest marker scans the sixteen
 heads with one comparator, one head a cycle, and two register stages follow,
 so a start needs 19 cycles with unchanged enables. It waits while
 merge_stall is high, and grant and close wait one cycle after it while the
-heads' offsets are set. This happens after reset and whenever segments are
+heads' current flags are set. This happens after reset and whenever segments are
 enabled again after all were disabled. At the first start after reset the
 frame number's low 6 bits are the earliest tag plus one, and its upper bits
 follow the numbering given under Frame numbers. A later start goes on from the
