@@ -181,9 +181,42 @@ lassign [centre $core_pins] point_x point_y
 set ::point_x $point_x
 set ::point_y $point_y
 puts [format "Distribution point at (%.1f, %.1f)" $point_x $point_y]
+
+# SRAM row
+set row_bottom 1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+proc below_row {iterm row_bottom} {
+  lassign [$iterm getAvgXY] ok x y
+  return [expr {$y < $row_bottom}]
+}
+
+# Divided register regions
+# clk_div4 also clocks the merge state's copy for the front ends, and most
+# of those registers are placed beside the merge above the SRAM row, 1 mm
+# from the front ends. In one tree with the front ends they stretched the
+# tree builder's region over the row, and clk_div4's registers spread over
+# 0.62 ns, against 0.31 ns apart. Each divided clock's trunk therefore ends
+# at the centre of its registers on the side of the row that holds most of
+# them, and the loads across the row get a branch of their own.
 set region_centres [dict create]
+set main_below [dict create]
 foreach clock {clk_div2 clk_div4} {
-  dict set region_centres $clock [centre [lmap pin [clock_pins $clock] {sta::sta_to_db_pin $pin}]]
+  set below {}
+  set above {}
+  foreach pin [clock_pins $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[below_row $iterm $row_bottom]} {
+      lappend below $iterm
+    } else {
+      lappend above $iterm
+    }
+  }
+  dict set main_below $clock [expr {[llength $below] > [llength $above]}]
+  dict set region_centres $clock [centre [expr {[dict get $main_below $clock] ? $below : $above}]]
 }
 
 # clk_core trunk
@@ -243,9 +276,30 @@ foreach clock {clk_div2 clk_div4} {
     $iterm disconnect
   }
   set region_net [clock_wire $mux_net $x $y ${clock}_trunk]
-  dict set region_loads $region_net $loads
+  set near {}
+  set far {}
+  foreach iterm $loads {
+    if {[below_row $iterm $row_bottom] == [dict get $main_below $clock]} {
+      lappend near $iterm
+    } else {
+      lappend far $iterm
+    }
+  }
+  dict set region_loads $region_net $near
   dict set ::branch_drivers $clock ${clock}_trunk_1
-  puts [format "%s trunk to (%.1f, %.1f), %d loads" $clock $x $y [llength $loads]]
+  puts [format "%s trunk to (%.1f, %.1f), %d loads" $clock $x $y [llength $near]]
+
+  # Branch across the row
+  # It leaves the trunk's end, where the main tree starts, so that both
+  # start together and the balance holds it back a little at most.
+  if {[llength $far] > 0} {
+    set side [expr {[dict get $main_below $clock] ? "north" : "south"}]
+    lassign [centre $far] x y
+    set far_net [clock_wire $region_net $x $y ${clock}_$side]
+    dict set region_loads $far_net $far
+    dict set ::branch_drivers ${clock}_$side ${clock}_${side}_1
+    puts [format "%s %s branch to (%.1f, %.1f), %d loads" $clock $side $x $y [llength $far]]
+  }
 }
 
 # clk_core branches
@@ -253,12 +307,6 @@ foreach clock {clk_div2 clk_div4} {
 # the parents of the registers below the row on its far side, 800 to 1000 um
 # from their leaves. Those registers get a branch of their own, which runs
 # through a channel to the centre of the registers below the row.
-set row_bottom 1e12
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
-  }
-}
 set south_loads {}
 set main_loads {}
 foreach iterm $core_loads {
@@ -342,3 +390,11 @@ foreach divider $dividers {
   lappend ::divider_clock_pins [$divider getName]
   [$divider findITerm CLK] disconnect
 }
+
+# Clock wires for the tree builder
+# With the platform's clock wire resistance, about four times Metal4's, the
+# tree builder sees its long wires as slow and pads the registers near each
+# root with delay buffers, which then come out late on the routed tree. Built
+# with Metal4's values, as the branch balance times it, clk_div4's latest
+# register came 0.1 ns earlier. flow/post_cts.tcl restores the flow's values.
+set_wire_rc -clock -layer Metal4

@@ -7,6 +7,13 @@ foreach name $::kept_cells {
   [$block findInst $name] setDoNotTouch 1
 }
 
+# Flow's wire values again after the tree builder's
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 # Dividers back on the distribution point
 foreach name $::divider_clock_pins {
   [[$block findInst $name] findITerm CLK] connect [$block findNet $::point_net]
@@ -241,12 +248,28 @@ foreach clock {clk_div2 clk_div4 clk_spi} {
         set best_error $error
       }
     }
+
+    # The register port stands hundreds of microns from its tap, and that
+    # wire on the tap's own net slows the tree below the tap. On the point's
+    # net it put 0.27 ns of wire delay and a slow edge ahead of the dividers
+    # and the clk_core chain, and every clock came 0.3 ns later. A buffer at
+    # the tap's driver drives the wire instead.
+    lassign [[$tap getFirstOutput] getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block [odb::dbDatabase_findMaster [ord::get_db] sg13g2_buf_8] clk_spi_scan_buffer]
+    set buffered [odb::dbNet_create $block clk_spi_scan_tap]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $buffered
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tap $buffered
   } else {
     set tap [$block findNet $::point_net]
   }
   $scan_input connect $tap
   puts [format "Scan clock of %s on %s" [get_full_name $mux_cell] [$tap getName]]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # Forwarded clocks
@@ -289,12 +312,12 @@ foreach port_name {out_clk seg_clk} clock {clk_div2 clk_div4} {
 estimate_parasitics -placement
 
 # Branch balance
-# The four branches leave the distribution point together, and the trees
-# below differ. Small buffers at the point, ahead of each branch's first
-# buffer, hold the earlier branches back until each branch's latest register
-# comes within a buffer's delay of the latest register of all. That gives the
-# narrowest window that the latest branch allows, without raising its
-# insertion delay.
+# The branches leave the distribution point together (a branch across the
+# SRAM row leaves its trunk's end), and the trees below differ. Small
+# buffers where a branch starts hold the earlier branches back until each
+# branch's latest register comes within a buffer's delay of the latest
+# register of all. That gives the narrowest window that the latest branch
+# allows, without raising its insertion delay.
 # The placement estimate takes the platform's clock wire resistance, about
 # four times Metal4's, and read the routed route-5 tree 0.5 ns late on
 # clk_core but only 0.05 ns on clk_div2. With Metal4's values it came within
@@ -361,6 +384,114 @@ proc latest {windows} {
   return $target
 }
 
+# Tree builder delay buffers
+# The tree builder pads a clock's ungated registers up to its slowest clock
+# gate subtree as its own model sees it, and overshoots: the front ends'
+# ungated registers came 0.06 ns after the latest gated one, and the balance
+# below lifts every other branch to the latest register. A delay buffer is
+# taken out where the registers below it stay within 0.05 ns of the latest
+# register of their branch that has no delay buffer above it, at most one on
+# a path in each round.
+proc register_paths {} {
+  set branch_of [dict create]
+  dict for {branch driver} $::branch_drivers {
+    dict set branch_of [[[[[ord::get_db_block] findInst $driver] findITerm X] getNet] getName] $branch
+  }
+  set paths {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set delays {}
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $branch_of [$net getName]] && [$net getName] ni $seen} {
+      lappend seen [$net getName]
+      set driver [$net getFirstOutput]
+      set net NULL
+      if {$driver ne "NULL"} {
+        if {[string match "delaybuf_*" [[$driver getInst] getName]]} {
+          lappend delays [[$driver getInst] getName]
+        }
+        foreach name {A CLK} {
+          set input [[$driver getInst] findITerm $name]
+          if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            set net [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    if {$net ne "NULL" && [dict exists $branch_of [$net getName]]} {
+      lappend paths [list [dict get $branch_of [$net getName]] [arrival $pin] $delays]
+    }
+  }
+  return $paths
+}
+
+set trimmed 0
+for {set round 0} {$round < 6} {incr round} {
+  set plain [dict create]
+  set below [dict create]
+  set branch_of_delay [dict create]
+  set paths [register_paths]
+  foreach path $paths {
+    lassign $path branch time delays
+    if {[llength $delays] == 0 && (![dict exists $plain $branch] || $time > [dict get $plain $branch])} {
+      dict set plain $branch $time
+    }
+    foreach delay $delays {
+      dict set branch_of_delay $delay $branch
+      if {![dict exists $below $delay] || $time > [dict get $below $delay]} {
+        dict set below $delay $time
+      }
+    }
+  }
+  set chosen {}
+  set blocked {}
+  foreach {delay time} [lsort -stride 2 -index 1 -real -decreasing $below] {
+    set branch [dict get $branch_of_delay $delay]
+    if {$delay in $blocked || ![dict exists $plain $branch]} {
+      continue
+    }
+    set inst [$block findInst $delay]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {[load_count $input_net] - 1 + [load_count $output_net] > $max_fanout} {
+      continue
+    }
+    set step [expr {[arrival [get_pins $delay/X]] - [arrival [get_pins $delay/A]]}]
+    if {$time - $step < [dict get $plain $branch] - 0.05} {
+      continue
+    }
+    lappend chosen $delay
+    foreach path $paths {
+      if {$delay in [lindex $path 2]} {
+        lappend blocked {*}[lindex $path 2]
+      }
+    }
+  }
+  if {[llength $chosen] == 0} {
+    break
+  }
+  foreach delay $chosen {
+    set inst [$block findInst $delay]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  incr trimmed [llength $chosen]
+  estimate_parasitics -placement
+}
+puts "Removed $trimmed tree builder delay buffers"
+
 set windows [branch_windows]
 report_windows $windows "Branches before balance"
 
@@ -386,9 +517,12 @@ for {set round 0} {$round < 12} {incr round} {
     set step [expr {[dict exists $steps $branch] ? [dict get $steps $branch] : 0.1}]
     set count [expr {$short > 0.75 * $step ? 1 : 0}]
     if {$count > 0} {
+      # A branch across the SRAM row starts at its trunk's end, not at the
+      # point, and is held back there
       set driver_input [[$block findInst [dict get $::branch_drivers $branch]] findITerm A]
+      lassign [[[$driver_input getNet] getFirstOutput] getAvgXY] ok x y
       insert_buffer -net [get_nets [[$driver_input getNet] getName]] -load_pins [get_pins [$driver_input getName]] \
-        -buffer_cell sg13g2_buf_2 -location [list $::point_x $::point_y] \
+        -buffer_cell sg13g2_buf_2 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name ${branch}_hold_back -net_name ${branch}_hold_back
       set changed 1
     }
