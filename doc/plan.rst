@@ -508,10 +508,16 @@ clk_core flops, so a divided register sees the divider's clock-to-output, its
 mux and a tree of its own on top of the divider's own clock arrival. Each
 divider is therefore tapped off the clk_core tree where its domain comes out
 centred on the clk_core registers, and a short chain of buffers after the root
-buffer holds the whole clk_core tree back by about 0.4 ns, so that such a tap
-exists ahead of it. The clk_div4 divider sits at the centre of the front ends,
-about 2.8 mm of wire from the root, and even its own branch from the root buffer
-brings clk_div4 out later than clk_core. The targets are 2.7 ns of insertion
+buffer holds the whole clk_core tree back by the dividers' clock-to-output and
+mux (five buffers, about 0.65 ns at slow), so that such a tap exists ahead of
+it. The clk_div4 divider sits at the centre of the front ends, about 2.8 mm of
+wire from the root, and even its own branch from the root buffer brings clk_div4
+out later than clk_core. Each divided clock's trunk ends at the centre of its
+registers on the side of the SRAM row that holds most of them, and the few
+across the row (clk_div4's copy of the merge state beside the merge) get a
+branch of their own from the trunk's end. The clk_spi mux takes its scan clock
+from its tap through a buffer, so that the tap's edge stays sharp for the
+dividers. The targets are 2.7 ns of insertion
 delay for clk_core and 3.0 ns for the divided clocks, with at most 0.6 ns of
 skew within a domain and between communicating domains, at both corners. The
 divider flops, whose taps are early on purpose, count as the divided clocks'
