@@ -53,6 +53,8 @@ place-3     c0e1fbd      placement           -1.06     not read    n/a       n/a
 signoff-11  a405142      global route        -0.607    -157.6      n/a       0         not run    n/a
 signoff-11  2f38120      global route        -0.560    -48.6       n/a       n/a       not run    n/a
 signoff-11  a564856      ECO func, 11e       -0.345    -1.01       -0.286    0         not run    1,329,000
+signoff-12  a564856      sign-off, 12a       +0.035    0.0         +0.036    0         0          1,329,840
+signoff-13  24b7197      release, 13a        +0.141    0.0         +0.049    0         0          1,234,293
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -143,5 +145,10 @@ Metal5 short; the row gives sign-off's figures on the func round's result
 changed (no buffer move, a second func round on sign-off's extraction): 12a
 the ECO and ``make signoff`` at f26915a on 11a's base, 12b sign-off with the
 committed views of da0fe1d, 12c ``make release`` from an empty build folder
-(the same layout; it read the views from before da0fe1d). The records end
-with signoff-12.
+(the same layout; it read the views from before da0fe1d). signoff-13 lays
+out the merge that no longer lets a joining segment hold the grant, without
+the offset keys and the prefetch shift, with the clock tree's fixes at the
+SRAM row and the clk_spi scan tap: 13a ``make release`` from an empty build
+folder (placement at c0754f9, the clock tree onward at 6c39e38, both with
+the RTL of 24b7197), 13b sign-off on 13a's build with the committed views of
+bbec567. The records end with signoff-13.
