@@ -54,7 +54,7 @@ scan_out[7:0]      chain outputs; each is the chain's last flop ANDed with
                    test_mode, so it stays low while test_mode is low
 =================  ===========================================================
 
-The eight chains hold about 1,013 flops each, with lockup latches where a
+The eight chains hold 1,080 flops each, with lockup latches where a
 chain passes from one clock tree to another. Their order is set by placement,
 so the tester must take it from the final netlist of the release;
 ``scripts/scan_shift_sim.py`` traces every chain there and shifts a pattern
@@ -73,83 +73,73 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
-On the layout handed off from main (run signoff-10a, the same layout as
-signoff-9c and 9d), with 478 VDD and 477 VSS feed points so placed, the
-static drop was 0.132% on VDD (1.58 mV) and 0.175% on VSS (2.10 mV) at
-most, against the 3% a rail. The block drew 71.29 mW on the workload (the
-bench's test=workload, func mode, typical corner, clk_core at 8.51 ns):
-36.9 mW of it in the clock network, 2.7 mW in the SRAMs and 0.02 mW
-leakage. DC current density stays within the technology's limits on every
-supply layer and via (``scripts/em_check.py``, worst Metal1 at 0.224 of
-its limit on VDD). Release 1.0's layout (run release-1) read 0.147% and
-0.177% and drew 70.73 mW.
+On the layout handed off from main (run signoff-13a), with 478 VDD and 477
+VSS feed points so placed, the static drop was 0.137% on VDD (1.64 mV) and
+0.170% on VSS (2.04 mV) at most, against the 3% a rail. The block drew
+71.19 mW on the workload (the bench's test=workload, func mode, typical
+corner, clk_core at 8.51 ns): 36.0 mW of it in the clock network, 2.7 mW in
+the SRAMs and 0.02 mW leakage. DC current density stays within the
+technology's limits on every supply layer and via (``scripts/em_check.py``,
+worst Metal1 at 0.260 of its limit on VSS).
 
 Figures for the chip
 --------------------
 
 The figures below come from ``scripts/clock_report`` on the layout handed
-off from main (run signoff-10a, ``make release`` from an empty build folder
-at 98d62d0, the routed block after its timing ECO) with sign-off's
-extraction of it: the dividers, their clock muxes and a matched clk_core
-delay stand at the centre of the clk_core registers, and out_clk comes from
-a clk_div2 leaf beside the output port. The ECO gave the divider flops a
-clock buffer of their own, and two register port flops a clock buffer
-each. The whole report is in ``runs/signoff-9/clock_report_slow.txt`` and
-``clock_report_fast.txt`` (signoff-9d's, equal line for line to
-signoff-10a's).
+off from main (run signoff-13a, ``make release`` from an empty build folder,
+the routed block after its timing ECO) with sign-off's extraction of it. The
+dividers, their clock muxes and a matched clk_core delay stand at the centre
+of the clk_core registers, and out_clk comes from a clk_div2 leaf beside the
+output port. The whole reports are in ``runs/signoff-13/clock_report_slow.txt``
+and ``clock_report_fast.txt``.
 
-.. table:: Clock figures of signoff-10a, from the clk_core port edge
+.. table:: Clock figures of signoff-13a, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.584 to 3.012  1.137 to 1.339
-   clk_div2 registers (ns)                      2.882 to 3.084  1.268 to 1.353
-   clk_div4 registers (ns)                      2.915 to 3.095  1.284 to 1.370
-   clk_core SRAM clock pins (ns)                2.892 to 2.963  1.282 to 1.325
-   skew within clk_core (ns)                    0.428           0.202
-   skew clk_core/clk_div2, clk_core/clk_div4    0.500, 0.510    0.216, 0.232
-   seg_clk at its pin (ns)                      2.801 to 3.112  1.255 to 1.395
-   out_clk at its pin (ns)                      2.716 to 3.028  1.202 to 1.337
+   clk_core registers (ns)                      2.604 to 2.933  1.164 to 1.327
+   clk_div2 registers (ns)                      2.714 to 2.937  1.201 to 1.315
+   clk_div4 registers (ns)                      2.775 to 3.011  1.233 to 1.355
+   clk_core SRAM clock pins (ns)                2.841 to 2.933  1.270 to 1.327
+   skew within clk_core (ns)                    0.328           0.163
+   skew clk_core/clk_div2, clk_core/clk_div4    0.333, 0.407    0.151, 0.191
+   seg_clk at its pin (ns)                      2.747 to 3.050  1.227 to 1.361
+   out_clk at its pin (ns)                      2.552 to 2.840  1.133 to 1.259
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.633 ns at slow) and are not counted as clk_core registers here.
+(0.549 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, by 0.31 and 0.10 ns; every skew meets 0.6 ns, and the fast corner
-passes. The previous layout (signoff-8c) read clk_core 2.552 to 3.285 ns
-with 0.733 ns of skew within clk_core; release 1.0's layout (release-1)
-read clk_core 2.659 to 3.036 ns with 0.377 ns of skew. route-5, an earlier
-layout with the previous tree, read clk_core 1.920 to 2.570 ns and out_clk
-6.465 to 7.150 ns at slow.
+at slow, by 0.23 and 0.01 ns. Every skew meets 0.6 ns, and the fast corner
+passes.
 
-With this tree out_data and out_valid change shortly after the out_clk edge
-at the pins instead of about 4 ns before it (route-5), so the chip's
-receiver can capture them on the next out_clk edge. The windows at the
-pins, from ``scripts/port_windows`` on that layout (sign-off's extraction;
-the whole report is in ``runs/signoff-10/port_windows_slow.txt`` and
-``port_windows_fast.txt``), in ns:
+out_data and out_valid change shortly after the out_clk edge at the pins,
+so the chip's receiver captures them on the next out_clk edge. The windows
+at the pins, from ``scripts/port_windows`` on that layout (sign-off's
+extraction; the whole reports are in ``runs/signoff-13/port_windows_slow.txt``
+and ``port_windows_fast.txt``), in ns:
 
-.. table:: Port windows at the pins, signoff-10a
+.. table:: Port windows at the pins, signoff-13a
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.801 to 3.112  1.255 to 1.395
-   out_clk at its pin, from the clk_core edge   2.716 to 3.028  1.202 to 1.337
-   seg_credit changes after the seg_clk edge    0.943 to 1.581  0.344 to 0.615
-   out_data, out_valid change after out_clk     0.491 to 1.418  0.193 to 0.560
-   seg_word, seg_valid: setup, hold at the pin  2.082, -1.465   0.852, -0.628
-   out_ready: setup, hold at the pin            3.962, -1.370   1.563, -0.541
+   seg_clk at its pin, from the clk_core edge   2.747 to 3.050  1.227 to 1.361
+   out_clk at its pin, from the clk_core edge   2.552 to 2.840  1.133 to 1.259
+   seg_credit changes after the seg_clk edge    0.504 to 1.571  0.150 to 0.614
+   out_data, out_valid change after out_clk     0.976 to 1.374  0.404 to 0.557
+   seg_word, seg_valid: setup, hold at the pin  1.426, -0.881   0.568, -0.345
+   out_ready: setup, hold at the pin            3.884, -0.733   1.522, -0.283
    ===========================================  ==============  ==============
 
 So every output changes after the forwarded clock's edge that launched it
-and is stable until at least 0.19 ns after that edge at fast, and for the
-rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk);
-the chip's receiver captures on the next rising edge, with its own setup
-and hold taken from the window. Inputs may change from 1.465 ns (slow)
-before the seg_clk edge on, and must be stable 2.082 ns before it. The
-report passes at both corners: the SDC's budgets hold on this layout.
+and is stable until at least 0.15 ns after that edge at fast, and for the
+rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk).
+The chip's receiver captures on the next rising edge, with its own setup
+and hold taken from the window. Inputs may change from 0.881 ns (slow)
+before the seg_clk edge on, and must be stable 1.426 ns before it. The
+report passes at both corners, so the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on
 the routed database with sign-off's extraction and the SDC's derates, one
@@ -185,13 +175,11 @@ SDC                    the constraints of each mode
 =====================  ============================================================
 
 The LEF and the Liberty files are also committed in views/, generated from
-the layout of release-1 (release 1.0), and sign-off's rebuilt check held
-them equal to the views built from that layout in the release bars'
-run (SIGNOFF PASS). ``make views-check`` read them back within 3.5 ps of
-the routed block at slow and 3.1 ps at fast. GDS, netlist, SPEF and SDC
-are not committed: they are release-1's ``build/views`` (see
-``runs/release-1.rst`` for their checksums) and ``make views`` rebuilds
-them from a layout.
+the layout of signoff-13a, and sign-off's rebuilt check held them equal to
+the views built from that layout (signoff-13b, SIGNOFF PASS). ``make
+views-check`` read them back within its 5 ps tolerance of the routed block
+in both modes at both corners. GDS, netlist, SPEF and SDC are not
+committed, and ``make views`` rebuilds them from a layout.
 
 Antennas at the pins
 --------------------
@@ -204,31 +192,31 @@ chip's wire that reaches a block input charges the gates inside.
 ``make pin-antenna`` (``scripts/pin_antenna``) lists, for each port of the
 routed block, the gate area that its net reaches inside the block and the
 diffusion area of the drivers and diodes on it, from the routed database
-and the kit's LEF. On the layout of release-1:
+and the kit's LEF. On the layout of signoff-13a (the figures by bus are in
+``runs/signoff-13/pin_antenna_by_bus.txt``):
 
 ==================  ======  ====================  ==========================
-ports               count   gate area inside,     diode inside
-                            um2
+ports               count   largest gate area     inputs with a diode
+                            inside, um2           inside
 ==================  ======  ====================  ==========================
-seg_word            512     0.1092 each           none
-seg_valid           16      0.1092 each           none
-scan_in             8       0.1092 each           on 6 of 8
-reg_addr            8       0.1092 to 0.1807      on reg_addr[0] and [1]
-reg_wdata           32      0.1092 to 0.1807      none
-reg_write, reg_req  2       0.1092 to 0.1807      none
-out_ready, rst_n    2       0.1092 to 0.1807      none
-scan_en, spi_rst_n  2       0.1807 each           none
+seg_word            512     0.1092                none
+seg_valid           16      0.1092                none
+scan_in             8       1.7654                7 of 8
+reg_addr            8       0.1807                1
+reg_wdata           32      0.1807                4
+reg_write, reg_req  2       0.1807, 0.1092        none
+out_ready, rst_n    2       0.1807, 0.1092        none
+scan_en             1       0.4264                one
+spi_rst_n           1       0.1807                none
 test_mode           1       0.7254                none
 clk_spi             1       0.2262                one
 clk_core            1       1.4508                none
 ==================  ======  ====================  ==========================
 
-Of the 585 inputs, 9 have a diode inside; which ones have one follows the
-block's own antenna repair and changes from layout to layout (12 on
-signoff-5's). Outputs are driven by cells with 0.68 to 2.83 um2 of drain
-diffusion (hold delay cells on reg_rdata and reg_ack, sg13g2_buf_1, _4 and
-_8 elsewhere), which protects the chip's wire once the block's driver is
-joined to it.
+Of the 585 inputs, 14 have a diode inside. Which ones have one follows the
+block's own antenna repair and changes from layout to layout. Outputs are
+driven by cells with 0.71 to 2.83 um2 of drain diffusion, which protects the
+chip's wire once the block's driver is joined to it.
 
 The chip should put an sg13g2_antennanp beside each block input before its
 global routing (or add the figures above to its copy of the abstract), and
@@ -245,8 +233,9 @@ to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
 arcs of the segment and output ports count from the clk_core edge that makes
 the divided edge, divider and tree included. seg_clk and out_clk each have a
 rising_edge arc from clk_core whose rise and fall are the forwarded clock's
-latency (func, slow, rise at the smallest load of the table: 3.034 ns for
-seg_clk and 2.760 ns for out_clk in the views of release-1's layout). The clk_spi tree latency is kept as a clock_tree_path on
+latency (func, slow, rise at the smallest load of the table: 2.835 ns for
+seg_clk and 2.634 ns for out_clk in the views of signoff-13a's layout). The
+clk_spi tree latency is kept as a clock_tree_path on
 clk_spi, so the chip must propagate its clocks. Driving cells are not counted
 in the arcs.
 
