@@ -222,7 +222,7 @@ a step repeats exactly only at the same count). In signoff-13a, on the
 15-core development machine shared with other jobs, synthesis, floorplan and
 placement took 6 minutes, the tree and its hold passes 5, global routing 7,
 detailed routing 15, the ECO with its three rounds and two extractions 28,
-views 4, sign-off 12 and the project's own checks a few, and `make release` 21
+views 4, sign-off 12 and the project's own checks about 2, and `make release` 21
 minutes more for the release bars.
 
 build/ is a link to a folder under /var/cache on the development machine and is
