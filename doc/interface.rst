@@ -136,10 +136,11 @@ saturates it: 0 becomes 1 and anything above 7 becomes 7.
 A segment is enabled when CONTROL[0] and its SEG_ENABLE bit are both 1.
 Enabling and disabling act as the specification says: a disable takes effect in
 the second clk_core cycle after the write, and an enabled segment joins at its
-first marker of the merge's current frame or a later one, while the merge waits
-for it. When segments are enabled again after all were disabled, the merge
-starts at the frame after the earliest marker delivered, and STATUS and the
-frame headers keep the numbering of the frames before the stop.
+first marker of the merge's current frame or a later one, while the close of
+that frame waits for it. When segments are enabled again after all were
+disabled, the merge starts at the frame after the earliest marker delivered,
+and STATUS and the frame headers keep the numbering of the frames before the
+stop.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -217,9 +217,13 @@ emptied and its writes are discarded.
 Merge
 -----
 
-Each segment has a head register and four prefetch entries. The refill loop is
-five clk_core cycles (release registered, read issued, read data registered,
-prefetch entry written, head loaded), so one segment can win every cycle.
+Each segment has a head register and four prefetch entries. A fill is written
+in place, behind the entries held at the start of the cycle, and a 2-bit
+pointer per segment names the oldest entry, which a 4-way multiplexer passes to
+the head. A head load thus reaches only the pointer, the count and the head,
+and the fill write does not wait for it. The refill loop is five clk_core
+cycles (release registered, read issued, read data registered, prefetch entry
+written, head loaded), so one segment can win every cycle.
 
 A segment is *idle* while disabled, *joining* after it is enabled, and
 *joined* once it takes part. A joining head's marker is judged on its full
@@ -303,8 +307,8 @@ and a hit of a later frame never takes part, however low its row.
 The receivers must stay within 16 frames of each other in the sensor's
 frames, whatever the block lets each deliver. The front ends number their
 first markers after reset against each other, which needs them within 32
-frames. The merge waits for a joining segment that is behind it, and this rule
-keeps that wait bounded.
+frames. The close of the current frame waits for a joining segment that is
+behind it, and this rule keeps that wait bounded.
 
 Gather, coder and packer
 ------------------------
@@ -533,70 +537,20 @@ see the same skew as in function.
 Merge size
 ~~~~~~~~~~
 
-The first-cut budget gave the merge about 14,000 cells, and it synthesized to
-26,380 at commit a2e5416. The figures here come from the synthesis with the
-module hierarchy kept (``make -f flow/Makefile units``). The joins and starts
-on full frame numbers brought the merge to 36,839 cells in the same synthesis
-at commit cc5ae3d, most of them in the judgement of each head's marker and in
-the start search on 24-bit numbers, and each front end from 595 to 1,079
-cells. The table breaks down a2e5416's merge. Of its cells, 2,564 were buffers
-from ABC that the flow removes before placement, so it placed with about
-23,800 cells. Each cell is counted under the registers that it feeds and reads.
+In the synthesis with the module hierarchy kept (``make -f flow/Makefile
+units``), the merge of signoff-13's RTL (24b7197) has 24,885 cells and
+327,980 um2: 2,791 flops, 19,613 logic cells and 2,481 buffers from synthesis,
+which the flow removes before placement.
 
-.. table:: Merge cells by function at commit a2e5416 (units synthesis)
+The kit has no flop with an enable, so every register bit that holds its value has a multiplexer in front
+of it: each of the 64 prefetch entries of 29 bits chooses between its own value
+and the fill word, and each of the sixteen heads between its own value and the
+oldest entry from its 4-way multiplexer. The grant's 120 comparators each
+compare two 11-bit rows, and the start search compares 24-bit frame numbers
+with one comparator. Scan and reset add no cells. Scan flops replace the flops
+one for one after the floorplan (63.50 instead of 48.99 um2 each), every flop
+resets on rst_n, and the merge has no tie cell.
 
-   ====================================  =====  ======  ======
-   function                              flops  logic   total
-   ====================================  =====  ======  ======
-   prefetch entries, 64 of 29 bits       1,856   9,127  10,983
-   key comparators, 120 of 14 bits           0   6,397   6,397
-   start search                             60   1,454   1,514
-   head offsets and current flags           64   1,231   1,295
-   head words, 16 of 29 bits               464     795   1,259
-   candidates, winner, pops and loads       48   1,450   1,498
-   output item and frame number             70     607     677
-   prefetch counts and releases             64     129     193
-   buffers from synthesis                    0   2,564   2,564
-   total                                 2,626  23,754  26,380
-   ====================================  =====  ======  ======
-
-Most of the difference is storage. The kit has no flop with an enable, so
-every register bit that holds its value has a multiplexer in front of it. The
-prefetch entries then also moved toward the head at every head load. Entries 0
-to 2 chose between their own value, the next entry and the fill word, at about
-5.4 cells a bit besides the flop, and entry 3 chose between its own value and
-the fill word at 2.4 cells a bit. The comparators took 53 cells each, about 3.8
-a key bit. The first cut names the heads, the prefetch entries, the
-comparators and the grant, and the start search, the heads' frame offsets and
-the output item add 3,486 cells to those. Scan and reset add no cells. Scan
-flops replace the flops one for one after the floorplan (63.50 instead of
-48.99 um2 each), every flop resets on rst_n, and the merge has no tie cell.
-
-Two parts of that merge were more than the function needs, and commit 6045324
-removes both. The offset bits of the keys only kept heads of later frames from
-winning, which the current flag of each head does as well, because only hits of
-the current frame are granted. The 48 offset flops are gone, and each of the
-120 comparators is 3 bits narrower. The prefetch entries no longer move. A fill
-is written in place, behind the entries held at the start of the cycle, and a
-2-bit pointer per segment names the oldest entry, which a 4-way multiplexer
-passes to the head. A head load thus reaches only the pointer, the count and
-the head, and the fill write does not wait for it.
-
-.. table:: Merge and block size before and after commit 6045324
-
-   ==========================================  =========  =========
-   figure                                      eafb14e    6045324
-   ==========================================  =========  =========
-   merge cells, units synthesis                   35,671     24,885
-   of which buffers from ABC                       7,787      2,481
-   merge flops                                     2,807      2,791
-   merge area, units synthesis (um2)             448,918    327,980
-   block cells at the floorplan                   60,176     55,977
-   cells and SRAMs at the floorplan (um2)      2,353,485  2,328,221
-   utilization at the floorplan                    54.7%      54.1%
-   ==========================================  =========  =========
-
-Without the buffers, the merge has 5,480 cells fewer in the units synthesis.
-The flow's flat synthesis gains less. The floorplan holds 4,199 cells and
-25,264 um2 fewer, which leaves the utilization at the floorplan above the
-specification's 52%.
+At the floorplan of signoff-13a, the block's cells and the nine SRAMs take
+2,332,405 of the core's 4,302,109 um2, a utilization of 54.2%, above the
+specification's 52% (signoff/pending and the README list it as a miss).

@@ -34,6 +34,29 @@ signoff-12.
   from clk_core 3.506 to 3.927 ns to 2.845 to 3.266 ns, and clk_core/clk_div4
   skew from 0.803 to 0.341 ns.
 
+.. table:: The merge before and after 6045324
+
+   ==========================================  =========  =========
+   figure                                      eafb14e    6045324
+   ==========================================  =========  =========
+   merge cells, units synthesis                   35,671     24,885
+   of which buffers from synthesis                 7,787      2,481
+   merge flops                                     2,807      2,791
+   merge area, units synthesis (um2)             448,918    327,980
+   block cells at the floorplan                   60,176     55,977
+   cells and SRAMs at the floorplan (um2)      2,353,485  2,328,221
+   utilization at the floorplan                    54.7%      54.1%
+   ==========================================  =========  =========
+
+The units synthesis is ``make -f flow/Makefile units``; the floorplan columns
+are scratch placements of each commit. Without the buffers, the merge has
+5,480 cells fewer in the units synthesis, and the floorplan holds 4,199 cells
+and 25,264 um2 fewer. signoff-13a, placed from the RTL of 24b7197 (6045324
+plus the ``prefetch_overflow`` assertion), has 2,332,405 um2 at the
+floorplan, 54.2%, 4,184 um2 more than the scratch placement of 6045324; the
+cause of that difference was not traced. The units synthesis of 24b7197
+gives the merge the same 24,885 cells and 327,980 um2 as 6045324.
+
 Runs
 ----
 

@@ -19,8 +19,8 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of the signed-off layout (signoff-13a, `make release` from an
-empty build folder; the ECO's result), with the wiring hidden, coloured by
+*Placed cells of signoff-13a's layout (`make release` from an empty build
+folder; the ECO's result), with the wiring hidden, coloured by
 unit: front ends green, queue banks yellow, merge cyan, coder and packer
 magenta, output FIFO red, clock generation dark green, registers and register
 port blue. Clock tree and repair buffers are grey. Logic whose name carries
@@ -30,7 +30,7 @@ north-east corner is empty.*
 
 ## Targets and results
 
-Figures are of the signed-off layout, signoff-13 (runs/signoff-13.rst): 13a
+Figures are of signoff-13's layout (runs/signoff-13.rst): 13a
 is `make release` from an empty build folder with the RTL of 24b7197
 (placement at c0754f9, the clock tree onward at 6c39e38), 13b is the sign-off
 command on it with the committed views of bbec567. Rows that name another run
@@ -70,9 +70,10 @@ say so.
 
 ## Status
 
-**Main** (this branch) is signed off by the sign-off command on the layout
-of signoff-13 (13b, `signoff run signoff/epk.toml -D variant=eco` on 13a's
-build with the committed views):
+**Main** (this branch) is not signed off: the sign-off command passes on
+the layout of signoff-13 (13b, `signoff run signoff/epk.toml -D variant=eco`
+on 13a's build with the committed views), and the clock insertion at slow and
+the utilization at the floorplan miss their targets (Open):
 
     SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
@@ -87,7 +88,7 @@ The RTL of this layout is 24b7197. Since RTL freeze (a2e5416) it changed
 for four defects that bench tests at the ports found against the
 specification, each with a test that failed before the mend and passes
 after it (doc/design_review.rst, P1 to P4), and the merge lost two parts
-that the function does not need (specification, Merge size). A segment
+that the function does not need (runs/signoff-13.rst). A segment
 enabled in a running merge now joins whatever the phase of its receiver,
 joins, restarts and the window judge full frame numbers, no register read is
 acknowledged across rst_n, and a joining segment holds the close of the
