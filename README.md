@@ -171,7 +171,7 @@ size check counts 55,293 logic cells (signoff-13a). SKID_DEPTH is 2, the
 smallest accepted depth. The 24-bit frame numbers of the mended RTL, the
 joins' judgement on them and the start search, and the register file's 35
 counters (about 7,600 cells) make most of the difference. The merge's units
-synthesis is 24,885 cells at 6045324 (35,671 before it).
+synthesis is 24,885 cells (24b7197).
 
 Two mutants survive the mutant run: front end 14's clock gate with its test
 enable inverted, and front end 0's gate enable with the stop flag stuck at 1
