@@ -480,19 +480,21 @@ straps. TopMetal2 is the chip's.
 Sizes and margins
 -----------------
 
-Size. The first full synthesis (run place-1) gives 50,507 cells without the
-synthesis buffers, of which 8,090 are flops, so the requirements' estimate of
-31,000 cells was low. Most of it is the merge (about 24,000 cells: sixteen
-heads and 64 prefetch entries of 29 bits, the all-pairs compare and the start
-search), the front ends (about 9,500 at SKID_DEPTH 2), the queue banks'
-pointers and registers (about 7,600) and the register file's 35 counters (about
-7,600).
+Size. Sign-off's size check counts 55,293 cells in signoff-13a, synthesis
+buffers and tie cells aside, of which 8,640 are flops, so the requirements'
+estimate of 31,000 cells was low. In the synthesis with the module hierarchy
+kept, without its buffers, the merge has 22,404 cells, the sixteen front ends
+16,509 (about 1,030 each at SKID_DEPTH 2), the eight queue banks' pointers and registers 7,824 and the register
+file with its 35 counters 7,557.
 
-Outline. With scan flops the cells take 882,049 um2 and the nine SRAMs
+Outline. The outline is sized from the cells of the first full synthesis (run
+place-1, 7a822a2). With scan flops they took 882,049 um2 and the nine SRAMs
 1,355,851 um2 (each 685.49 x 219.77 um). At 52% utilization the L core must
 hold 2,237,900 / 0.52 = 4.30 mm2. The core of an L with bounding box W x H is
-W H (1 - 0.35 x 0.40) = 0.86 W H, so with W = 1.2 H and the core margins the die
-is 2476.80 x 2063.88 um and the notch 866.88 x 824.04 um.
+W H (1 - 0.35 x 0.40) = 0.86 W H, so with W = 1.2 H and the core margins the
+die is 2476.80 x 2063.88 um and the notch 866.88 x 824.04 um. That bounding
+box is the limit of the die area, so the outline stays, and the cells of the
+mended RTL bring the utilization at the floorplan to 54.2% (Merge size).
 
 SRAM read. Port B's clock to data is 6.6 ns at the slow corner. With 5% derate
 (6.93 ns) and 0.256 ns of setup uncertainty, a register beside the macro has
