@@ -9,10 +9,12 @@ JOBS ?= 8
 all: views
 
 # Function
+# Every lint warning fails unless tests/cases/lint_waivers.vlt names it.
+LINT_RTL = $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-	  $$(python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))') \
-	  --top-module epk_top -y $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+	verilator --lint-only -Wall --top-module epk_top \
+	  tests/cases/lint_waivers.vlt tests/cases/lint_cells.v $(LINT_RTL)
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
@@ -157,7 +159,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: function early check-floorplan check-grid
+ci: lint function early check-floorplan check-grid
 
 clean:
 	rm -rf build/*

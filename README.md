@@ -146,10 +146,15 @@ Weaknesses found and not settled:
   (doc/models.rst), so a slower one can time it out. It does not reach the
   far cases (32 or more frames apart) of the mended rules; the bench's
   restarts test covers those.
-* `make lint` stops on the cell library's models with the Verilator of this
-  machine (MODMISSING on the kit cells and the SRAM); the same lint with the
-  library files given with `-v` stops on errors in the kit's own models and
-  reports nothing in rtl/. Sign-off's design and bench checks ran.
+* `make lint` runs Verilator with -Wall on rtl/ alone, at the block's
+  SKID_DEPTH, against port-only stand-ins of the three kit cells and the SRAM
+  macro that it instantiates (tests/cases/lint_cells.v). The kit's own models
+  are not linted, and the stand-ins check only port names, directions and
+  widths. It passes with one waiver on rtl/ in tests/cases/lint_waivers.vlt:
+  rst_core_n is flopped both synchronously (the clock dividers, so that both
+  divided clocks start together) and asynchronously (every other flop). The
+  file's three other waivers cover the stand-ins, which drive and read none
+  of their ports. Every other warning fails the target.
 * The ECO repairs setup without buffer moves, because with the unbuffer
   move the router stopped with GRT-0703 after a buffer removal (signoff-6a,
   7d), and the rebuffer move strung chains of 10 to 40 buffers that sign-off
@@ -203,7 +208,8 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
+| `make ci` | lint, bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
+| `make lint` | Verilator -Wall on rtl/ against port-only kit cells, with the waivers of tests/cases/lint_waivers.vlt |
 | `make function` | bench, coverage and mutants in one sign-off run |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
