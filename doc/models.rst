@@ -7,7 +7,7 @@ Murphi models. ``model/epk_link.m`` has the messages of the segment link, the
 front end, the queue and the merge. ``model/epk_refill.m`` has the refill
 pipeline between one queue bank and the merge, one clk_core cycle per rule.
 ``model/run_models.sh`` builds and runs both and fails on any error,
-counterexample, uncovered cover property or time-out (300 s each). It needs
+counterexample, uncovered cover property or time-out (1,200 s each). It needs
 the Debian package ``rumur`` (``apt-get install -y rumur``) and writes its C
 files, binaries and logs to ``build/model/``.
 
@@ -275,19 +275,19 @@ complete the *Event packer specification*.
 Results
 -------
 
-.. table:: Model runs (4 threads, rumur v2025.02.02)
+.. table:: Model runs of the models at eafb14e (4 threads, rumur v2025.02.02)
 
    ===========  ==========  ======  =======
    model        states      time    verdict
    ===========  ==========  ======  =======
-   epk_link     14,527,374  279 s   pass
-   epk_refill   867,876     45 s    pass
+   epk_link     14,527,374  228 s   pass
+   epk_refill   867,876     34 s    pass
    ===========  ==========  ======  =======
 
 The times include rumur's liveness pass, which runs on one thread after the
-search (about 160 s of the link model's time). The runs shared the machine
-with a layout run, and the link model's 279 s leaves little room under the
-300 s limit on a slower or busier machine.
+search (about 160 s of the link model's time). The limit of 1,200 s each
+leaves room for a slower or busier machine: on one that shared its cores with
+a layout run, the link model took 279 s.
 
 Planted bugs
 ~~~~~~~~~~~~

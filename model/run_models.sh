@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/model
 threads=${MODEL_THREADS:-4}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-1200}
 mkdir -p "$out"
 
 for tool in rumur cc timeout; do

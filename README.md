@@ -142,9 +142,8 @@ Weaknesses found and not settled:
   acknowledge, that edge's flops can see the clears of the core reset arrive
   unevenly. Sign-off does not judge reset-domain crossings, and the bench
   does not reach it.
-* The link model takes 279 s of its 300 s limit on a busy machine
-  (doc/models.rst), so a slower one can time it out. It does not reach the
-  far cases (32 or more frames apart) of the mended rules; the bench's
+* The link model (228 s on 4 threads, limit 1,200 s, doc/models.rst) does
+  not reach the far cases (32 or more frames apart) of the mended rules; the bench's
   restarts test covers those.
 * `make lint` runs Verilator with -Wall on rtl/ alone, at the block's
   SKID_DEPTH, against port-only stand-ins of the three kit cells and the SRAM
