@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
+.PHONY: all ci power-sources check-grid lint function bench bench-depths mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
 
 all: views
 
@@ -20,6 +20,10 @@ bench:
 # Bench, coverage and mutants in one run, as CI takes them
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+
+# The whole bench at SKID_DEPTH 3, 4 and 8
+bench-depths:
+	scripts/bench_depth
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(JOBS) --out build/signoff/mutants
