@@ -129,8 +129,13 @@ Open (signoff/pending has a row for each):
 
 Weaknesses found and not settled:
 
-* The bench runs at SKID_DEPTH 2 only, the block's setting. test=join_latency
-  also passed at SKID_DEPTH 8 in a scratch build outside the repository.
+* `make bench-depths` (d64cfb7) runs the whole bench at SKID_DEPTH 3, 4 and
+  8, and 33 of its 36 runs pass. test=starts,restarts fails at every depth
+  because restart_from_joining waits for segment 7's receiver to run out of
+  credits before it sends its next marker. With two hits a frame only a skid
+  of two words can stop it there, so the wait times out ("segment 7 sent no
+  hit after its marker within 5000 clk_core cycles of the restart"). The
+  check is not in CI while that miss stands.
 * The merge of 6045324 (offset keys and prefetch shift removed) was checked
   by the bench, coverage, mutants and sign-off's checks, not by a formal
   equivalence against the earlier merge. One case differs: a fill into four
@@ -205,6 +210,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
 | `make ci` | bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
 | `make function` | bench, coverage and mutants in one sign-off run |
+| `make bench-depths` | every run of the bench at SKID_DEPTH 3, 4 and 8, on a copy of the testbench built with Verilator (about 1.5 minutes at 4 threads) |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | the flow through clock tree, routing and GDS |
