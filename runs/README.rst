@@ -55,6 +55,7 @@ signoff-11  2f38120      global route        -0.560    -48.6       n/a       n/a
 signoff-11  a564856      ECO func, 11e       -0.345    -1.01       -0.286    0         not run    1,329,000
 signoff-12  a564856      sign-off, 12a       +0.035    0.0         +0.036    0         0          1,329,840
 signoff-13  24b7197      release, 13a        +0.141    0.0         +0.049    0         0          1,234,293
+area-1      24b7197      placement           -3.364    -8049.8     n/a       n/a       not run    1,088,883
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -151,4 +152,6 @@ the offset keys and the prefetch shift, with the clock tree's fixes at the
 SRAM row and the clk_spi scan tap: 13a ``make release`` from an empty build
 folder (placement at c0754f9, the clock tree onward at 6c39e38, both with
 the RTL of 24b7197), 13b sign-off on 13a's build with the committed views of
-bbec567. The records end with signoff-13.
+bbec567. area-1 places the same RTL with the other ABC script
+(``ABC_AREA = 0``), which gave more area at the floorplan (54.5%) and slower
+logic, and was dropped. The records end with area-1.

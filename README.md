@@ -108,10 +108,11 @@ Open (signoff/pending has a row for each):
 
 * Utilization at the floorplan is 54.2% against 52% (signoff-13a). The RTL
   mend after RTL freeze added about 100,000 um2 of cells inside an outline
-  that the specification's die-area limit holds. Two attempts have lowered
-  it: the start's search as a serial scan (55.0% to 54.7%) and the merge
-  without its offset keys and prefetch shift (54.7% to 54.2%). The 8,640
-  scan flops are 56% of the cell area, and another 95,000 um2 of cells
+  that the specification's die-area limit holds. Three attempts have missed
+  it: the start's search as a serial scan (55.0% to 54.7%), the merge
+  without its offset keys and prefetch shift (54.7% to 54.2%), and the other
+  synthesis script, which gave 54.5% and slower logic (runs/area-1.rst). The
+  8,640 scan flops are 56% of the cell area, and another 95,000 um2 of cells
   would have to go for 52%.
 * Clock insertion at slow (signoff-13a): clk_core registers 2.604 to 2.933
   ns and SRAM clock pins up to 2.933 ns against 2.7, clk_div4 up to 3.011 ns
