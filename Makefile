@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench mutants coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
+.PHONY: all ci power-sources check-grid lint function bench mutants mutant-proofs coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
 
 all: views
 
@@ -26,6 +26,10 @@ mutants:
 
 coverage:
 	signoff run $(CONFIG) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# Proofs that the two surviving front-end mutants are equal to it at its ports
+mutant-proofs:
+	scripts/mutant_proofs
 
 # Protocol models, outside CI
 model:
@@ -157,7 +161,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: function early check-floorplan check-grid
+ci: function mutant-proofs early check-floorplan check-grid
 
 clean:
 	rm -rf build/*
