@@ -185,10 +185,22 @@ the front end on the netlist, but the RTL that the mutant run simulates has no
 chains and ties scan_out low. Only a receiver that sends more words than it
 has credits for, which the interface forbids, would make the mutants change
 fe_ahead. The bench may not reference the design's hierarchy, so a check on
-the gated clock itself is not possible there. A k-induction proof of one front end
-against each mutant (SymbiYosys, outside the repository, every input free and
-a receiver that keeps the credit rule) found the ports equal; it is not part
-of the project's checks.
+the gated clock itself is not possible there.
+
+`make mutant-proofs` (0dded77, part of CI, 12 s) proves with SymbiYosys, by
+k-induction over 16 clk_div4 cycles, that one front end and a copy of it with
+either mutant give the same outputs in every cycle, fe_word being compared
+while fe_valid or fe_ahead is high. The inputs are free but for two
+assumptions: rst_n is low at the start and resets the receiver with the block
+(Event packer specification, Clocks and resets), and the receiver sends a
+word only against a credit that it has counted at an earlier rising edge
+(Interface, Segment port). scan_en is free too, so both modes and the
+switches between them are covered. The kit's clock gate enters as its
+function, a latch that is open while clk_div4 is low. A cover run of the same
+miter reaches cycles in which the two gates and the two fe_word registers
+differ, so the mutants are exercised. The proof covers the RTL of one front end.
+That the rest of the block reads fe_word only in those cycles rests on the
+queue bank's code, and the netlist's scan chains are outside it.
 
 flow/tie_net_names.tcl is kept outside the build and CI: it renames the tie
 nets of a database built before 603cf8a, which named them apart from their
@@ -198,13 +210,15 @@ cells, and runs at that commit.
 
 Tools needed on the machine: `signoff` (the project's sign-off command),
 OpenROAD-flow-scripts with the IHP SG13G2 platform and PDK, Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
+read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices for
+`make mutant-proofs`, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
+| `make ci` | bench, coverage and mutants, the mutant proofs, the flow through placement, early sign-off, floorplan check |
 | `make function` | bench, coverage and mutants in one sign-off run |
+| `make mutant-proofs` | k-induction proofs that the front end's two surviving mutants are equal to it at its ports |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | the flow through clock tree, routing and GDS |
