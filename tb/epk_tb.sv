@@ -2805,6 +2805,7 @@ module epk_tb;
     int headers_at;
     int waited;
     int owed;
+    int apart;
     reset_block(200.0);
     cycles(80);
     reg_write_value(ADDR_SEG_ENABLE, 32'h0280);
@@ -2813,14 +2814,19 @@ module epk_tb;
     fork
       sensor(2, 200);
       begin
-        stop_apart(200, 58, status);
+        // A receiver sends SKID_DEPTH words every four clk_div4 cycles, one a cycle at most, so above depth 2 segment
+        // 9 drains more of its backlog while stopped and the merge gains faster on segment 7's marker. The stall goes
+        // on 10 frames longer per credit above two, up to four, to keep that marker about 50 frames ahead.
+        apart = 58 + 10 * ((SKID_DEPTH < 4 ? SKID_DEPTH : 4) - 2);
+        stop_apart(200, apart, status);
         hits_then = m.hits_of_segment[7];
         fenced_write(ADDR_CONTROL, 1, 16'h0280);
         sensor_last = sensor_frame + 8;
 
-        // Merge held below segment 7's marker by a silent segment 9
+        // Merge held below segment 7's marker by a silent segment 9, once a hit and the rest of a full skid buffer
+        // wait behind that marker and segment 7's receiver has no credit left
         waited = 0;
-        while (!m.started || rx_marker_frame[7] != m.joined_at[7] || rx_credits[7] != 0) begin
+        while (!m.started || m.items[7].size() != SKID_DEPTH + 1 || m.items[7][1].marker || rx_credits[7] != 0) begin
           @(posedge clk_core);
           if (++waited > 5000)
             fail("segment 7 sent no hit after its marker within 5000 clk_core cycles of the restart");
