@@ -163,7 +163,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: lint function early check-floorplan check-grid
+ci: lint function bench-depths early check-floorplan check-grid
 
 clean:
 	rm -rf build/*

@@ -99,8 +99,9 @@ runs/release-1.rst), which passed the release bars.
 
 Closed on main: the specification and interface with the mended rules, the
 protocol models (doc/models.rst), the testbench with its tests, coverage and
-mutants, the flow from an empty build folder to a GDS with a clean DRC and
-LVS, the timing ECO, every check of the sign-off command, scan, the
+mutants, every bench run at SKID_DEPTH 3, 4 and 8 (`make bench-depths`, 36 of
+36 since 4756c41), the flow from an empty build folder to a GDS with a clean
+DRC and LVS, the timing ECO, every check of the sign-off command, scan, the
 four-state check, EM, the forwarded-clock windows, the hand-off views and CI
 (`.ci/run`; this landing's run is made by the landing itself).
 
@@ -129,13 +130,6 @@ Open (signoff/pending has a row for each):
 
 Weaknesses found and not settled:
 
-* `make bench-depths` (d64cfb7) runs the whole bench at SKID_DEPTH 3, 4 and
-  8, and 33 of its 36 runs pass. test=starts,restarts fails at every depth
-  because restart_from_joining waits for segment 7's receiver to run out of
-  credits before it sends its next marker. With two hits a frame only a skid
-  of two words can stop it there, so the wait times out ("segment 7 sent no
-  hit after its marker within 5000 clk_core cycles of the restart"). The
-  check is not in CI while that miss stands.
 * The merge of 6045324 (offset keys and prefetch shift removed) was checked
   by the bench, coverage, mutants and sign-off's checks, not by a formal
   equivalence against the earlier merge. One case differs: a fill into four
@@ -212,10 +206,10 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, and rumur for `make model`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | lint, bench, coverage and mutants, the flow through placement, early sign-off, floorplan check |
+| `make ci` | lint, bench, coverage and mutants, the bench at SKID_DEPTH 3, 4 and 8, the flow through placement, early sign-off, floorplan check |
 | `make lint` | Verilator -Wall on rtl/ against port-only kit cells, with the waivers of tests/cases/lint_waivers.vlt |
 | `make function` | bench, coverage and mutants in one sign-off run |
-| `make bench-depths` | every run of the bench at SKID_DEPTH 3, 4 and 8, on a copy of the testbench built with Verilator (about 1.5 minutes at 4 threads) |
+| `make bench-depths` | every run of the bench at SKID_DEPTH 3, 4 and 8, on a copy of the testbench built with Verilator (about 100 s at 4 threads); all 36 pass since 4756c41 |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | the flow through clock tree, routing and GDS |
