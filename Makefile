@@ -167,7 +167,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: lint function mutant-proofs early check-floorplan check-grid
+ci: lint function bench-depths mutant-proofs early check-floorplan check-grid
 
 clean:
 	rm -rf build/*
