@@ -23,6 +23,11 @@ Rules for the chip
   and must not change while clk_core runs in functional mode.
 * clk_spi must not exceed 10 MHz. The register handshake tolerates any phase
   between clk_spi and clk_core.
+* rst_n should not fall while a register access is waiting for its
+  acknowledge. Such a request normally waits and is carried out after the
+  release, but if rst_n falls within a few ns of the clk_spi edge that takes
+  the acknowledge, the read data of that access can be partly cleared. The
+  chip's SPI slave should discard a read acknowledged around a core reset.
 * TopMetal2 belongs to the chip. The block's supply pins are its TopMetal1
   straps, and the chip's TopMetal2 straps must cross them with vias.
 * Nothing of the block lies in the notch, so the chip may use the notch and

@@ -141,7 +141,8 @@ Weaknesses found and not settled:
   within a few ns of the clk_spi edge at which the port takes the
   acknowledge, that edge's flops can see the clears of the core reset arrive
   unevenly. Sign-off does not judge reset-domain crossings, and the bench
-  does not reach it.
+  does not reach it. The integration notes ask the chip to discard a read
+  acknowledged around a core reset.
 * The link model (228 s on 4 threads, limit 1,200 s, doc/models.rst) does
   not reach the far cases (32 or more frames apart) of the mended rules; the bench's
   restarts test covers those.
