@@ -99,11 +99,13 @@ runs/release-1.rst), which passed the release bars.
 
 Closed on main: the specification and interface with the mended rules, the
 protocol models (doc/models.rst), the testbench with its tests, coverage and
-mutants, every bench run at SKID_DEPTH 3, 4 and 8 (`make bench-depths`, 36 of
-36 since 4756c41), the flow from an empty build folder to a GDS with a clean
-DRC and LVS, the timing ECO, every check of the sign-off command, scan, the
-four-state check, EM, the forwarded-clock windows, the hand-off views and CI
-(`.ci/run`; this landing's run is made by the landing itself).
+mutants, every bench run at SKID_DEPTH 3, 4 and 8 (`make bench-depths`, 36
+of 36 since 4756c41), lint of rtl/ with Verilator -Wall (`make lint`, one
+waiver with its reason in tests/cases/lint_waivers.vlt), the flow from an
+empty build folder to a GDS with a clean DRC and LVS, the timing ECO, every
+check of the sign-off command, scan, the four-state check, EM, the
+forwarded-clock windows, the hand-off views and CI (`.ci/run`; this
+landing's run is made by the landing itself).
 
 Open (signoff/pending has a row for each):
 
@@ -144,17 +146,12 @@ Weaknesses found and not settled:
   does not reach it. The integration notes ask the chip to discard a read
   acknowledged around a core reset.
 * The link model (228 s on 4 threads, limit 1,200 s, doc/models.rst) does
-  not reach the far cases (32 or more frames apart) of the mended rules; the bench's
-  restarts test covers those.
-* `make lint` runs Verilator with -Wall on rtl/ alone, at the block's
-  SKID_DEPTH, against port-only stand-ins of the three kit cells and the SRAM
-  macro that it instantiates (tests/cases/lint_cells.v). The kit's own models
-  are not linted, and the stand-ins check only port names, directions and
-  widths. It passes with one waiver on rtl/ in tests/cases/lint_waivers.vlt:
-  rst_core_n is flopped both synchronously (the clock dividers, so that both
-  divided clocks start together) and asynchronously (every other flop). The
-  file's three other waivers cover the stand-ins, which drive and read none
-  of their ports. Every other warning fails the target.
+  not reach the far cases (32 or more frames apart) of the mended rules. Only
+  the bench's starts and restarts tests exercise them.
+* `make lint` sees the kit cells and the SRAM only as port-only stand-ins
+  (tests/cases/lint_cells.v), which check port names, directions and widths,
+  and lints rtl/ at the block's SKID_DEPTH alone. The kit's own models are
+  not linted.
 * The ECO repairs setup without buffer moves, because with the unbuffer
   move the router stopped with GRT-0703 after a buffer removal (signoff-6a,
   7d), and the rebuffer move strung chains of 10 to 40 buffers that sign-off
