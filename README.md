@@ -101,11 +101,12 @@ Closed on main: the specification and interface with the mended rules, the
 protocol models (doc/models.rst), the testbench with its tests, coverage and
 mutants, every bench run at SKID_DEPTH 3, 4 and 8 (`make bench-depths`, 36
 of 36 since 4756c41), lint of rtl/ with Verilator -Wall (`make lint`, one
-waiver with its reason in tests/cases/lint_waivers.vlt), the flow from an
-empty build folder to a GDS with a clean DRC and LVS, the timing ECO, every
-check of the sign-off command, scan, the four-state check, EM, the
-forwarded-clock windows, the hand-off views and CI (`.ci/run`; this
-landing's run is made by the landing itself).
+waiver with its reason in tests/cases/lint_waivers.vlt), the proofs that the
+two surviving mutants are equal at the front end's ports (`make
+mutant-proofs`), the flow from an empty build folder to a GDS with a clean
+DRC and LVS, the timing ECO, every check of the sign-off command, scan, the
+four-state check, EM, the forwarded-clock windows, the hand-off views and CI
+(`.ci/run`; this landing's run is made by the landing itself).
 
 Open (signoff/pending has a row for each):
 
