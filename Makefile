@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench bench-depths mutants mutant-proofs coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
+.PHONY: all ci power-sources check-grid lint function bench bench-depths mutants mutant-proofs coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff drc-extra release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
 
 all: views
 
@@ -131,6 +131,12 @@ signoff: $(SIGNED_LAYOUT) power-sources views
 	status=$$?; \
 	$(MAKE) -k scan-sim xcheck clock-report em views-check || status=1; \
 	exit $$status
+
+# DRC with the kit's extra rules as well, outside the release (about an hour)
+drc-extra: $(SIGNED_LAYOUT)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = 3$$/patience = 8/' $(CONFIG) > build/epk_extra.toml
+	grep -q '^extra_rules = true$$' build/epk_extra.toml
+	signoff run build/epk_extra.toml --only drc -D variant=$(VARIANT) -j $(JOBS) --out build/signoff/drc_extra
 
 # Release: run in a clean clone with an empty build folder. Every result is
 # rebuilt and signed off as above (the committed views are not refreshed, so

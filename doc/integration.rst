@@ -32,6 +32,9 @@ Rules for the chip
   straps, and the chip's TopMetal2 straps must cross them with vias.
 * Nothing of the block lies in the notch, so the chip may use the notch and
   every layer above it.
+* The block carries no metal fill, and its layer densities were not
+  checked. The chip's fill must cover it, and the chip's density check
+  includes it.
 
 Reset and test mode
 -------------------

@@ -56,6 +56,7 @@ signoff-11  a564856      ECO func, 11e       -0.345    -1.01       -0.286    0  
 signoff-12  a564856      sign-off, 12a       +0.035    0.0         +0.036    0         0          1,329,840
 signoff-13  24b7197      release, 13a        +0.141    0.0         +0.049    0         0          1,234,293
 area-1      24b7197      placement           -3.364    -8049.8     n/a       n/a       not run    1,088,883
+drc-1       24b7197      DRC, extra rules    n/a       n/a         n/a       n/a       0          n/a
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -154,4 +155,5 @@ folder (placement at c0754f9, the clock tree onward at 6c39e38, both with
 the RTL of 24b7197), 13b sign-off on 13a's build with the committed views of
 bbec567. area-1 places the same RTL with the other ABC script
 (``ABC_AREA = 0``), which gave more area at the floorplan (54.5%) and slower
-logic, and was dropped. The records end with area-1.
+logic, and was dropped. drc-1 runs the kit's extra DRC rules on 13a's
+layout, with no marker. The records end with drc-1.

@@ -53,7 +53,7 @@ say so.
 | L core area | from the floorplan | 4,302,109 um2 | signoff-13a |
 | utilization at floorplan | 52% | **54.2%, miss** (row in signoff/pending) | signoff-13a |
 | global route overflow | none | 0 | signoff-13a |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0 | signoff-13a, 13b |
+| DRC, LVS, antennas | clean | 0 (main rules), clean, 0; 0 with the extra rules (drc-1) | signoff-13a, 13b, drc-1 |
 | coverage | 90% lines and branches | 100% lines (771 of 771), 100% branches (293 of 293) | signoff-13a |
 | mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-13a |
 | insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | **miss**: clk_core 2.604 to 2.933 (SRAM pins 2.841 to 2.933), clk_div4 2.775 to 3.011 ns; clk_div2 2.714 to 2.937 ns passes (row in signoff/pending) | signoff-13a |
@@ -165,9 +165,12 @@ Weaknesses found and not settled:
 * Some paths detour across the SRAM row (runs/signoff-8.rst). Placement
   keeps the merge's logic apart from the banks' only by their connections.
 
-DRC runs the kit's main rules, as at a release: over 5 mm2, the extra rules
-had not finished after 90 minutes in signoff-1 (`[decks] extra_rules = false`
-in signoff/epk.toml). Density was not checked.
+Sign-off's DRC runs the kit's main rules, as at a release: over 5 mm2, the
+extra rules had not finished after 90 minutes in signoff-1 (`[decks]
+extra_rules = false` in signoff/epk.toml). `make drc-extra` runs the extra
+rules too, and passed on signoff-13a's layout in 59 minutes with 862 rules
+and no marker (runs/drc-1.rst). Density was not checked: the block carries
+no metal fill, which the integration notes leave to the chip.
 
 The size is 1.8 times the requirements' estimate of 31,000 cells: sign-off's
 size check counts 55,293 logic cells (signoff-13a). SKID_DEPTH is 2, the
@@ -224,6 +227,7 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices for
 | `make function` | bench, coverage and mutants in one sign-off run |
 | `make bench-depths` | every run of the bench at SKID_DEPTH 3, 4 and 8, on a copy of the testbench built with Verilator (about 100 s at 4 threads); all 36 pass since 4756c41 |
 | `make mutant-proofs` | k-induction proofs that the front end's two surviving mutants are equal to it at its ports |
+| `make drc-extra` | sign-off's drc check with the kit's extra rules on the built layout (about an hour, outside CI and the release) |
 | `make model` | the two Murphi models (outside CI) |
 | `make place` | synthesis, floorplan, power grid, scan, placement |
 | `make gds` | the flow through clock tree, routing and GDS |
