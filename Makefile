@@ -4,7 +4,7 @@ CONFIG := signoff/epk.toml
 FLOW := $(MAKE) -f flow/Makefile
 JOBS ?= 8
 
-.PHONY: all ci power-sources check-grid lint function bench bench-depths mutants mutant-proofs coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff drc-extra release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna clean
+.PHONY: all ci power-sources check-grid lint function bench bench-depths mutants mutant-proofs coverage model synth place route gds eco eco-scan-shift views views-check early check-floorplan signoff drc-extra release scan-sim xcheck clock-report port-windows area-breakdown em pin-antenna antenna-strict antenna-strict-selftest clean
 
 all: views
 
@@ -129,7 +129,7 @@ power-sources: $(SIGNED_LAYOUT)
 signoff: $(SIGNED_LAYOUT) power-sources views
 	signoff run $(CONFIG) -D variant=$(VARIANT) -j $(JOBS) --record --out build/signoff/epk; \
 	status=$$?; \
-	$(MAKE) -k scan-sim xcheck clock-report em views-check || status=1; \
+	$(MAKE) -k scan-sim xcheck clock-report em views-check antenna-strict || status=1; \
 	exit $$status
 
 # DRC with the kit's extra rules as well, outside the release (about an hour)
@@ -161,6 +161,19 @@ clock-report:
 port-windows:
 	scripts/port_windows
 
+# The kit's antenna rule counted as the layers are built, on the whole GDS
+# (SRAM metal and gates included), with the markers named from the database
+ANTENNA_THREADS ?= 8
+antenna-strict:
+	set -o pipefail; scripts/antenna_strict --threads $(ANTENNA_THREADS) --odb $(FINAL) \
+	  build/flow/results/ihp-sg13g2/epk/$(VARIANT)/6_final.gds epk_top build/antenna_strict \
+	  | tee build/antenna_strict.txt
+
+# The strict antenna check on three small layouts of tests/cases, two of
+# which it must flag
+antenna-strict-selftest:
+	scripts/antenna_strict --selftest build/antenna_strict_selftest
+
 # Antenna figures of the ports for the chip's top (the LEF carries none)
 pin-antenna:
 	set -o pipefail; scripts/pin_antenna | tee build/pin_antenna.txt
@@ -173,7 +186,7 @@ em:
 	openroad -no_init -no_splash -exit -python scripts/em_check.py
 
 # Continuous integration
-ci: lint function bench-depths mutant-proofs early check-floorplan check-grid
+ci: lint function bench-depths mutant-proofs antenna-strict-selftest early check-floorplan check-grid
 
 clean:
 	rm -rf build/*

@@ -41,5 +41,6 @@ foreach net [$block getNets] {
   incr moved
 }
 puts "Moved $moved SRAM tie cells to their pins"
+source [file dirname [info script]]/sram_diodes.tcl
 detailed_placement
 check_placement -verbose
