@@ -14,6 +14,14 @@ source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 
+# The pass may have stopped inside detailed placement (signoff-14a), so the
+# placement is legalized here, where no incremental route follows it; on a
+# legal placement this moves nothing.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_reroute.rpt
 estimate_parasitics -global_routing

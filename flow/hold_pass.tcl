@@ -42,20 +42,36 @@ if {$routed} {
 }
 source [file dirname [info script]]/timing_summary.tcl
 
-repair_timing -hold -hold_margin $::env(HOLD_PASS_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
+# In incremental mode the router follows the cells that the repair and
+# detailed placement add and move, and can stop there with GRT-0183 as well
+# (signoff-14a, scan_shift at fast, after 437 hold buffers, with the
+# legalization's summary printed). Any other error stops the pass.
+set stopped ""
+if {[catch {
+  repair_timing -hold -hold_margin $::env(HOLD_PASS_MARGIN) -verbose
+  detailed_placement
+} message]} {
+  if {!$routed || ![string match "*GRT-0183*" $message]} {
+    error $message
+  }
+  set stopped $message
+} else {
+  check_placement -verbose
+}
 
 # Congestion left by the incremental route goes to the detailed router, as a
 # few hold buffers near crowded SRAM pins left 13 of them in route-6.
 # The incremental route can stop on a net with GRT-0183 (heap underflow in
 # the 3D maze routing; route-7, scan_shift at fast, after 280 hold buffers).
 # The repaired placement is then written, and every net is routed globally
-# again in a session of its own (flow/global_reroute.tcl), which writes the
-# stage's database.
+# again in a session of its own (flow/global_reroute.tcl), which legalizes
+# the placement first and writes the stage's database.
 if {$routed} {
-  if {[catch {global_route -end_incremental -allow_congestion \
+  if {$stopped ne "" || [catch {global_route -end_incremental -allow_congestion \
                 -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_pass.rpt} message]} {
+    if {$stopped ne ""} {
+      set message $stopped
+    }
     puts "hold_pass: the incremental global route stopped ($message); every net is routed again"
     write_db $::env(RESULTS_DIR)/$stage.odb
     exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
