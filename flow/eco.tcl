@@ -590,6 +590,42 @@ if {$mode eq "func"} {
   source $flow_dir/timing_summary.tcl
 }
 
+# Gates near the antenna limit
+# check_antennas and the kit's antenna rule on the GDS measure the same wire
+# a little differently: on signoff-14b's routed block a merge gate's input
+# read 199.71 against 200 at Metal4 here and 200.2 on the GDS, where the
+# rule is counted as the layers are built (make antenna-strict). Every gate
+# pin at 90% of the limit or more, on a layer that no diffusion has joined
+# yet, gets an sg13g2_antennanp beside its cell; legalization and routing
+# below treat it as any new cell.
+proc near_limit_diodes {mode} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas_all.log
+  check_antennas -verbose -report_file $report
+  set pins [exec python3 $::flow_dir/antenna_near.py $report 200 0.9]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach {net_name pin_name layer ratio} $pins {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      error "ECO: near-limit pin $pin_name on $net_name is not in the database"
+    }
+    set box [$inst getBBox]
+    set name "eco_antenna_${mode}_$count"
+    set cell [odb::dbInst_create $block $diode $name]
+    [$cell findITerm A] connect $net
+    $cell setLocation [$box xMax] [$box yMin]
+    $cell setPlacementStatus PLACED
+    puts "ECO: antenna diode $name at $pin_name ($net_name, $ratio on $layer)"
+    incr count
+  }
+  global_connect
+  puts "ECO: $count gate pins at 90% of the antenna limit or more get a diode"
+}
+near_limit_diodes $mode
+
 # Legalization
 # Unchanged cells are locked, so that only new and resized cells move and the
 # router keeps the rest of its wiring.

@@ -119,9 +119,39 @@ for {set p 0} {$p < 4} {incr p} {
 # The wrapper ties most SRAM inputs (BIST port, bit masks, delay selects, the
 # unused write data of port B). repair_tie_fanout gives each pin a tie cell of
 # its own, before the macros are placed, and the placer then scattered them
-# across the channels, with routes over the macros. Here every four
+# across the channels, with routes over the macros. Here up to four
 # neighbouring pins of one value share a tie cell, placed in front of them.
 # With eight, the SRAM inputs' 0.38 ns slew limit was just reached.
+# The router may join a tie cell's pins by a Metal2 strap along the pin edge
+# before its Metal3 reaches the tie, and each pin brings the macro's own
+# Metal2 wire (up to 16.4 um2 per 0.20 um2 gate, the LEF's
+# ANTENNAPARTIALMETALAREA and ANTENNAGATEAREA): on signoff-14b four bank 2
+# BIST address pins read 217 against the antenna limit of 200 at Metal2.
+# The pins of one tie cell therefore carry at most half the limit of macro
+# wire together, counted on the smallest gate of any SRAM input, so that a
+# strap stays under it.
+set sram_lef [lsearch -inline -glob $::env(ADDITIONAL_LEFS) *RM_IHPSG13_2P_512x32*]
+set sram_pin_metal [dict create]
+set min_gate ""
+set lef_pin ""
+set lef_channel [open $sram_lef]
+while {[gets $lef_channel line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+    set lef_pin $name
+  } elseif {[regexp {ANTENNAPARTIALMETALAREA\s+(\S+)\s+LAYER\s+Metal2} $line -> area] && $lef_pin ne ""} {
+    dict set sram_pin_metal $lef_pin $area
+  } elseif {[regexp {ANTENNAGATEAREA\s+(\S+)} $line -> area]} {
+    if {$min_gate eq "" || $area < $min_gate} {
+      set min_gate $area
+    }
+  }
+}
+close $lef_channel
+if {[dict size $sram_pin_metal] < 300 || $min_gate eq "" || $min_gate <= 0} {
+  error "macros.tcl: [dict size $sram_pin_metal] SRAM pins with Metal2 antenna area and smallest gate '$min_gate' in $sram_lef"
+}
+set sram_pin_ratio [dict map {pin area} $sram_pin_metal {expr {$area / $min_gate}}]
+set tie_budget 100.0
 set tie_count 0
 set old_ties {}
 foreach inst [concat [dict values $queue_macros] $fifo_macro] {
@@ -146,8 +176,27 @@ foreach inst [concat [dict values $queue_macros] $fifo_macro] {
 
   dict for {tie_master pins} $tied {
     set pins [lsort -integer -index 0 $pins]
-    for {set first 0} {$first < [llength $pins]} {incr first 4} {
-      set group [lrange $pins $first [expr {$first + 3}]]
+    set groups {}
+    set group {}
+    set sum 0.0
+    foreach entry $pins {
+      set pin_name [[[lindex $entry 1] getMTerm] getName]
+      if {![dict exists $sram_pin_ratio $pin_name]} {
+        error "macros.tcl: no antenna figures for SRAM pin $pin_name"
+      }
+      set ratio [dict get $sram_pin_ratio $pin_name]
+      if {[llength $group] == 4 || ([llength $group] > 0 && $sum + $ratio > $tie_budget)} {
+        lappend groups $group
+        set group {}
+        set sum 0.0
+      }
+      lappend group $entry
+      set sum [expr {$sum + $ratio}]
+    }
+    if {[llength $group] > 0} {
+      lappend groups $group
+    }
+    foreach group $groups {
       set name "[$inst getName]_tie_$tie_count"
       set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
       # The net must not share its name with the tie cell, or the written netlist
