@@ -231,6 +231,25 @@ global routing (or add the figures above to its copy of the abstract), and
 run the kit's antenna deck on the chip's GDS, where the block's cells are
 seen. The per-port table is in ``build/pin_antenna.txt`` after the run.
 
+Antennas inside the block
+-------------------------
+
+The kit's antenna deck, as shipped, lets any diffusion on a gate's net waive
+the metal rule, whatever metal joins it to the gate. In the process a driver
+or diode protects a gate only from the metal level at which it joins the
+gate's wire. ``make antenna-strict`` (``scripts/antenna_strict``) runs a copy
+of the kit's deck, made at run time, that counts each layer's area unless
+diffusion joins the gate through that layer or a lower one, with the kit's
+limits (200 for metal, 20 for vias), on the block's whole GDS, SRAM macros
+included. The SRAMs' LEF gives their inputs' gate area and part of their
+wire, but the macros' own wires and gates are seen only in the GDS, so
+OpenROAD's ``check_antennas`` and sign-off's antenna check do not see them.
+Every SRAM input pin has a diode beside it, and so has every cell input that
+an SRAM output drives (specification, Floorplan). The chip's own antenna
+check should count diodes and drivers the same way: a chip wire joined to a
+block input is protected by a diode inside the block only from the metal at
+which it joins that diode's wire.
+
 Reading the views
 -----------------
 

@@ -460,6 +460,14 @@ channel beside the pins. Neighbouring pairs stand back to back, their halos
 apart. Each macro is shifted by less than one track so that its Metal2 pins lie
 on the routing grid, which the router's pin access needs.
 
+Each SRAM input pin has an antenna diode (sg13g2_antennanp) of its own beside
+it, just outside the macro's halo, and each cell input that an SRAM output
+drives has one beside its cell: 2,808 and 264 diodes. The macros' own wires
+and gates are in their GDS only, and an input's wire inside the macro takes up
+to 41% of the kit's antenna ratio; the diode joins the gate's wire at the
+lowest metal that the router uses there, before the route's higher metal
+does.
+
 =================  =======================================================
 edge               pins
 =================  =======================================================

@@ -605,7 +605,13 @@ proc near_limit_diodes {mode} {
   set pins [exec python3 $::flow_dir/antenna_near.py $report 200 0.9]
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   set count 0
-  foreach {net_name pin_name layer ratio} $pins {
+  # Lines split by hand: the names keep the backslashes of their brackets,
+  # which a Tcl list would take as escapes
+  foreach line [split [string trim $pins] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line " "] net_name pin_name layer ratio
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     set net [$block findNet $net_name]
