@@ -466,7 +466,12 @@ drives has one beside its cell: 2,808 and 264 diodes. The macros' own wires
 and gates are in their GDS only, and an input's wire inside the macro takes up
 to 41% of the kit's antenna ratio; the diode joins the gate's wire at the
 lowest metal that the router uses there, before the route's higher metal
-does.
+does. A tie cell serves up to four neighbouring tied SRAM pins of one value,
+whose macro wire together stays under half the antenna limit (693 tie
+cells), since the router can join them by a Metal2 strap before the tie
+cell's wire reaches them. The timing ECO puts a diode beside every gate pin
+whose antenna ratio reaches 90% of the limit on a layer that no diffusion has
+joined yet.
 
 =================  =======================================================
 edge               pins

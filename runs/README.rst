@@ -57,6 +57,9 @@ signoff-12  a564856      sign-off, 12a       +0.035    0.0         +0.036    0  
 signoff-13  24b7197      release, 13a        +0.141    0.0         +0.049    0         0          1,234,293
 area-1      24b7197      placement           -3.364    -8049.8     n/a       n/a       not run    1,088,883
 drc-1       24b7197      DRC, extra rules    n/a       n/a         n/a       n/a       0          n/a
+signoff-14  24b7197      GRT, 14a stopped    n/a       n/a         n/a       n/a       not run    n/a
+signoff-14  24b7197      ECO func, 14b stop  n/a       n/a         n/a       0         not run    n/a
+signoff-14  24b7197      ECO func, 14c stop  -0.606    -2.05       -0.011    0         0          1,251,300
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -156,4 +159,9 @@ the RTL of 24b7197), 13b sign-off on 13a's build with the committed views of
 bbec567. area-1 places the same RTL with the other ABC script
 (``ABC_AREA = 0``), which gave more area at the floorplan (54.5%) and slower
 logic, and was dropped. drc-1 runs the kit's extra DRC rules on 13a's
-layout, with no marker. The records end with drc-1.
+layout, with no marker. signoff-14 adds antenna diodes at the SRAMs and the
+strict antenna check: 14a stopped in a hold pass after global routing
+(GRT-0183), 14b was stopped in the ECO after the strict check of its routed
+block, and 14c's ECO stopped in its first round's detailed routing; its row
+gives sign-off's figures on its routed block before the ECO. The records end
+with signoff-14.

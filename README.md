@@ -34,7 +34,9 @@ Figures are of signoff-13's layout (runs/signoff-13.rst): 13a
 is `make release` from an empty build folder with the RTL of 24b7197
 (placement at c0754f9, the clock tree onward at 6c39e38), 13b is the sign-off
 command on it with the committed views of bbec567. Rows that name another run
-say so.
+say so. signoff-14 (runs/signoff-14.rst) is the current flow, with antenna
+diodes at the SRAMs; it has no layout through the ECO yet, so only its
+strict antenna row is given.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -53,7 +55,8 @@ say so.
 | L core area | from the floorplan | 4,302,109 um2 | signoff-13a |
 | utilization at floorplan | 52% | **54.2%, miss** (row in signoff/pending) | signoff-13a |
 | global route overflow | none | 0 | signoff-13a |
-| DRC, LVS, antennas | clean | 0 (main rules), clean, 0; 0 with the extra rules (drc-1) | signoff-13a, 13b, drc-1 |
+| DRC, LVS, antennas (sign-off's checks) | clean | 0 (main rules), clean, 0; 0 with the extra rules (drc-1) | signoff-13a, 13b, drc-1 |
+| antennas counted as the layers are built, whole GDS with the SRAMs (`make antenna-strict`) | kit's limits (200 metal, 20 vias) | **signoff-13a's layout (rebuilt at 13f435a): 40 markers on four SRAM input gates, 216.1 to 258.4 against 200, miss**; the current flow's routed block before the ECO: none | signoff-14 |
 | coverage | 90% lines and branches | 100% lines (771 of 771), 100% branches (293 of 293) | signoff-13a |
 | mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-13a |
 | insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | **miss**: clk_core 2.604 to 2.933 (SRAM pins 2.841 to 2.933), clk_div4 2.775 to 3.011 ns; clk_div2 2.714 to 2.937 ns passes (row in signoff/pending) | signoff-13a |
@@ -70,14 +73,24 @@ say so.
 
 ## Status
 
-**Main** (this branch) is not signed off: the sign-off command passes on
-the layout of signoff-13 (13b, `signoff run signoff/epk.toml -D variant=eco`
-on 13a's build with the committed views), and the clock insertion at slow and
-the utilization at the floorplan miss their targets (Open):
+**Main** (this branch) is not signed off, and has no layout to hand off.
+The sign-off command passes on the layout of signoff-13 (13b, `signoff run
+signoff/epk.toml -D variant=eco` on 13a's build with the committed views):
 
     SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-13a, `make release JOBS=12` from an empty build folder, passed every check
+That layout breaks the kit's antenna rule counted as the layers are built,
+on four SRAM input gates that neither sign-off's antenna check nor OpenROAD's
+sees (`make antenna-strict`, runs/signoff-14.rst), and misses the clock
+insertion at slow and the utilization at the floorplan (Open). The flow on
+main now puts an antenna diode beside every SRAM input pin and every input
+that an SRAM output drives, holds each SRAM tie cell's pins to half the
+antenna limit of macro wire, and has the ECO put a diode at every gate pin at
+90% of the limit or more. Its routed block passes the strict check
+(signoff-14c), but the ECO's first round on it stopped in detailed routing,
+so the flow on main has no ECO result, views or sign-off yet (Open).
+
+For signoff-13: 13a, `make release JOBS=12` from an empty build folder, passed every check
 and the release bars but rebuilt, which held the previous layout's committed
 Liberty to the rebuild. Those views were then committed (bbec567), and 13b
 passed. `make views-check` passes on the committed views. The project's own
@@ -103,12 +116,17 @@ mutants, every bench run at SKID_DEPTH 3, 4 and 8 (`make bench-depths`, 36
 of 36 since 4756c41), lint of rtl/ with Verilator -Wall (`make lint`, one
 waiver with its reason in tests/cases/lint_waivers.vlt), the proofs that the
 two surviving mutants are equal at the front end's ports (`make
-mutant-proofs`), the flow from an empty build folder to a GDS with a clean
-DRC and LVS, the timing ECO, every check of the sign-off command, scan, the
-four-state check, EM, the forwarded-clock windows, the hand-off views and CI
-(`.ci/run`; this landing's run is made by the landing itself).
+mutant-proofs`), the strict antenna check with its self-test (`make
+antenna-strict`, `make antenna-strict-selftest`, in CI), and CI (`.ci/run`;
+this landing's run is made by the landing itself). On signoff-13's flow, not
+on main's: the flow from an empty build folder to a GDS with a clean DRC and
+LVS, the timing ECO, every check of the sign-off command, scan, the
+four-state check, EM, the forwarded-clock windows and the hand-off views.
+Main's flow reaches a routed block with clean detailed routing and no strict
+antenna marker (signoff-14c).
 
-Open (signoff/pending has a row for each):
+Open (signoff/pending has a row for the first two; the others are
+the project's own):
 
 * Utilization at the floorplan is 54.2% against 52% (signoff-13a). The RTL
   mend after RTL freeze added about 100,000 um2 of cells inside an outline
@@ -132,7 +150,34 @@ Open (signoff/pending has a row for each):
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
   what the chip must do).
 
+* Antennas counted as the layers are built (`make antenna-strict`):
+  signoff-13's layout, rebuilt at 13f435a, has 40 markers on four SRAM input
+  gates: bank 4's A_ADDR[7] at Metal3 (258.4 against 200), bank 5's
+  B_ADDR[4] at Metal3 (233.5), the output FIFO's tied A_BIST_ADDR[2], [3]
+  and [7] on one Metal2 strap (227.7) and bank 1's A_DIN[25] at Metal4
+  (216.1). Main's flow passes on its routed block (signoff-14c), but has no
+  ECO result to check.
+* The ECO on main's flow: signoff-14c's first func round kept 8 Metal5 short
+  markers between bank 4's read-word nets and two other nets through its
+  three detailed route attempts. One of them has shapes of its nets in the
+  database, so the round stopped without a result, and the release with it.
+  A fresh detailed route of the round's kept database in a session of its
+  own ended with no violation, but the ECO does not do that yet. No layout
+  of main's flow has views, a sign-off verdict or the release bars. The
+  earlier 14b, with the SRAM diodes alone, went through the ECO; its
+  sign-off passed slack (+0.109 ns setup, +0.051 ns hold) and failed the
+  slew at the input of scan_out_gate_1 and its antenna diode at slow (2.567
+  ns against 2.507), and its DRC, LVS and strict check did not run.
+
 Weaknesses found and not settled:
+
+* Sign-off's antenna check and OpenROAD's `check_antennas` do not see the
+  SRAMs' own wires and gates, nor count a diode only from the metal that
+  joins it; `make antenna-strict` is the project's own check for that and
+  reads the GDS. It takes about 30 minutes. The ECO's diodes near the limit
+  take 90% of it as the threshold, from one net that `check_antennas` read at
+  199.71 and the GDS at 200.2; a net whose two figures differ by more would
+  be found only by the strict check.
 
 * The merge of 6045324 (offset keys and prefetch shift removed) was checked
   by the bench, coverage, mutants and sign-off's checks, not by a formal
@@ -216,13 +261,14 @@ cells, and runs at that commit.
 
 Tools needed on the machine: `signoff` (the project's sign-off command),
 OpenROAD-flow-scripts with the IHP SG13G2 platform and PDK, Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices for
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout (with the kit's
+antenna deck) for `make antenna-strict`, SymbiYosys with Yices for
 `make mutant-proofs`, and rumur for `make model`.
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | lint, bench, coverage and mutants, the bench at SKID_DEPTH 3, 4 and 8, the mutant proofs, the flow through placement, early sign-off, floorplan check |
+| `make ci` | lint, bench, coverage and mutants, the bench at SKID_DEPTH 3, 4 and 8, the mutant proofs, the strict antenna check's self-test, the flow through placement, early sign-off, floorplan check |
 | `make lint` | Verilator -Wall on rtl/ against port-only kit cells, with the waivers of tests/cases/lint_waivers.vlt |
 | `make function` | bench, coverage and mutants in one sign-off run |
 | `make bench-depths` | every run of the bench at SKID_DEPTH 3, 4 and 8, on a copy of the testbench built with Verilator (about 100 s at 4 threads); all 36 pass since 4756c41 |
@@ -234,11 +280,13 @@ read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices for
 | `make eco` | the timing ECO on the routed database (func, then scan_shift, on sign-off's extraction), again only when its inputs' content changed |
 | `make eco-scan-shift` | the ECO's scan_shift round alone on its func round's result, for a change that only that round reads |
 | `make area-breakdown` | cell area by kind at each stage, and the delay cells by the clocks they serve |
-| `make signoff` | every result from a clean checkout to the GDS of the layout that VARIANT names (`eco`, the default, for the ECO's result, or `base` for the routed block before it), then the views, `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM, views read-back) |
+| `make signoff` | every result from a clean checkout to the GDS of the layout that VARIANT names (`eco`, the default, for the ECO's result, or `base` for the routed block before it), then the views, `signoff run --record` and the project's own checks (scan shift, four-state reset, clock report, EM, views read-back, strict antenna check) |
 | `make release` | in a clean clone: `make signoff` without refreshing the committed views, then `signoff run --release` (the release bars); both verdicts printed as they come |
 | `make views` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC of the layout that VARIANT names (`HANDOFF=views` also refreshes the committed LEF and Liberty) |
 | `make port-windows` | the data windows of seg_* and out_* at the pins against seg_clk and out_clk, per corner, on the routed block with sign-off's extraction |
 | `make pin-antenna` | gate and diffusion area on each port's net inside the routed block, for the chip's antenna check (a report; the LEF carries none) |
+| `make antenna-strict` | the kit's antenna rule counted as the layers are built, on the whole GDS of the layout that VARIANT names, SRAM macros included, each flagged gate named by its instance (about 30 minutes; part of `make signoff`) |
+| `make antenna-strict-selftest` | the strict antenna check on three small layouts of tests/cases/antenna_cases.py: it must flag two and pass one (part of `make ci`) |
 | `make views-check` | reads the committed LEF and Liberty into an empty top and holds pins and arcs to the routed block within 5 ps |
 
 Every flow step runs at 12 threads (FLOW_THREADS in flow/Makefile, pinned:
