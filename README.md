@@ -108,7 +108,8 @@ acknowledged across rst_n, and a joining segment holds the close of the
 frame but no longer the grant of the joined segments' hits.
 
 **Release 1.0** (tag v1.0) is release-1's layout, an older one (records in
-runs/release-1.rst), which passed the release bars.
+runs/release-1.rst), which passed the release bars. It was not checked with
+the strict antenna check.
 
 Closed on main: the specification and interface with the mended rules, the
 protocol models (doc/models.rst), the testbench with its tests, coverage and
