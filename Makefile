@@ -63,7 +63,7 @@ VARIANT ?= eco
 export EPK_VARIANT := $(VARIANT)
 SIGNED_LAYOUT := $(if $(filter eco,$(VARIANT)),eco,gds)
 
-ECO_INPUTS := build/flow/results/ihp-sg13g2/epk/base/6_final.odb flow/eco.tcl flow/antenna_near.py flow/timing_summary.tcl flow/rebuffer_chains.tcl flow/Makefile \
+ECO_INPUTS := build/flow/results/ihp-sg13g2/epk/base/6_final.odb flow/eco.tcl flow/eco_routing.tcl flow/eco_finish.tcl flow/eco_reroute.tcl flow/antenna_near.py flow/timing_summary.tcl flow/rebuffer_chains.tcl flow/Makefile \
 	constraints/func.sdc constraints/scan_shift.sdc
 ECO_STAMP := build/flow/results/ihp-sg13g2/epk/eco/inputs.sha1
 

@@ -5,17 +5,7 @@ set flow_dir [file dirname [info script]]
 set mode $::env(ECO_MODE)
 set start [clock seconds]
 
-# Time budget
-# A round that cannot finish within ECO_MINUTES stops before its next long
-# step instead of running on. Each step names the minutes it needs.
-proc check_time {step minutes} {
-  set elapsed [expr {([clock seconds] - $::start) / 60.0}]
-  puts [format "ECO: %s at %.1f minutes" $step $elapsed]
-  if {$elapsed + $minutes > $::env(ECO_MINUTES)} {
-    error [format "ECO: %s needs about %d minutes, and %.0f of the round's %d are gone; the round stops without a result" \
-      $step $minutes $elapsed $::env(ECO_MINUTES)]
-  }
-}
+source $flow_dir/eco_routing.tcl
 
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -532,8 +522,16 @@ proc clock_pin_slew_buffers {} {
 # sign-off times) reads +0.45 ns; the flow repairs func hold one corner at a
 # time before detailed routing. scan_shift, whose clocks are all clk_core,
 # has setup to spare, so its round repairs hold alone.
+# test_mode is held by case analysis in both modes, so that the repair would
+# not see the slew on its nets, which sign-off checks; the diodes that the
+# antenna repair puts on them after this repair add load (signoff-14b:
+# 2.567 ns against 2.507 at slow at scan_out_gate_1's test_mode pin, one of
+# 14 diodes on its net). The repair runs with test_mode free, and so keeps the
+# margin on its nets too.
 if {$mode eq "func"} {
+  unset_case_analysis [get_ports test_mode]
   repair_design -cap_margin 30 -slew_margin 30 -verbose
+  set_case_analysis 0 [get_ports test_mode]
   source $flow_dir/timing_summary.tcl
   # No unbuffer move: on signoff-7d's routed block the repair had removed
   # one buffer when it stopped with GRT-0703 (no routed segment at a pin
@@ -797,69 +795,9 @@ if {[llength $open] > 0} {
 # nets that the ECO did not touch, or leave a few shorts against old wires
 # that its later iterations do not mend. The nets on those pins, with the nets
 # over their cells, or the nets that the violations name, lose their wires,
-# and the router runs again, at most three times. A round that still fails
-# keeps its database beside the result, for a look in the GUI.
-set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set drc_report $::env(REPORTS_DIR)/6_0_eco_${mode}_drc.rpt
-proc read_file {name} {
-  set channel [open $name]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-# From the second attempt on the router gets its full 64 iterations.
-proc route {iterations} {
-  file delete -force $::drc_report
-  detailed_route -output_drc $::drc_report -droute_end_iter $iterations -verbose 1
-  return [regexp -all {violation type} [read_file $::drc_report]]
-}
-proc give_up {message} {
-  write_db [file rootname $::env(ECO_OUTPUT)]_unfinished.odb
-  error "ECO: $message; the round stops without a result"
-}
-# The number of the router's markers in the report for which neither named
-# net has a wire or via shape on the marker's layer within 1 um of it in the
-# database.
-proc markers_without_shapes {report} {
-  set block [ord::get_db_block]
-  set micron [[$block getTech] getLefUnits]
-  set margin $micron
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set count 0
-  foreach {match srcs x1 y1 x2 y2 layer} [regexp -all -inline \
-      {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} [read_file $report]] {
-    set bx1 [expr {round($x1 * $micron) - $margin}]
-    set by1 [expr {round($y1 * $micron) - $margin}]
-    set bx2 [expr {round($x2 * $micron) + $margin}]
-    set by2 [expr {round($y2 * $micron) + $margin}]
-    set nets [lmap {m name} [regexp -all -inline {net:(\S+)} $srcs] {set name}]
-    set found [expr {[llength $nets] == 0}]
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        set found 1
-        continue
-      }
-      $paths begin [$net getWire]
-      while {!$found && [$paths getNextPath $path]} {
-        while {!$found && [$paths getNextShape $path_shape]} {
-          set rect [$path_shape cget -shape]
-          if {[[$path_shape cget -layer] getName] eq $layer && [$rect xMax] > $bx1 && [$rect xMin] < $bx2
-              && [$rect yMax] > $by1 && [$rect yMin] < $by2} {
-            set found 1
-          }
-        }
-      }
-    }
-    if {!$found} {
-      puts "ECO: router marker on $layer at ($x1, $y1) - ($x2, $y2) between $nets has no shape of them in the database"
-      incr count
-    }
-  }
-  return $count
-}
+# and the router runs again, at most three times, and then in a session of
+# its own (below).
+set rerouted 0
 for {set attempt 1} {1} {incr attempt} {
   check_time "detailed route attempt $attempt" 25
   set seen [regexp -all {DRT-1231} [read_file $log_file]]
@@ -911,22 +849,30 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   if {$attempt == 3} {
-    set markers [markers_without_shapes $drc_report]
-    if {$markers != $errors} {
-      give_up "detailed route attempt $attempt $what"
+    if {[string is integer -strict $errors] && [markers_without_shapes $drc_report] == $errors} {
+      # Markers that the database does not bear out are carried in the
+      # router's own state only: a fresh detailed_route of such a database
+      # reports none. They are written down and the round goes on; sign-off's
+      # DRC on the GDS judges the layout.
+      puts "ECO: DETAILED ROUTE MARKERS WITHOUT SHAPES: attempt $attempt $what; none of them has a shape of its nets within 1 um in the database (6_0_eco_${mode}_drc.rpt), so the round goes on and sign-off's DRC judges them"
+      file copy -force $drc_report [file rootname $drc_report]_unconfirmed.rpt
+      break
     }
-    # Markers that the database does not bear out
-    # signoff-11a's scan_shift round kept one Metal5 short between the bank 5
-    # reset fanout net47104 and g_bank[5].u_bank.capture_word[41] at
-    # (1649.80, 675.68) through three attempts and three changes of the
-    # reroute. Neither net had a shape within 5 um of it in the database
-    # that the round wrote, and a fresh detailed_route on that database
-    # (a session of its own, every net kept) reported no short. The router
-    # then carries the marker in its own state only. Such markers are
-    # written down and the round goes on; sign-off's DRC on the GDS judges
-    # the layout.
-    puts "ECO: DETAILED ROUTE MARKERS WITHOUT SHAPES: attempt $attempt $what; none of them has a shape of its nets within 1 um in the database (6_0_eco_${mode}_drc.rpt), so the round goes on and sign-off's DRC judges them"
-    file copy -force $drc_report [file rootname $drc_report]_unconfirmed.rpt
+    # A session of its own
+    # The router of this session can keep markers that the database bears
+    # out through three attempts, which a detailed_route of the same
+    # database in a new session mends (signoff-14c's first func round: eight
+    # Metal5 shorts at bank 4's read-word nets kept here, none left in a new
+    # session). The round writes its database, and flow/eco_reroute.tcl
+    # routes it in a session of its own and ends the round there.
+    set reroute [file rootname $::env(ECO_OUTPUT)]_reroute.odb
+    write_db $reroute
+    puts "ECO: detailed route attempt $attempt $what; the round routes again in a session of its own"
+    set ::env(ECO_REROUTE_INPUT) $reroute
+    set ::env(ECO_START) $start
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+      $flow_dir/eco_reroute.tcl >@ stdout 2>@ stderr
+    set rerouted 1
     break
   }
   set count 0
@@ -941,50 +887,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "ECO: detailed route attempt $attempt $what; $count nets on them route again"
 }
 
-# Antennas
-# Rerouted nets can break the antenna rule. check_antennas decides, since
-# repair_antennas is true even with nothing to repair. Up to four repairs,
-# each with a detailed route of about 18 minutes: on route-6 the flow's own
-# routing needed three (33, 2 and 1 nets), and the ECO's func round two or
-# more (7, then 2).
-# A net that a repair leaves as it was is not repaired again: on
-# signoff-7e and signoff-7f one reset net (bank 1's read and write
-# registers) kept a Metal2 ratio of 279 against 200 at a read register's
-# reset pin through repairs 2 to 4, with and without the margin below, one
-# diode each time. Such nets are listed and the round goes on to its
-# result, so that sign-off's antenna check judges them (and fails) and the
-# other checks still run.
-set previous -1
-for {set pass 1} {[set violations [check_antennas]] > 0} {incr pass} {
-  if {$pass > 4 || $violations == $previous} {
-    check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas.log
-    puts "ECO: ANTENNA VIOLATIONS REMAIN after [expr {$pass - 1}] repairs (6_0_eco_${mode}_antennas.log); sign-off's antenna check will fail"
-    break
-  }
-  set previous $violations
-  check_time "antenna repair $pass" 25
-  # To 30% below the limit, as at global routing, so that a detailed
-  # route's longer wire stays under it.
-  repair_antennas -ratio_margin 30
-  set errors [route 20]
-  if {$errors > 0 && [markers_without_shapes $drc_report] != $errors} {
-    give_up "detailed routing after antenna repair $pass left $errors violations"
-  } elseif {$errors > 0} {
-    puts "ECO: DETAILED ROUTE MARKERS WITHOUT SHAPES: $errors after antenna repair $pass; sign-off's DRC judges them"
-    file copy -force $drc_report [file rootname $drc_report]_unconfirmed.rpt
-  }
+# Antennas, fill and the result
+if {!$rerouted} {
+  source $flow_dir/eco_finish.tcl
 }
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_${mode}_antennas.log
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  give_up "nets remain unrouted"
-}
-
-source $flow_dir/timing_summary.tcl
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "ECO: round %s done in %.1f minutes" $mode [expr {([clock seconds] - $start) / 60.0}]]
-write_db $::env(ECO_OUTPUT)
