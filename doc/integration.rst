@@ -81,72 +81,74 @@ crossings into the sign-off run's feed points. The specification's 3% a rail
 is the block's share from those points down. The chip's own grid above them
 takes its share from the chip's budget, because the two drops add.
 
-On the layout handed off from main (run signoff-13a), with 478 VDD and 477
-VSS feed points so placed, the static drop was 0.137% on VDD (1.64 mV) and
-0.170% on VSS (2.04 mV) at most, against the 3% a rail. The block drew
-71.19 mW on the workload (the bench's test=workload, func mode, typical
+On the layout handed off from main (run signoff-14d), with 478 VDD and 477
+VSS feed points so placed, the static drop was 0.209% on VDD (2.51 mV) and
+0.137% on VSS (1.64 mV) at most, against the 3% a rail. The block drew
+71.22 mW on the workload (the bench's test=workload, func mode, typical
 corner, clk_core at 8.51 ns): 36.0 mW of it in the clock network, 2.7 mW in
 the SRAMs and 0.02 mW leakage. DC current density stays within the
 technology's limits on every supply layer and via (``scripts/em_check.py``,
-worst Metal1 at 0.260 of its limit on VSS).
+worst Metal1 at 0.206 of its limit on VSS).
 
 Figures for the chip
 --------------------
 
 The figures below come from ``scripts/clock_report`` on the layout handed
-off from main (run signoff-13a, ``make release`` from an empty build folder,
-the routed block after its timing ECO) with sign-off's extraction of it. The
+off from main (run signoff-14d, the routed block after its timing ECO) with
+sign-off's extraction of it. The
 dividers, their clock muxes and a matched clk_core delay stand at the centre
 of the clk_core registers, and out_clk comes from a clk_div2 leaf beside the
-output port. The whole reports are in ``runs/signoff-13/clock_report_slow.txt``
-and ``clock_report_fast.txt``.
+output port. The whole reports are in
+``runs/signoff-14/clock_report_slow_14d.txt`` and
+``clock_report_fast_14d.txt``.
 
-.. table:: Clock figures of signoff-13a, from the clk_core port edge
+.. table:: Clock figures of signoff-14d, from the clk_core port edge
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   clk_core registers (ns)                      2.604 to 2.933  1.164 to 1.327
-   clk_div2 registers (ns)                      2.714 to 2.937  1.201 to 1.315
-   clk_div4 registers (ns)                      2.775 to 3.011  1.233 to 1.355
-   clk_core SRAM clock pins (ns)                2.841 to 2.933  1.270 to 1.327
-   skew within clk_core (ns)                    0.328           0.163
-   skew clk_core/clk_div2, clk_core/clk_div4    0.333, 0.407    0.151, 0.191
-   seg_clk at its pin (ns)                      2.747 to 3.050  1.227 to 1.361
-   out_clk at its pin (ns)                      2.552 to 2.840  1.133 to 1.259
+   clk_core registers (ns)                      2.679 to 3.063  1.165 to 1.357
+   clk_div2 registers (ns)                      2.786 to 3.002  1.215 to 1.319
+   clk_div4 registers (ns)                      2.874 to 3.124  1.254 to 1.383
+   clk_core SRAM clock pins (ns)                2.818 to 3.063  1.220 to 1.357
+   skew within clk_core (ns)                    0.383           0.192
+   skew clk_core/clk_div2, clk_core/clk_div4    0.322, 0.445    0.154, 0.218
+   seg_clk at its pin (ns)                      2.819 to 3.117  1.235 to 1.366
+   out_clk at its pin (ns)                      2.643 to 2.924  1.164 to 1.287
    ===========================================  ==============  ==============
 
 The divider flops are clocked ahead of the rest of the tree on purpose
-(0.549 ns at slow) and are not counted as clk_core registers here.
+(0.504 ns at slow) and are not counted as clk_core registers here.
 Insertion misses the requirements' 2.7 ns (clk_core) and 3.0 ns (divided)
-at slow, by 0.23 and 0.01 ns. Every skew meets 0.6 ns, and the fast corner
+at slow, by 0.36 and 0.12 ns. Every skew meets 0.6 ns, and the fast corner
 passes.
 
 out_data and out_valid change shortly after the out_clk edge at the pins,
 so the chip's receiver captures them on the next out_clk edge. The windows
 at the pins, from ``scripts/port_windows`` on that layout (sign-off's
-extraction; the whole reports are in ``runs/signoff-13/port_windows_slow.txt``
-and ``port_windows_fast.txt``), in ns:
+extraction; the whole reports are in
+``runs/signoff-14/port_windows_slow_14d.txt`` and
+``port_windows_fast_14d.txt``), in ns:
 
-.. table:: Port windows at the pins, signoff-13a
+.. table:: Port windows at the pins, signoff-14d
 
    ===========================================  ==============  ==============
    figure                                       slow            fast
    ===========================================  ==============  ==============
-   seg_clk at its pin, from the clk_core edge   2.747 to 3.050  1.227 to 1.361
-   out_clk at its pin, from the clk_core edge   2.552 to 2.840  1.133 to 1.259
-   seg_credit changes after the seg_clk edge    0.504 to 1.571  0.150 to 0.614
-   out_data, out_valid change after out_clk     0.976 to 1.374  0.404 to 0.557
-   seg_word, seg_valid: setup, hold at the pin  1.426, -0.881   0.568, -0.345
-   out_ready: setup, hold at the pin            3.884, -0.733   1.522, -0.283
+   seg_clk at its pin, from the clk_core edge   2.819 to 3.117  1.235 to 1.366
+   out_clk at its pin, from the clk_core edge   2.643 to 2.924  1.164 to 1.287
+   seg_credit changes after the seg_clk edge    0.989 to 1.631  0.376 to 0.632
+   out_data, out_valid change after out_clk     0.935 to 1.482  0.377 to 0.590
+   seg_word, seg_valid: setup, hold at the pin  1.444, -0.896   0.583, -0.361
+   out_ready: setup, hold at the pin            2.888, -0.621   1.145, -0.250
    ===========================================  ==============  ==============
 
 So every output changes after the forwarded clock's edge that launched it
-and is stable until at least 0.15 ns after that edge at fast, and for the
+and is stable until at least 0.37 ns after that edge at fast, and for the
 rest of the divided period (17.02 ns for out_clk, 34.04 ns for seg_clk).
 The chip's receiver captures on the next rising edge, with its own setup
-and hold taken from the window. Inputs may change from 0.881 ns (slow)
-before the seg_clk edge on, and must be stable 1.426 ns before it. The
+and hold taken from the window. Inputs may change from 0.896 ns (slow)
+before the seg_clk edge on, and must be stable 1.444 ns before it. The
 report passes at both corners, so the SDC's budgets hold on this layout.
 
 ``scripts/port_windows`` (``make port-windows``) measures these windows on
@@ -183,8 +185,8 @@ SDC                    the constraints of each mode
 =====================  ============================================================
 
 The LEF and the Liberty files are also committed in views/, generated from
-the layout of signoff-13a, and sign-off's rebuilt check held them equal to
-the views built from that layout (signoff-13b, SIGNOFF PASS). ``make
+the layout of signoff-14d, and sign-off's rebuilt check held them equal to
+the views built from that layout (signoff-14d's release run, SIGNOFF PASS). ``make
 views-check`` read them back within its 5 ps tolerance of the routed block
 in both modes at both corners. GDS, netlist, SPEF and SDC are not
 committed, and ``make views`` rebuilds them from a layout.
@@ -200,8 +202,8 @@ chip's wire that reaches a block input charges the gates inside.
 ``make pin-antenna`` (``scripts/pin_antenna``) lists, for each port of the
 routed block, the gate area that its net reaches inside the block and the
 diffusion area of the drivers and diodes on it, from the routed database
-and the kit's LEF. On the layout of signoff-13a (the figures by bus are in
-``runs/signoff-13/pin_antenna_by_bus.txt``):
+and the kit's LEF. On the layout of signoff-14d (the figures by bus are in
+``runs/signoff-14/pin_antenna_by_bus_14d.txt``):
 
 ==================  ======  ====================  ==========================
 ports               count   largest gate area     inputs with a diode
@@ -209,21 +211,21 @@ ports               count   largest gate area     inputs with a diode
 ==================  ======  ====================  ==========================
 seg_word            512     0.1092                none
 seg_valid           16      0.1092                none
-scan_in             8       1.7654                7 of 8
+scan_in             8       0.7254                8 of 8
 reg_addr            8       0.1807                1
-reg_wdata           32      0.1807                4
-reg_write, reg_req  2       0.1807, 0.1092        none
-out_ready, rst_n    2       0.1807, 0.1092        none
-scan_en             1       0.4264                one
+reg_wdata           32      0.1807                none
+reg_write, reg_req  2       0.1092, 0.1092        reg_req
+out_ready, rst_n    2       0.1807, 0.1092        out_ready
+scan_en             1       0.2132                none
 spi_rst_n           1       0.1807                none
 test_mode           1       0.7254                none
 clk_spi             1       0.2262                one
 clk_core            1       1.4508                none
 ==================  ======  ====================  ==========================
 
-Of the 585 inputs, 14 have a diode inside. Which ones have one follows the
+Of the 585 inputs, 12 have a diode inside. Which ones have one follows the
 block's own antenna repair and changes from layout to layout. Outputs are
-driven by cells with 0.71 to 2.83 um2 of drain diffusion, which protects the
+driven by cells with 0.68 to 2.83 um2 of drain diffusion, which protects the
 chip's wire once the block's driver is joined to it.
 
 The chip should put an sg13g2_antennanp beside each block input before its
@@ -260,8 +262,8 @@ to clk_core or clk_spi. clk_div2 and clk_div4 are made on the block, so the
 arcs of the segment and output ports count from the clk_core edge that makes
 the divided edge, divider and tree included. seg_clk and out_clk each have a
 rising_edge arc from clk_core whose rise and fall are the forwarded clock's
-latency (func, slow, rise at the smallest load of the table: 2.835 ns for
-seg_clk and 2.634 ns for out_clk in the views of signoff-13a's layout). The
+latency (func, slow, rise at the smallest load of the table: 2.899 ns for
+seg_clk and 2.714 ns for out_clk in the views of signoff-14d's layout). The
 clk_spi tree latency is kept as a clock_tree_path on
 clk_spi, so the chip must propagate its clocks. Driving cells are not counted
 in the arcs.

@@ -493,7 +493,7 @@ straps. TopMetal2 is the chip's.
 Sizes and margins
 -----------------
 
-Size. Sign-off's size check counts 55,293 cells in signoff-13a, synthesis
+Size. Sign-off's size check counts 55,293 cells in signoff-14d, synthesis
 buffers and tie cells aside, of which 8,640 are flops, so the requirements'
 estimate of 31,000 cells was low. In the synthesis with the module hierarchy
 kept, without its buffers, the merge has 22,404 cells, the sixteen front ends
@@ -566,6 +566,7 @@ with one comparator. Scan and reset add no cells. Scan flops replace the flops
 one for one after the floorplan (63.50 instead of 48.99 um2 each), every flop
 resets on rst_n, and the merge has no tie cell.
 
-At the floorplan of signoff-13a, the block's cells and the nine SRAMs take
-2,332,405 of the core's 4,302,109 um2, a utilization of 54.2%, above the
+At the floorplan of signoff-14c, the block's cells, its tie cells and the
+nine SRAMs take 2,333,189 of the core's 4,302,109 um2, a utilization of
+54.2%, above the
 specification's 52% (signoff/pending and the README list it as a miss).

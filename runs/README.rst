@@ -60,6 +60,7 @@ drc-1       24b7197      DRC, extra rules    n/a       n/a         n/a       n/a
 signoff-14  24b7197      GRT, 14a stopped    n/a       n/a         n/a       n/a       not run    n/a
 signoff-14  24b7197      ECO func, 14b stop  n/a       n/a         n/a       0         not run    n/a
 signoff-14  24b7197      ECO func, 14c stop  -0.606    -2.05       -0.011    0         0          1,251,300
+signoff-14  24b7197      release, 14d        +0.130    0.0         +0.052    0         0          1,253,781
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -163,5 +164,7 @@ layout, with no marker. signoff-14 adds antenna diodes at the SRAMs and the
 strict antenna check: 14a stopped in a hold pass after global routing
 (GRT-0183), 14b was stopped in the ECO after the strict check of its routed
 block, and 14c's ECO stopped in its first round's detailed routing; its row
-gives sign-off's figures on its routed block before the ECO. The records end
-with signoff-14.
+gives sign-off's figures on its routed block before the ECO. 14d is the ECO
+of ab306c4 on 14c's routed block with the views, sign-off, the release bars
+and the project's own checks after it, in the same build folder: SIGNOFF
+PASS, and no strict antenna marker. The records end with signoff-14.

@@ -28,6 +28,7 @@ Layouts checked
                                               _143945_ (Metal4, 200.2)
    14c, routed block before the ECO  0        none
    14c, ECO result                   not run  the ECO's first round stopped (below)
+   14d, ECO result                   0        none
    ================================  =======  ===========================================
 
 * **13f435a rebuilt**: ``make eco`` at 13f435a (signoff-13's flow) from an
@@ -104,8 +105,8 @@ Layouts checked
     its own (4 threads, up to 20 iterations, scratch script outside the
     repository), started from 105 violations and ended with none. The round's
     markers thus came from the router's state in that session, as on
-    signoff-11a. The ECO does not yet route again in a fresh session when
-    its third attempt leaves markers; that run has not been made.
+    signoff-11a. Since ab306c4 the ECO routes again in a session of its own
+    when its third attempt leaves markers that the database bears out.
   * Sign-off on the routed block before the ECO (``signoff run
     signoff/epk.toml -D variant=base -j 12``, 21 minutes;
     ``signoff-14/verdict_14c_base.txt``): SIGNOFF FAIL, 26 passed. DRC
@@ -118,13 +119,80 @@ Layouts checked
     scan_out gates; and rebuilt (no views were built) and record (the
     recorded figures are signoff-13a's).
 
+* **14d** (the ECO of ab306c4 on 14c's routed block, then ``make release``'s
+  remaining steps in the same build folder; ``make release`` with
+  ECO_PARASITICS naming sign-off's extraction of 14c's routed block, which
+  the round would otherwise have made again). The files of the checkout
+  were given their commit dates first, so that the flow's stages up to the
+  routed block, whose inputs had not changed since 1fb8329, were not run
+  again; only the GDS merge of the routed block ran again. ab306c4 changes
+  two things in the ECO: a round whose third detailed route still has
+  markers that the database bears out writes its database and routes it
+  again in a session of its own (``flow/eco_reroute.tcl``), and the func
+  round's ``repair_design`` runs with test_mode's case analysis lifted, so
+  that it sees the slew on test_mode's nets (14b's electrical miss).
+
+  * Func round 1 (21.9 minutes): setup -0.606 ns to +0.109 ns on its own
+    figures; ``repair_design`` inserted 86 buffers on 101 nets; 36 gate pins
+    at 90% of the antenna limit or more got a diode; 145 cells new, moved
+    or resized. Detailed routing was clean at the first attempt, and the
+    antenna repair put in 12, 2 and 1 diodes in three passes, after which
+    ``check_antennas`` found none.
+  * Func round 2 (15.0 minutes), on sign-off's extraction of round 1's
+    result (+0.128 ns): 7 buffers, one resize, no near-limit pin, clean at
+    the first attempt, one antenna pass (2 diodes).
+  * Scan_shift round (22.6 minutes): 10 hold buffers (hold +0.053 ns at
+    fast on its own figures). Its detailed route kept two Metal5 markers
+    near bank 4's read-word nets (net27727, net27236 and
+    g_bank[4].u_bank.read_word[9], at x = 1020 to 1023 um, y = 645 to
+    647 um) through three attempts; no shape of their nets lay within 1 um
+    of either in the database, so the round went on, as the ECO does for
+    such markers. None of 14d's rounds needed the session of its own.
+  * ``make signoff``'s first sign-off run stopped at once: the build
+    folder's sign-off output held files of 14b's broken run. With that folder
+    emptied, ``signoff run signoff/epk.toml -D variant=eco -j 8 --record``
+    (18 minutes; ``signoff-14/verdict_14d.txt``): SIGNOFF FAIL, 29 passed,
+    failed rebuilt only, since the committed views were signoff-13's. Setup
+    +0.130 ns (func, slow), hold +0.052 ns (func and scan_shift, fast);
+    electrical, clocks, DRC (0 markers), LVS, antenna, routing and IR pass;
+    record N/A (16 figures written to ``runs/signoff.csv``). The views that
+    ``make signoff`` had built were then committed (0105a6d).
+  * The release bars (``signoff run signoff/epk.toml -D variant=eco --release
+    -j 8``, from ``make release``, reading the views as committed in 0105a6d
+    and the record as written above; ``signoff-14/verdict_14d_release.txt``):
+    SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults.
+  * The project's own checks: the strict antenna check on the ECO result,
+    no marker in the deck's 31 rule categories (23 minutes at 8 threads;
+    ``signoff-14/antenna_strict_14d_eco.txt``); scan shift, 8,640 flops on
+    8 chains, pass; the four-state check on the RTL and the netlist, pass;
+    EM, worst Metal1 at 0.206 of its limit (``signoff-14/em_14d.txt``);
+    ``make views-check`` on the committed views, pass; port windows, pass at
+    both corners; the clock report, miss at slow
+    (``signoff-14/clock_report_slow_14d.txt``, ``clock_report_fast_14d.txt``,
+    ``port_windows_*_14d.txt``). EM, views-check and the clock report had
+    first failed for the missing sign-off output and were run again after
+    the sign-off run above; ``make release`` itself ended with an error for
+    that first stop.
+  * Clock insertion at slow with sign-off's extraction: clk_core registers
+    2.679 to 3.063 ns, SRAM clock pins 2.818 to 3.063 ns (target 2.7),
+    clk_div2 2.786 to 3.002 ns and clk_div4 2.874 to 3.124 ns (target 3.0).
+    signoff-13a had 2.933, 2.933, 2.937 and 3.011 ns at the top. Every skew
+    and the fast corner pass.
+
 Not run or not met
 ------------------
 
-* No layout of the current flow has an ECO result, so none has been signed
-  off, and none has timing and the strict antenna check passing together.
-* signoff-13's layout, the last that the sign-off command passed, fails the
-  strict antenna check on four SRAM input gates (table above).
+* 14d's layout was not rebuilt as a whole from an empty build folder: 14c's
+  ``make release`` stopped in the ECO, and 14d ran the ECO and the steps
+  after it on 14c's build.
+* The ECO's session of its own was run on 14c's kept database as a test (at
+  3 threads): its detailed route reached no violation at the first attempt,
+  and the round then ended with antenna violations that two repairs left,
+  which sign-off's antenna check would fail. No full ECO has used it.
+* Clock insertion at slow misses (above; row in signoff/pending), and the
+  utilization at the floorplan, 54.2% against 52% (14c).
+* signoff-13's layout fails the strict antenna check on four SRAM input
+  gates (table above); release 1.0 was not checked with it.
 * The strict check reads metal and vias up to TopMetal2 and the kit's
   Ant.a, c, g, h and i rules as the kit's deck does; only the counting of
   diffusion is changed. It does not check the block's ports against the

@@ -19,8 +19,8 @@ is in [doc/design_review.rst](doc/design_review.rst), the protocol models in
 
 ![placed cells by unit](runs/epk_placed.png)
 
-*Placed cells of signoff-13a's layout (`make release` from an empty build
-folder; the ECO's result), with the wiring hidden, coloured by
+*Placed cells of signoff-14d's layout (the ECO's result, runs/signoff-14.rst),
+with the wiring hidden, coloured by
 unit: front ends green, queue banks yellow, merge cyan, coder and packer
 magenta, output FIFO red, clock generation dark green, registers and register
 port blue. Clock tree and repair buffers are grey. Logic whose name carries
@@ -30,72 +30,79 @@ north-east corner is empty.*
 
 ## Targets and results
 
-Figures are of signoff-13's layout (runs/signoff-13.rst): 13a
-is `make release` from an empty build folder with the RTL of 24b7197
-(placement at c0754f9, the clock tree onward at 6c39e38), 13b is the sign-off
-command on it with the committed views of bbec567. Rows that name another run
-say so. signoff-14 (runs/signoff-14.rst) is the current flow, with antenna
-diodes at the SRAMs; it has no layout through the ECO yet, so only its
-strict antenna row is given.
+Figures are of signoff-14d's layout (runs/signoff-14.rst), with the RTL of
+24b7197: 14c is `make release JOBS=12` from an empty build folder at 1fb8329
+up to the routed block (its ECO stopped), and 14d is the ECO of ab306c4 on
+that routed block, followed by the views, `signoff run --record`, the
+project's own checks and the release bars, in the same build folder. Rows
+that name another run say so; signoff-13a (runs/signoff-13.rst) is the
+layout before the antenna diodes at the SRAMs.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core setup, slow | 8.51 ns period | WNS +0.141 ns (sign-off, func, slow) | signoff-13a |
-| hold, func and scan_shift | 0.05 ns uncertainty | worst +0.049 ns over every mode and corner | signoff-13a |
-| hold, per mode and corner | 0.05 ns uncertainty | func +0.140 slow, +0.091 typ, +0.055 fast; scan_shift +0.140 slow, +0.091 typ, +0.049 fast | signoff-13a |
-| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.479 ns (0.595) at slow, load 252.6 fF (300), fanout 8 (8) | signoff-13a |
-| clock slew, typ | 150 ps | 135.2 ps | signoff-13a |
-| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-13a |
-| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-13a |
-| uncontended latency | at most 32 clk_core cycles | 15.9 to 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency), and 16.0 while another segment joins (test join_latency) | signoff-13a (bench 16 of 16) |
-| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-13a |
-| size | about 31,000 cells | 55,293 logic cells, buffers and ties aside (111,722 in synthesis with its buffers) | signoff-13a |
-| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | signoff-13a |
-| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-13a |
+| clk_core setup, slow | 8.51 ns period | WNS +0.130 ns (sign-off, func, slow) | signoff-14d |
+| hold, func and scan_shift | 0.05 ns uncertainty | worst +0.052 ns over every mode and corner | signoff-14d |
+| hold, per mode and corner | 0.05 ns uncertainty | func +0.140 slow, +0.092 typ, +0.052 fast; scan_shift +0.132 slow, +0.092 typ, +0.052 fast | signoff-14d |
+| slew, load, fanout | Liberty and SRAM pin limits | all pass; worst SRAM input slew 0.416 ns (0.595) at slow, load 254.4 fF (300), fanout 8 (8) | signoff-14d |
+| clock slew, typ | 150 ps | 116.1 ps | signoff-14d |
+| throughput (workload) | at least 995 hits per 1000 cycles | 997 | signoff-14d |
+| token bits x100 (workload) | 1500 to 1600 | 1550 | signoff-14d |
+| uncontended latency | at most 32 clk_core cycles | 15.9 to 16.0 cycles, a lone hit from its capture edge to out_data (bench test latency), and 16.0 while another segment joins (test join_latency) | signoff-14d (bench 16 of 16) |
+| divided clocks leave reset in phase with clk_core | in phase | checked in every bench run on every clk_core edge after release, and at every clk_div4 phase by test resets: pass | signoff-14d |
+| size | about 31,000 cells | 55,293 logic cells, buffers and ties aside (111,722 in synthesis with its buffers) | signoff-14d |
+| outline | L, 1.2:1, notch 35% x 40% | die 2476.80 x 2063.88 um, notch 866.88 x 824.04 um | signoff-14d |
+| die area | at most 5,112,000 um2 (bounding box) | 5,111,818 um2, goal passes | signoff-14d |
 | L core area | from the floorplan | 4,302,109 um2 | signoff-13a |
-| utilization at floorplan | 52% | **54.2%, miss** (row in signoff/pending) | signoff-13a |
-| global route overflow | none | 0 | signoff-13a |
-| DRC, LVS, antennas (sign-off's checks) | clean | 0 (main rules), clean, 0; 0 with the extra rules (drc-1) | signoff-13a, 13b, drc-1 |
-| antennas counted as the layers are built, whole GDS with the SRAMs (`make antenna-strict`) | kit's limits (200 metal, 20 vias) | **signoff-13a's layout (rebuilt at 13f435a): 40 markers on four SRAM input gates, 216.1 to 258.4 against 200, miss**; the current flow's routed block before the ECO: none | signoff-14 |
-| coverage | 90% lines and branches | 100% lines (771 of 771), 100% branches (293 of 293) | signoff-13a |
-| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-13a |
-| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | **miss**: clk_core 2.604 to 2.933 (SRAM pins 2.841 to 2.933), clk_div4 2.775 to 3.011 ns; clk_div2 2.714 to 2.937 ns passes (row in signoff/pending) | signoff-13a |
-| skew within a domain, slow | 0.6 ns | clk_core 0.328, clk_div2 0.224, clk_div4 0.236 ns | signoff-13a |
-| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.333, clk_core/clk_div4 0.407 ns | signoff-13a |
-| insertion and skew, fast | as at slow | all pass: insertion 1.164 to 1.355 ns, skew within 0.163 ns, between 0.191 ns | signoff-13a |
-| seg_clk latency from clk_core | for the chip owner | 2.747 to 3.050 ns slow, 1.227 to 1.361 ns fast (out_clk 2.552 to 2.840 and 1.133 to 1.259 ns) | signoff-13a (clock report) |
-| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.15 to 1.57 ns after their clock's edge at the pin; inputs need 1.426 ns setup, -0.881 ns hold at seg_clk (slow); pass at both corners | signoff-13a (port windows) |
-| scan shift through every chain | 8 chains | 8,640 scan flops on 8 chains of 1,080, all pass | signoff-13a |
-| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-13a |
-| power, workload | for the chip owner | 71.2 mW | signoff-13a |
-| static IR drop | 3% per rail | 0.137% VDD, 0.170% VSS worst | signoff-13a |
-| DC electromigration | LEF limits | pass, worst Metal1 at 0.260 of its limit | signoff-13a |
+| utilization at floorplan | 52% | **54.2%, miss** (row in signoff/pending) | signoff-14c |
+| global route overflow | none | 0 | signoff-14c |
+| DRC, LVS, antennas (sign-off's checks) | clean | 0 (main rules), clean, 0; the extra rules not run on this layout (0 on signoff-13a's, drc-1) | signoff-14d |
+| antennas counted as the layers are built, whole GDS with the SRAMs (`make antenna-strict`) | kit's limits (200 metal, 20 vias) | 0 markers in the deck's 31 rule categories, pass (signoff-13a's layout, rebuilt at 13f435a: 40 markers on four SRAM input gates, 216.1 to 258.4 against 200) | signoff-14d |
+| coverage | 90% lines and branches | 100% lines (771 of 771), 100% branches (293 of 293) | signoff-14d |
+| mutants | 85% all, 70% control | pass, 29 of 30 and 19 of 20 caught | signoff-14d |
+| insertion delay, slow | 2.7 ns clk_core, 3.0 ns divided | **miss**: clk_core 2.679 to 3.063 (SRAM pins 2.818 to 3.063), clk_div2 2.786 to 3.002, clk_div4 2.874 to 3.124 ns (row in signoff/pending) | signoff-14d (clock report) |
+| skew within a domain, slow | 0.6 ns | clk_core 0.383, clk_div2 0.215, clk_div4 0.251 ns | signoff-14d (clock report) |
+| skew between domains, slow | 0.6 ns | clk_core/clk_div2 0.322, clk_core/clk_div4 0.445 ns | signoff-14d (clock report) |
+| insertion and skew, fast | as at slow | all pass: insertion 1.165 to 1.383 ns, skew within 0.192 ns, between 0.218 ns | signoff-14d (clock report) |
+| seg_clk latency from clk_core | for the chip owner | 2.819 to 3.117 ns slow, 1.235 to 1.366 ns fast (out_clk 2.643 to 2.924 and 1.164 to 1.287 ns) | signoff-14d (clock report) |
+| data windows at the forwarded clocks | usable by the chip | seg_credit, out_data, out_valid change 0.38 to 1.63 ns after their clock's edge at the pin; inputs need 1.444 ns setup, -0.896 ns hold at seg_clk (slow); pass at both corners | signoff-14d (port windows) |
+| scan shift through every chain | 8 chains | 8,640 scan flops on 8 chains of 1,080, all pass | signoff-14d |
+| four-state reset check | no unknown control output | pass on the RTL and on the routed netlist | signoff-14d |
+| power, workload | for the chip owner | 71.2 mW | signoff-14d |
+| static IR drop | 3% per rail | 0.209% VDD, 0.137% VSS worst | signoff-14d |
+| DC electromigration | LEF limits | pass, worst Metal1 at 0.206 of its limit | signoff-14d |
 
 ## Status
 
-**Main** (this branch) is not signed off, and has no layout to hand off.
-The sign-off command passes on the layout of signoff-13 (13b, `signoff run
-signoff/epk.toml -D variant=eco` on 13a's build with the committed views):
+**Main** (this branch) is signed off on the layout of signoff-14d: the ECO
+of ab306c4 on signoff-14c's routed block (14c: `make release JOBS=12` from
+an empty build folder at 1fb8329), then the views, sign-off and the release
+bars in the same build folder. The release bars' run of the sign-off command
+(`signoff run signoff/epk.toml -D variant=eco --release`), with this
+layout's views and record as committed in 0105a6d:
 
     SIGNOFF PASS epk: 31 passed; not applicable: frozen, levels, faults
 
-That layout breaks the kit's antenna rule counted as the layers are built,
-on four SRAM input gates that neither sign-off's antenna check nor OpenROAD's
-sees (`make antenna-strict`, runs/signoff-14.rst), and misses the clock
-insertion at slow and the utilization at the floorplan (Open). The flow on
-main now puts an antenna diode beside every SRAM input pin and every input
-that an SRAM output drives, holds each SRAM tie cell's pins to half the
-antenna limit of macro wire, and has the ECO put a diode at every gate pin at
-90% of the limit or more. Its routed block passes the strict check
-(signoff-14c), but the ECO's first round on it stopped in detailed routing,
-so the flow on main has no ECO result, views or sign-off yet (Open).
+Its first sign-off run (`--record`) passed every check but rebuilt, which
+held the views committed before to the rebuild; those were then replaced by
+this layout's, with the figures that run recorded in runs/signoff.csv. The
+layout passes the kit's antenna rule counted as the layers are built on the
+whole GDS, SRAMs included (`make antenna-strict`: no marker, 23 minutes at 8
+threads). The project's own checks on it: scan shift, the four-state check,
+EM, the views read-back and the port windows pass; the clock report misses
+on the insertion at slow, now on clk_div2 too (Open). The utilization at the floorplan misses
+too (Open). Figures and records: runs/signoff-14.rst.
 
-For signoff-13: 13a, `make release JOBS=12` from an empty build folder, passed every check
-and the release bars but rebuilt, which held the previous layout's committed
-Liberty to the rebuild. Those views were then committed (bbec567), and 13b
-passed. `make views-check` passes on the committed views. The project's own
-checks on 13a: scan shift, the four-state check, EM and the port windows
-pass, and the clock report misses on the insertion at slow (Open).
+The flow puts an antenna diode beside every SRAM input pin and every input
+that an SRAM output drives, holds each SRAM tie cell's pins to half the
+antenna limit of macro wire, and has the ECO put a diode at every gate pin
+at 90% of the limit or more. signoff-13's layout, the one before these,
+breaks the strict antenna rule on four SRAM input gates that neither
+sign-off's antenna check nor OpenROAD's sees (runs/signoff-14.rst).
+
+This layout has not been rebuilt as a whole by `make release` from an empty
+build folder: 14c's release stopped in the ECO, and 14d reran the ECO and
+what follows on 14c's build. The flow up to the routed block is that of
+1fb8329, unchanged since; the ECO's code is that of ab306c4.
 
 The RTL of this layout is 24b7197. Since RTL freeze (a2e5416) it changed
 for four defects that bench tests at the ports found against the
@@ -118,18 +125,16 @@ of 36 since 4756c41), lint of rtl/ with Verilator -Wall (`make lint`, one
 waiver with its reason in tests/cases/lint_waivers.vlt), the proofs that the
 two surviving mutants are equal at the front end's ports (`make
 mutant-proofs`), the strict antenna check with its self-test (`make
-antenna-strict`, `make antenna-strict-selftest`, in CI), and CI (`.ci/run`;
-this landing's run is made by the landing itself). On signoff-13's flow, not
-on main's: the flow from an empty build folder to a GDS with a clean DRC and
-LVS, the timing ECO, every check of the sign-off command, scan, the
+antenna-strict`, `make antenna-strict-selftest`, in CI), CI (`.ci/run`;
+this landing's run is made by the landing itself), and on signoff-14d's
+layout: a GDS with a clean DRC and LVS, the timing ECO, every check of the
+sign-off command and the release bars, the strict antenna check, scan, the
 four-state check, EM, the forwarded-clock windows and the hand-off views.
-Main's flow reaches a routed block with clean detailed routing and no strict
-antenna marker (signoff-14c).
 
 Open (signoff/pending has a row for the first two; the others are
 the project's own):
 
-* Utilization at the floorplan is 54.2% against 52% (signoff-13a). The RTL
+* Utilization at the floorplan is 54.2% against 52% (signoff-14c, as 13a). The RTL
   mend after RTL freeze added about 100,000 um2 of cells inside an outline
   that the specification's die-area limit holds. Three attempts have missed
   it: the start's search as a serial scan (55.0% to 54.7%), the merge
@@ -137,12 +142,16 @@ the project's own):
   synthesis script, which gave 54.5% and slower logic (runs/area-1.rst). The
   8,640 scan flops are 56% of the cell area, and another 95,000 um2 of cells
   would have to go for 52%.
-* Clock insertion at slow (signoff-13a): clk_core registers 2.604 to 2.933
-  ns and SRAM clock pins up to 2.933 ns against 2.7, clk_div4 up to 3.011 ns
-  against 3.0. This is below the figures before the RTL mend (signoff-9d:
-  3.012, 3.084 and 3.095 ns) and signoff-12a's (3.601, 3.561, 3.396 ns).
-  Four trees have missed the target: route-5's, route-6's, tree-3 and
-  signoff-13's. What limits it is the divided clocks' own cells (divider,
+* Clock insertion at slow (signoff-14d's clock report, sign-off's
+  extraction): clk_core registers 2.679 to 3.063 ns and SRAM clock pins up
+  to 3.063 ns against 2.7, clk_div2 up to 3.002 ns and clk_div4 up to 3.124
+  ns against 3.0. signoff-13a, before the SRAM diodes and the extra tie
+  cells, had 2.933, 2.933, 2.937 (clk_div2, then a pass) and 3.011 ns; the
+  cause of the 0.06 to 0.11 ns rise was not analysed. This is below the
+  figures before the RTL mend (signoff-9d: 3.012, 3.084 and
+  3.095 ns) and signoff-12a's (3.601, 3.561, 3.396 ns). Four trees have
+  missed the target: route-5's, route-6's, tree-3 and signoff-13's, whose
+  code signoff-14 keeps. What limits it is the divided clocks' own cells (divider,
   mux and clock gate, about 1 ns at slow) on top of about 3 mm from the
   west-edge clk_core port to the far front ends, while the 0.6 ns limit
   between domains ties clk_core to them.
@@ -151,34 +160,23 @@ the project's own):
   antenna figures (`make pin-antenna` lists them; doc/integration.rst says
   what the chip must do).
 
-* Antennas counted as the layers are built (`make antenna-strict`):
-  signoff-13's layout, rebuilt at 13f435a, has 40 markers on four SRAM input
-  gates: bank 4's A_ADDR[7] at Metal3 (258.4 against 200), bank 5's
-  B_ADDR[4] at Metal3 (233.5), the output FIFO's tied A_BIST_ADDR[2], [3]
-  and [7] on one Metal2 strap (227.7) and bank 1's A_DIN[25] at Metal4
-  (216.1). Main's flow passes on its routed block (signoff-14c), but has no
-  ECO result to check.
-* The ECO on main's flow: signoff-14c's first func round kept 8 Metal5 short
-  markers between bank 4's read-word nets and two other nets through its
-  three detailed route attempts. One of them has shapes of its nets in the
-  database, so the round stopped without a result, and the release with it.
-  A fresh detailed route of the round's kept database in a session of its
-  own ended with no violation, but the ECO does not do that yet. No layout
-  of main's flow has views, a sign-off verdict or the release bars. The
-  earlier 14b, with the SRAM diodes alone, went through the ECO; its
-  sign-off passed slack (+0.109 ns setup, +0.051 ns hold) and failed the
-  slew at the input of scan_out_gate_1 and its antenna diode at slow (2.567
-  ns against 2.507), and its DRC, LVS and strict check did not run.
-
 Weaknesses found and not settled:
 
 * Sign-off's antenna check and OpenROAD's `check_antennas` do not see the
   SRAMs' own wires and gates, nor count a diode only from the metal that
   joins it; `make antenna-strict` is the project's own check for that and
-  reads the GDS. It takes about 30 minutes. The ECO's diodes near the limit
+  reads the GDS. It takes 23 to 30 minutes. The ECO's diodes near the limit
   take 90% of it as the threshold, from one net that `check_antennas` read at
   199.71 and the GDS at 200.2; a net whose two figures differ by more would
   be found only by the strict check.
+* The ECO's second routing session (flow/eco_reroute.tcl), for markers
+  that the database bears out after three attempts, ran on signoff-14c's
+  kept database as a test (no violation after its first attempt; the round
+  then ended with antenna violations left after two repairs, which would
+  fail sign-off's antenna check), not inside a full ECO: none of 14d's
+  rounds needed it. 14d's scan_shift round ended with two Metal5 markers
+  that no shape in the database bears out, near bank 4's read-word nets;
+  sign-off's DRC and routing checks found no violation in the layout.
 
 * The merge of 6045324 (offset keys and prefetch shift removed) was checked
   by the bench, coverage, mutants and sign-off's checks, not by a formal
@@ -203,7 +201,7 @@ Weaknesses found and not settled:
   move the router stopped with GRT-0703 after a buffer removal (signoff-6a,
   7d), and the rebuffer move strung chains of 10 to 40 buffers that sign-off
   timed far worse than the ECO (signoff-9a, 11a). Why the repair builds such
-  chains was not found; the ECO reports any it finds (none in signoff-13).
+  chains was not found; the ECO reports any it finds (none in signoff-13 or 14d).
 * The ECO's figure and sign-off's differ (correlation-2): placement
   estimates of the nets that the ECO makes or changes scatter from 0.74 to
   1.22 times the routed wire. A second func round therefore repairs on
@@ -219,7 +217,7 @@ and no marker (runs/drc-1.rst). Density was not checked: the block carries
 no metal fill, which the integration notes leave to the chip.
 
 The size is 1.8 times the requirements' estimate of 31,000 cells: sign-off's
-size check counts 55,293 logic cells (signoff-13a). SKID_DEPTH is 2, the
+size check counts 55,293 logic cells (signoff-14d). SKID_DEPTH is 2, the
 smallest accepted depth. The 24-bit frame numbers of the mended RTL, the
 joins' judgement on them and the start search, and the register file's 35
 counters (about 7,600 cells) make most of the difference. The merge's units
