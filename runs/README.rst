@@ -61,6 +61,7 @@ signoff-14  24b7197      GRT, 14a stopped    n/a       n/a         n/a       n/a
 signoff-14  24b7197      ECO func, 14b stop  n/a       n/a         n/a       0         not run    n/a
 signoff-14  24b7197      ECO func, 14c stop  -0.606    -2.05       -0.011    0         0          1,251,300
 signoff-14  24b7197      release, 14d        +0.130    0.0         +0.052    0         0          1,253,781
+signoff-14  24b7197      release, 14e        +0.130    0.0         +0.052    0         0          1,253,781
 ==========  ===========  ==================  ========  ==========  ========  ========  =========  ============
 
 route-4's and route-5's figures are sign-off's own (runs signoff-2 and
@@ -167,4 +168,7 @@ block, and 14c's ECO stopped in its first round's detailed routing; its row
 gives sign-off's figures on its routed block before the ECO. 14d is the ECO
 of ab306c4 on 14c's routed block with the views, sign-off, the release bars
 and the project's own checks after it, in the same build folder: SIGNOFF
-PASS, and no strict antenna marker. The records end with signoff-14.
+PASS, and no strict antenna marker. 14e is ``make release`` of 270b814 from
+an empty build folder in a clean clone, which rebuilt 14d's layout byte for
+byte and passed sign-off and the release bars. The records end with
+signoff-14.

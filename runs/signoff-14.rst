@@ -29,6 +29,7 @@ Layouts checked
    14c, routed block before the ECO  0        none
    14c, ECO result                   not run  the ECO's first round stopped (below)
    14d, ECO result                   0        none
+   14e, ECO result                   0        none
    ================================  =======  ===========================================
 
 * **13f435a rebuilt**: ``make eco`` at 13f435a (signoff-13's flow) from an
@@ -179,12 +180,26 @@ Layouts checked
     signoff-13a had 2.933, 2.933, 2.937 and 3.011 ns at the top. Every skew
     and the fast corner pass.
 
+* **14e** (``make release JOBS=12`` in a clean clone of 270b814 with an
+  empty build folder, 20:29 to 23:39 on the development machine): the same
+  layout as 14d. Global routing's scan_shift hold pass caught GRT-0183 and
+  routed every net again, as in 14c; the ECO's rounds changed the same cell
+  counts as 14d's (145, 8 and 18) and its scan_shift round kept the same two
+  markers without shapes. The ECO result's netlist (``6_final.v``) and DEF
+  (``6_final.def``) are byte for byte those of 14d. ``make signoff``'s
+  sign-off run: SIGNOFF PASS epk, 30 passed, rebuilt passing on the views
+  of 0105a6d and record not applicable (the figures it wrote equal the
+  committed ``runs/signoff.csv``; ``signoff-14/verdict_14e.txt``). The
+  strict antenna check: no marker (22 minutes at 8 threads;
+  ``signoff-14/antenna_strict_14e_eco.txt``). Scan shift, the four-state
+  check, EM and the views read-back pass; the clock report misses at slow,
+  and ``make release`` ends with an error for it. The release bars:
+  SIGNOFF PASS epk, 31 passed; not applicable: frozen, levels, faults
+  (``signoff-14/verdict_14e_release.txt``).
+
 Not run or not met
 ------------------
 
-* 14d's layout was not rebuilt as a whole from an empty build folder: 14c's
-  ``make release`` stopped in the ECO, and 14d ran the ECO and the steps
-  after it on 14c's build.
 * The ECO's session of its own was run on 14c's kept database as a test (at
   3 threads): its detailed route reached no violation at the first attempt,
   and the round then ended with antenna violations that two repairs left,

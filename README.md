@@ -99,10 +99,12 @@ at 90% of the limit or more. signoff-13's layout, the one before these,
 breaks the strict antenna rule on four SRAM input gates that neither
 sign-off's antenna check nor OpenROAD's sees (runs/signoff-14.rst).
 
-This layout has not been rebuilt as a whole by `make release` from an empty
-build folder: 14c's release stopped in the ECO, and 14d reran the ECO and
-what follows on 14c's build. The flow up to the routed block is that of
-1fb8329, unchanged since; the ECO's code is that of ab306c4.
+`make release JOBS=12` of 270b814 in a clean clone with an empty build
+folder (signoff-14e, 3 h 10 min) rebuilt the same layout: the ECO result's
+netlist and DEF are byte for byte 14d's. Its sign-off run and its release
+bars passed (SIGNOFF PASS, 31 passed with the release bars), and so did its
+strict antenna check; `make release` itself ends with an error, for the
+clock report's miss.
 
 The RTL of this layout is 24b7197. Since RTL freeze (a2e5416) it changed
 for four defects that bench tests at the ports found against the
